@@ -1,0 +1,194 @@
+=========================
+Mataranka-BF design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each finding below gives the failing case, its severity, the fix
+or the reason for none, and the bench run or flow run that covers it. The
+bench runs are those of the top-level testbench, named by their ``+test``
+argument. The status column says whether that run passes on the current RTL.
+
+1.1 First review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Loading the next set at the symbol start overwrote the set being
+       ramped to, so beams A, B, C in three symbols put C on the air in the
+       second symbol.
+     - high
+     - Loads start at the first body start of a symbol; the partition holds
+       old, new and working sets.
+     - ``test=ramp``
+     - open
+   * - R2
+     - A gated partition lost the edges of a load, of the first sample and of
+       a front-end reset during an inactive symbol.
+     - high
+     - Per-partition ``bc_valid``; the gate enable includes loads in flight,
+       ``st_idle`` and unacknowledged resets; enable registers reset open.
+     - ``test=gating``
+     - open
+   * - R3
+     - A load between the words of a weight-set write read a mix of old and
+       new weights.
+     - medium
+     - The set is buffered and written as one burst; a load and a burst never
+       interleave; the outcome follows port order.
+     - ``test=set_write_race``
+     - open
+   * - R4
+     - An SRAM clock lagging its registers needed about five hold buffers on
+       each of about 460 inputs.
+     - high
+     - SRAM clock pins lead their input registers by about 40 ps.
+     - Top sign-off hold at FF
+     - not run
+   * - R5
+     - 80 ps inside a partition plus 25 ps between partition pins exceeded
+       the 100 ps domain skew.
+     - medium
+     - Partitions built to 60 ps; SRAM pins count in the domain figure.
+     - Clock tree script on the routed top
+     - not run
+   * - R6
+     - Only the Gray pointers were bounded; storage-to-register paths had
+       shrinking windows and clock groups would remove every bound.
+     - medium
+     - Every core-to-dfe path carries a one-period maximum delay with a hold
+       false path and a reason.
+     - Sign-off ``constrained``, ``exceptions``, ``crossings``
+     - open
+   * - R7
+     - The gate-enable budget counted the gate's own delay as lead.
+     - low
+     - Budget restated (plan, section 5.4).
+     - Setup on enable paths at SS
+     - not run
+   * - R8
+     - Synthesized gates had their test-enable tied low, so chains skipped
+       edges in shift.
+     - medium
+     - Every gate's test-enable is ``scan_en``.
+     - Floorplan and scan check; scan shift simulation
+     - open
+   * - R9
+     - A beat transferred on the edge of a reset; the symbol index restarted
+       wrongly after a mid-slot reset; a missing slot start indexed entry 14.
+     - medium
+     - TREADY gated by the asynchronous reset; groups inactive until a slot
+       start and a completed load; slot errors per the interface
+       specification, section 6.3.
+     - ``test=reset_handshake``
+     - open
+   * - R10
+     - 132.8 MSps cannot be seen at a front end that carries 122.88 MSps, and
+       overflow was unspecified.
+     - high
+     - Workload opens with a back-to-back burst and prints the accepted
+       rate; overflow drops a whole sample and sets a status bit.
+     - ``test=workload``, ``test=overflow``
+     - open
+   * - R11
+     - A FIFO restart fixes the front-end latency only within one dfe cycle.
+     - medium
+     - Accepted: the dfe phase is unknown; the bound is specified and the
+       front end realigns on each rise of ``fe<g>_valid``.
+     - ``test=restarts``
+     - open
+   * - R12
+     - FIFO depth, threshold and the late-sample bound were not derived.
+     - medium
+     - Specified with the lateness bound (see S1).
+     - ``test=config_load``
+     - open
+   * - R13
+     - A status clear or control change sent while a partition was gated was
+       lost.
+     - medium
+     - Sticky status at the top outside every gate; controls are levels.
+     - ``test=status_clear``
+     - open
+   * - R14
+     - TREADY low for the rest of a slot left no cycles for configuration;
+       a TREADY from TVALID had 151 ps.
+     - low
+     - Window counted from each sample; TREADY from a register with a
+       holding register for configuration beats.
+     - ``test=handshake``
+     - open
+   * - R15
+     - Ramp end, tie rounding, scaling, saturation and start-up were not
+       exact.
+     - low
+     - Specified exactly in the interface specification, sections 7 and 8.1.
+     - ``test=ramp``
+     - open
+
+1.2 Second review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A bound on configuration beats per gap let legal traffic delay every
+       sample by a cycle and drain the FIFOs over a table reload.
+     - high
+     - The bound is on each sample's lateness against its nominal time, with
+       configuration beats only where no sample waits; threshold and depth
+       derived from it.
+     - ``test=config_load``
+     - open
+   * - S2
+     - A restart between the two beats of a sample swapped the antenna pairs
+       with no status.
+     - high
+     - A FIFO entry holds a whole sample, so every start and stop falls on a
+       sample boundary.
+     - ``test=review2``
+     - open
+   * - S3
+     - Samples left below the start threshold were sent ahead of the next
+       active symbol.
+     - medium
+     - A stop drains the FIFO regardless of the threshold before the group
+       is active again.
+     - ``test=review2``
+     - open
+   * - S4
+     - Recovery from a lost slot start contradicted itself and could send a
+       stale set.
+     - medium
+     - Every slot start sets the index to 0; after an error the next slot
+       start is accepted and groups return after a completed load.
+     - ``test=review2``, ``test=reset_handshake``
+     - open
+   * - S5
+     - A scheduled stop looked like an underflow, and its event was held
+       behind the closed gate.
+     - medium
+     - An empty FIFO under a stop is not an underflow; the gate stays open
+       until ``st_idle`` shows the read side drained and events delivered.
+     - ``test=review2``
+     - open

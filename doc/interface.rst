@@ -1,0 +1,795 @@
+=====================================
+Mataranka-BF interface specification
+=====================================
+
+1 Overview
+==========
+
+Mataranka-BF takes four time-domain layers from the IFFT on one 128-bit
+AXI4-Stream and drives sixteen transmit antennas in four front-end groups.
+For antenna ``a`` of group ``g`` and sample ``n`` the block computes
+
+.. code-block:: text
+
+   y[g][a](n) = sum over l = 0..3 of W[g][a][l](n) * x[l](n)
+
+with complex 16-bit samples ``x`` and complex 12-bit weights ``W``. The
+weights come from per-group weight tables in SRAM, chosen per symbol by a
+beam schedule, and are ramped from the previous symbol's set to the next
+across the cyclic prefix. Configuration arrives in-band on the same stream.
+
+This document specifies everything that can be seen at the ports of the top
+level ``bf_top`` and of the hardened partition ``bf_partition``. It is the
+reference for the testbench and the reference model.
+
+2 Top-level ports
+=================
+
+The ports of ``bf_top`` are listed below by interface. All core-side ports are
+synchronous to ``core_clk``; each front-end group is synchronous to its own
+``dfe_clk<g>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 48
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 1.0625 GHz (period 0.941176 ns)
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - core_clk
+     - Sample of four layers, or a configuration beat
+   * - ``s_axis_tuser[3:0]``
+     - in
+     - core_clk
+     - Beat markers (section 3.2)
+   * - ``s_axis_tlast``
+     - in
+     - core_clk
+     - Last beat of a configuration packet
+   * - ``s_axis_tvalid``
+     - in
+     - core_clk
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - core_clk
+     - Beat accepted when high together with ``s_axis_tvalid``
+   * - ``stat_overflow[3:0]``
+     - out
+     - core_clk
+     - Sticky, per group: a sample was dropped at a full FIFO
+   * - ``stat_underflow[3:0]``
+     - out
+     - core_clk
+     - Sticky, per group: the FIFO ran empty while running
+   * - ``stat_ramp_cut[3:0]``
+     - out
+     - core_clk
+     - Sticky, per group: a ramp was cut short by the end of the prefix
+   * - ``stat_bad_packet``
+     - out
+     - core_clk
+     - Sticky: a malformed configuration packet was dropped
+   * - ``stat_slot_error``
+     - out
+     - core_clk
+     - Sticky: slot timing error (section 6.3)
+   * - ``dfe_clk<g>``
+     - in
+     -
+     - Front-end clock of group g, 245.76 MHz, asynchronous to core_clk
+   * - ``dfe_rst_n<g>``
+     - in
+     - async
+     - Front-end reset of group g, active low, asserted asynchronously
+   * - ``fe<g>_data[63:0]``
+     - out
+     - dfe_clk<g>
+     - Output beat: two antennas of group g
+   * - ``fe<g>_valid``
+     - out
+     - dfe_clk<g>
+     - Output beat valid
+   * - ``scan_clk``
+     - in
+     -
+     - Scan shift clock, 100 MHz
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable; opens every clock gate
+   * - ``scan_mode``
+     - in
+     - static
+     - Selects ``scan_clk`` at every clock mux and bypasses reset synchronizers
+   * - ``scan_in[17:0]``
+     - in
+     - scan_clk
+     - Scan chain inputs
+   * - ``scan_out[17:0]``
+     - out
+     - scan_clk
+     - Scan chain outputs
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0. The group index
+``g`` runs from 0 to 3, so the front-end ports are ``dfe_clk0`` to
+``dfe_clk3``, ``fe0_data`` to ``fe3_data`` and so on.
+
+3 Layer stream
+==============
+
+3.1 Handshake and pacing
+------------------------
+
+A beat is transferred at a rising edge of ``core_clk`` at which
+``s_axis_tvalid`` and ``s_axis_tready`` are both high (the accepting edge).
+The source follows AXI4-Stream rules: once ``s_axis_tvalid`` is high it stays
+high, with the beat unchanged, until the beat is accepted.
+
+``s_axis_tready`` comes from a register. Its value is set by these rules, the
+first that applies winning:
+
+#. Low while ``core_rst_n`` is low (the fall is asynchronous) and for the
+   synchronizer's release time afterwards. It is high again no later than the
+   fourth rising edge of ``core_clk`` after ``core_rst_n`` rises.
+#. Low for the 7 cycles after each accepted sample beat, so that sample beats
+   are accepted at most once every 8 cycles.
+#. Low while the configuration decoder cannot take a further beat
+   (section 5.5).
+#. High otherwise.
+
+Configuration beats do not start the 8-cycle window, so they use the cycles
+between samples.
+
+3.2 Beat format
+---------------
+
+A beat with ``s_axis_tuser[3]`` low is a sample beat. Layer ``l`` occupies
+``s_axis_tdata[32l+31:32l]``, with the in-phase part in the upper half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[32l+31:32l+16]``
+     - ``I`` of layer ``l``, signed 16-bit, Q1.15
+   * - ``[32l+15:32l]``
+     - ``Q`` of layer ``l``, signed 16-bit, Q1.15
+
+The TUSER bits of a sample beat are defined in the following table.
+``s_axis_tlast`` is ignored on sample beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - symbol start
+     - First sample of a symbol, which is the first sample of its cyclic prefix
+   * - 1
+     - body start
+     - First sample after the cyclic prefix
+   * - 2
+     - slot start
+     - First symbol of a slot; counts only together with bit 0
+   * - 3
+     - configuration
+     - The beat is a configuration beat and carries no sample
+
+Bits 0, 1 and 2 are ignored on configuration beats. A sample with both bit 0
+and bit 1 set is a symbol with an empty prefix: its ramp starts and is cut at
+once (section 7.3).
+
+3.3 Source timing obligations
+-----------------------------
+
+The IFFT produces one sample every 1062.5 / 122.88 = 8.6466 core cycles. The
+nominal time of each sample is set by that rate. The block's latency and FIFO
+sizing (section 8.4) hold when the source keeps these rules:
+
+#. A sample beat is offered no later than 16 core cycles after its nominal
+   time.
+#. A configuration beat is offered only in a cycle in which no sample beat is
+   waiting to be offered.
+#. The first body-start sample of a symbol is at least 4 samples before the
+   next symbol start. Every 5G NR numerology meets this by a wide margin.
+
+Under rules 1 and 2 every sample is accepted within 24 cycles of its nominal
+time, whatever the amount of configuration traffic, because a configuration
+beat can delay a sample by at most one cycle and the 8-cycle window is shorter
+than the sample period. The bound is set on lateness rather than on the number
+of configuration beats per gap, so that traffic that obeys the rules can never
+accumulate delay.
+
+A burst of sample beats offered back to back is accepted one every 8 cycles
+(132.8 MSps). It runs ahead of the nominal rate, and the FIFO headroom above
+the start threshold absorbs at least 64 such samples (section 8.4).
+
+4 Configuration packets
+=======================
+
+A configuration packet is a header beat followed by its payload beats, all
+with ``s_axis_tuser[3]`` high and ``s_axis_tlast`` high on the last beat only.
+Sample beats may be interleaved between the beats of a packet and do not
+affect it. The packet type is in ``tdata[3:0]`` of the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+   * - 1
+     - Weight-set write
+     - 5 (header and 4 payload beats)
+   * - 2
+     - Schedule write
+     - 1 (header only)
+   * - 3
+     - Control write
+     - 1 (header only)
+
+Header bits not listed below are reserved and ignored.
+
+4.1 Weight-set write
+--------------------
+
+Writes the 16 weights of one beam set of one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[3:0]``
+     - 1
+   * - ``[9:8]``
+     - Group ``g``
+   * - ``[21:16]``
+     - Beam ``b``, 0 to 63
+
+Payload beat ``p`` (1 to 4) carries antenna ``a = p - 1``. Lane ``l``
+(``tdata[32l+31:32l]``) carries the weight for layer ``l``, so weight index
+``i = 4a + l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane bits
+     - Field
+   * - ``[27:16]``
+     - ``I`` of the weight, signed 12-bit, Q1.11
+   * - ``[11:0]``
+     - ``Q`` of the weight, signed 12-bit, Q1.11
+   * - ``[31:28]``, ``[15:12]``
+     - Reserved, ignored
+
+The set is buffered whole and checked when the last beat arrives. Only a
+well-formed packet is written to the weight table.
+
+4.2 Schedule write
+------------------
+
+Writes the beam schedule of all four groups for one symbol of the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[3:0]``
+     - 2
+   * - ``[11:8]``
+     - Symbol ``s``, 0 to 13
+   * - ``[16+8g+5:16+8g]``
+     - Beam of group ``g`` in symbol ``s``
+   * - ``[16+8g+7]``
+     - Group ``g`` active in symbol ``s``
+
+After reset every schedule entry is inactive with beam 0.
+
+4.3 Control write
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[3:0]``
+     - 3
+   * - ``[8]``
+     - Write ``ramp_step``
+   * - ``[9]``
+     - Clear the status bits selected by the mask
+   * - ``[20:16]``
+     - ``ramp_step``, 1 to 22; used only when bit 8 is set
+   * - ``[47:32]``
+     - Clear mask, in the status order of section 9
+
+``ramp_step`` is 18 after reset.
+
+4.4 Malformed packets
+---------------------
+
+A packet is malformed, dropped whole and flagged on ``stat_bad_packet`` when
+any of these holds:
+
+- its type is not 1, 2 or 3;
+- ``s_axis_tlast`` comes before the packet's last beat, or is missing on it
+  (the decoder then drops beats up to and including the next TLAST);
+- a schedule write names a symbol above 13;
+- a control write with bit 8 set gives a ``ramp_step`` of 0 or above 22.
+
+A core reset drops any packet in progress without a flag.
+
+5 Weight table and loads
+========================
+
+5.1 Storage
+-----------
+
+Each group ``g`` has two 256 x 64 single-port SRAMs, A and B, holding 64 beam
+sets. Weight ``i`` of a set (``i = 4a + l``) is 24 bits, ``{I[11:0],
+Q[11:0]}``. Weights are stored two per word, pair ``p = i / 2`` as
+``{16'b0, W[2p+1], W[2p]}``. SRAM A holds pairs 0 to 3 (antennas 0 and 1) and
+SRAM B pairs 4 to 7 (antennas 2 and 3), each at address ``{beam[5:0],
+p[1:0]}``. The SRAM contents are not reset; a beam that was never written
+loads unknown weights.
+
+5.2 Loads
+---------
+
+At the first body-start sample of symbol ``s``, when the slot timing is valid
+(section 6), the symbol timer reads schedule entry ``(s + 1) mod 14`` of every
+group. For each group that is active there, it reads the eight words of the
+scheduled beam from that group's SRAM pair and sends them to the partition as
+its new set. A group that is inactive there gets no load.
+
+5.3 Writes
+----------
+
+A well-formed weight-set write is written as one burst of four cycles, each
+cycle writing one word to SRAM A and one to SRAM B of the group.
+
+5.4 Load against write on one SRAM pair
+---------------------------------------
+
+A load and a burst on the same SRAM pair never interleave, so a loaded set is
+entirely the old or entirely the new contents of its beam. The outcome follows
+port order: a load reads the written set if and only if the write packet's
+last beat was accepted before the body-start sample that started the load.
+
+5.5 Decoder flow control
+------------------------
+
+The decoder holds one weight set. It is busy from the acceptance of a set
+write's last beat until that set's burst ends, which takes at most 14 cycles
+(up to 8 waiting for a load, then 4 for the burst). A payload beat of another
+set write arriving while the decoder is busy is held, with at most one further
+beat, and ``s_axis_tready`` falls until the burst ends. Under the rules of
+section 3.3 the next payload beat arrives at least 17 cycles after a last beat,
+so this stall never happens at the nominal sample rate. Back-to-back
+configuration traffic without samples can stall.
+
+5.6 Schedule write against a load
+---------------------------------
+
+A schedule write accepted before the body-start sample that reads its entry
+is used by that load. One accepted after it is used by the next load that
+reads the entry.
+
+6 Slot and symbol timing
+========================
+
+6.1 Timer state
+---------------
+
+The symbol timer keeps the symbol index (0 to 13), a flag that the slot timing
+is valid, and for each group whether it is active in the current symbol and
+whether its set for the next symbol is loaded. Reset clears the valid flag and
+makes every group inactive.
+
+6.2 Normal sequence
+-------------------
+
+The following events drive the timer. Each is a sample beat at its accepting
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - Slot start (TUSER[2] and TUSER[0])
+     - Symbol index becomes 0 and timing becomes valid. A group is active in
+       symbol 0 only if its load completed during the previous symbol.
+   * - Symbol start (TUSER[0] alone), timing valid
+     - Symbol index advances by one. A group is active in the new symbol only
+       if its load completed during the previous symbol.
+   * - First body start of a symbol, timing valid
+     - Loads for the next symbol start (section 5.2).
+   * - Further body starts in the same symbol
+     - Ignored by the timer and passed to the partitions as plain samples.
+
+A load counts as completed only if it ends before the next symbol start. After
+reset, or after a timing error, every group therefore stays inactive until the
+first slot start and then until the first symbol whose load completed after
+it. With a normal stream the groups are first active in symbol 1 of that slot.
+
+6.3 Timing errors
+-----------------
+
+There are two timing errors. Each sets ``stat_slot_error`` and makes every
+group inactive at once, with no loaded sets.
+
+- A slot start while timing is valid and the symbol index is not 13. The index
+  still becomes 0 and timing stays valid, so the groups return from symbol 1
+  of the new slot.
+- A symbol start without slot start while timing is valid and the index is
+  13. Timing becomes invalid. The next slot start is then accepted with no
+  further error, and the groups return from symbol 1 of that slot.
+
+A slot start while timing is invalid is never an error.
+
+7 Weight ramp
+=============
+
+7.1 Sets
+--------
+
+Each partition holds three weight sets for its four antennas: old, new and
+working. The products always use the working set. A load writes the new set.
+When the first word of a load arrives, the new set is first copied to the old
+set. After reset all three sets are zero.
+
+7.2 Ramp
+--------
+
+At the symbol-start sample of an active symbol the ramp starts. Weight ``i``
+steps from ``W_old`` to ``W_new`` in 16 steps. For step ``k`` from 1 to 16,
+separately for ``I`` and ``Q``:
+
+.. code-block:: text
+
+   D   = W_new - W_old                  (13-bit signed)
+   W_k = W_old + ((D * k + 8) >>> 4)    (>>> is an arithmetic shift)
+
+so ties round toward positive infinity (``D = -1``, ``k = 8`` gives
+``W_old``), ``W_16 = W_new`` exactly, and every ``W_k`` lies between
+``W_old`` and ``W_new``. Sample ``j`` of the prefix, counted from 0 at the
+symbol start, uses step
+
+.. code-block:: text
+
+   k = min(16, floor(j / ramp_step) + 1)
+
+and all 16 products of one sample use the same step. ``ramp_step`` is sampled
+at the symbol-start sample, so a control write changes the next ramp only.
+With the default of 18 the ramp reaches ``W_new`` at sample 270 and ends after
+288 samples, within the shortest cyclic prefix.
+
+Only active samples count, so ``j`` counts the samples that the partition
+receives. After the ramp ends the working set holds ``W_new`` until the next
+symbol start, whatever loads arrive meanwhile.
+
+7.3 Cut ramp
+------------
+
+If the first body-start sample arrives while the ramp would still use a step
+below 16, the working set jumps to ``W_new`` for that sample and all later
+ones, and ``stat_ramp_cut[g]`` is set.
+
+7.4 After an inactive symbol
+----------------------------
+
+An inactive group keeps its sets. When it becomes active again, its old set is
+the set of its last active symbol, so the ramp starts from the weights that
+were last transmitted. After reset the first ramp starts from zero.
+
+8 Output path
+=============
+
+8.1 Arithmetic
+--------------
+
+For each antenna ``a`` the products of the four layers are summed at full
+precision and then rounded once:
+
+.. code-block:: text
+
+   accI = sum over l of (WI[a][l] * xI[l] - WQ[a][l] * xQ[l])
+   accQ = sum over l of (WI[a][l] * xQ[l] + WQ[a][l] * xI[l])
+   yI   = sat16((accI + 1024) >>> 11)
+   yQ   = sat16((accQ + 1024) >>> 11)
+
+Weights are Q1.11 and samples Q1.15, so the output is Q1.15. ``sat16`` clamps
+to -32768 and 32767. Ties round toward positive infinity.
+
+8.2 Latency
+-----------
+
+A sample accepted at edge ``E`` is written into its group's FIFO at edge
+``E + 18`` of ``core_clk``, for every sample of an active group. The 18
+cycles are 2 at the top (port register, broadcast register) and 16 in the
+partition from its input register to the FIFO write. The limit is 20 cycles.
+
+8.3 FIFO and beat order
+-----------------------
+
+Each partition has an asynchronous FIFO of 16 entries. One entry holds one
+output sample of all four antennas, so every start and stop of the output
+falls on a sample boundary. The read side sends each entry as two beats on
+consecutive ``dfe_clk<g>`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``fe<g>_data[63:32]``
+     - ``fe<g>_data[31:0]``
+   * - 0
+     - antenna 1
+     - antenna 0
+   * - 1
+     - antenna 3
+     - antenna 2
+
+Each 32-bit antenna field is ``{yI[15:0], yQ[15:0]}``. ``fe<g>_valid`` is
+high for each beat and ``fe<g>_data`` is held at its last value while it is
+low. The first beat after every rise of ``fe<g>_valid`` is beat 0.
+
+8.4 FIFO states
+---------------
+
+The read side is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Behaviour
+   * - Waiting
+     - ``fe<g>_valid`` low. Starts running when it sees at least 4 entries
+       and no stop.
+   * - Running
+     - Sends every entry, two beats each. At an entry boundary with the FIFO
+       empty it goes back to waiting; this is an underflow and sets
+       ``stat_underflow[g]``, unless a stop is in force.
+   * - Draining
+     - Entered from waiting when a stop is in force: discards the stored
+       entries with ``fe<g>_valid`` low. From running, a stop lets the entries
+       go out normally and the empty FIFO then ends the run without an
+       underflow.
+
+A stop is in force from the time the group's last active symbol has left the
+partition pipeline until the group is active again. Entries written before a
+stop therefore never go out ahead of a later symbol.
+
+The write side writes one entry per sample. If the FIFO is full the whole
+sample is dropped and ``stat_overflow[g]`` is set.
+
+The threshold of 4 entries covers 34.6 core cycles of lateness swing, more
+than the 24 cycles allowed by section 3.3 plus the 2 to 3 dfe cycles of
+pointer synchronization. A back-to-back burst of 64 samples gains 64 x
+(8.6466 - 8) / 8.6466 = 4.8 entries, so the FIFO holds at most about 11 of its
+16 entries during the workload's opening burst.
+
+8.5 Latency to the front end
+----------------------------
+
+Because ``dfe_clk<g>`` has unknown phase, the time from a FIFO write to the
+beat on ``fe<g>_data`` is fixed only within one ``dfe_clk`` cycle (4.07 ns)
+at each start of the read side. While a run lasts it is constant. The front
+end realigns at each rise of ``fe<g>_valid``.
+
+9 Status bits
+=============
+
+The status bits are sticky flags held at the top, outside every clock gate.
+They are set by the events below and cleared by a control write whose mask
+selects them. An event in the same cycle as a clear that selects its bit
+leaves the bit set. The status order for the clear mask is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask bits
+     - Port
+     - Set when
+   * - ``[3:0]``
+     - ``stat_overflow[3:0]``
+     - A sample is dropped at a full FIFO
+   * - ``[7:4]``
+     - ``stat_underflow[3:0]``
+     - A running read side finds the FIFO empty with no stop in force
+   * - ``[11:8]``
+     - ``stat_ramp_cut[3:0]``
+     - A ramp is cut (section 7.3)
+   * - ``[12]``
+     - ``stat_bad_packet``
+     - A malformed packet is dropped
+   * - ``[13]``
+     - ``stat_slot_error``
+     - A slot timing error (section 6.3)
+   * - ``[15:14]``
+     -
+     - Reserved
+
+An event reaches its status bit within 16 core cycles, or within 6 dfe cycles
+plus 4 core cycles for events of the read side. A partition's clock gate stays
+open until its pending events have reached the top.
+
+10 Resets
+=========
+
+10.1 Reset lengths
+------------------
+
+Every reset must be held low for at least its minimum length, with all clocks
+running. The lengths are derived in the plan (section 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+   * - ``dfe_rst_n<g>``
+     - 8 ``dfe_clk<g>`` cycles
+
+10.2 Core reset
+---------------
+
+While ``core_rst_n`` is low, ``s_axis_tready`` is low (from the falling edge,
+asynchronously), no beat is accepted, and from the first ``core_clk`` edge the
+status bits read 0. The core reset clears the slot timing, the schedule, the
+control registers, the weight sets in the partitions, any packet in progress
+and the write side of every FIFO. The read sides see the write side's reset
+through a synchronizer, discard their entries and drop ``fe<g>_valid`` within
+3 ``dfe_clk`` cycles. The SRAM contents are kept.
+
+10.3 Front-end reset
+--------------------
+
+``dfe_rst_n<g>`` resets the read side of group ``g`` only. ``fe<g>_valid``
+falls at the first ``dfe_clk<g>`` edge after ``dfe_rst_n<g>`` falls. The write
+side sees the reset through a synchronizer, empties the FIFO and drops every
+sample of the group until both sides are out of reset. Then the read side
+waits for its start threshold as after any restart. The other groups, the
+stream and the status bits are not affected, apart from ``stat_*`` events of
+group ``g`` that the reset causes (none is caused by a reset alone).
+
+10.4 Scan
+---------
+
+With ``scan_mode`` high every flop is clocked by ``scan_clk``, every reset
+synchronizer passes its reset input straight through, and with ``scan_en``
+high every clock gate is open. The block is then a set of scan chains from
+``scan_in[c]`` to ``scan_out[c]``. Chains 0 and 1 hold the top's flops, and
+chains ``2 + 4g`` to ``5 + 4g`` those of partition ``g`` (three of its core
+side, then its front-end side). In functional mode ``scan_out`` carries no
+defined value.
+
+11 Partition ports
+==================
+
+``bf_partition`` is placed four times, as ``u_part0`` to ``u_part3``. Its
+ports are listed below. The top drives every core-side input from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - The partition's branch of core_clk, behind its regional gate
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset from the top's synchronizer
+   * - ``bc_data[127:0]``
+     - in
+     - core_clk
+     - Broadcast sample, layout as ``s_axis_tdata``
+   * - ``bc_sym``
+     - in
+     - core_clk
+     - Symbol start marker of the broadcast sample
+   * - ``bc_body``
+     - in
+     - core_clk
+     - First body-start marker of the symbol
+   * - ``bc_valid``
+     - in
+     - core_clk
+     - Sample valid and group active
+   * - ``wl_valid``
+     - in
+     - core_clk
+     - Load beat valid
+   * - ``wl_index[2:0]``
+     - in
+     - core_clk
+     - Pair index ``p`` of the beat, 0 to 7 in order
+   * - ``wl_data[47:0]``
+     - in
+     - core_clk
+     - ``{W[2p+1], W[2p]}``, each ``{I[11:0], Q[11:0]}``
+   * - ``ctl_ramp_step[4:0]``
+     - in
+     - core_clk
+     - Ramp step length, a level sampled at each symbol start
+   * - ``ctl_active``
+     - in
+     - core_clk
+     - Group active in the current symbol, aligned with ``bc_*``
+   * - ``st_overflow``
+     - out
+     - core_clk
+     - One-cycle event: a sample was dropped at a full FIFO
+   * - ``st_underflow``
+     - out
+     - core_clk
+     - One-cycle event: underflow of the read side
+   * - ``st_ramp_cut``
+     - out
+     - core_clk
+     - One-cycle event: a ramp was cut
+   * - ``st_idle``
+     - out
+     - core_clk
+     - Pipeline empty, no event or reset handshake pending and, while a
+       stop is in force, the read side drained; the top closes the gate only
+       while it is high
+   * - ``dfe_clk``
+     - in
+     -
+     - Front-end clock of the group
+   * - ``dfe_rst_n``
+     - in
+     - async
+     - Front-end reset of the group
+   * - ``fe_data[63:0]``
+     - out
+     - dfe_clk
+     - Output beat
+   * - ``fe_valid``
+     - out
+     - dfe_clk
+     - Output beat valid
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - in
+     -
+     - As at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan_clk
+     - Chains 0 to 2 on the core side, chain 3 on the front-end side
+
+A ``bc_valid`` sampled high at partition edge ``P`` is written into the FIFO at
+edge ``P + 16``. A load is eight beats with ``wl_index`` 0 to 7 on
+consecutive cycles, at least one cycle after the ``bc_body`` that started it.

@@ -1,0 +1,359 @@
+=========================
+Mataranka-BF design plan
+=========================
+
+1 Design
+========
+
+Mataranka-BF is the transmit time-domain beamformer of a 32T32R massive-MIMO
+radio unit. The radio's IFFT delivers four layers at 122.88 MSps for one
+100 MHz carrier on a 128-bit AXI4-Stream. The block weights and sums them for
+sixteen antennas in four front-end groups of four, ramping the weights from
+one beam to the next across each cyclic prefix. Two such blocks sit in the
+radio SoC, each feeding 16 transmit chains.
+
+The block is built on ASAP7 at 1.0625 GHz (``core_clk`` period 0.941176 ns)
+in two levels. The top ``bf_top`` holds the stream input, the configuration
+decoder, the beam schedule, the symbol timer, eight 256 x 64 SRAMs with their
+weight stores, the broadcast register and the clock root. The hardened
+partition ``bf_partition`` serves one antenna group and is placed four times,
+``u_part0`` to ``u_part3``.
+
+What is seen at the ports is specified in the interface specification. This
+plan covers the units, pipeline, clocking, resets, modes, floorplan and power.
+
+2 Units and sizes
+=================
+
+The units are listed below with their planned sizes, which are estimates
+until synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 50 18
+
+   * - Unit
+     - Level
+     - Function
+     - Planned cells
+   * - ``bf_stream_in``
+     - top
+     - Port register, TREADY pacing, split of sample and configuration beats
+     - 600
+   * - ``bf_cfg_decoder``
+     - top
+     - Configuration packets, weight-set buffer
+     - 1,500
+   * - ``bf_schedule``
+     - top
+     - Beam table, 14 symbols x 4 groups x 7 bits
+     - 1,200
+   * - ``bf_symbol_timer``
+     - top
+     - Slot and symbol tracking, loads, nine gate enable registers
+     - 600
+   * - ``bf_weight_store`` (x4)
+     - top
+     - SRAM pair, load and burst arbiter, load bus to one partition
+     - 4 x 1,000
+   * - ``bf_broadcast``
+     - top
+     - Broadcast register to the partitions
+     - 700
+   * - clock, reset, status
+     - top
+     - Clock mux, regional gates, reset synchronizers, sticky status
+     - 400
+   * - ``bf_ramp``
+     - partition
+     - Old, new and working weight sets, 16-step ramp
+     - 6,000
+   * - ``bf_cmac`` (x N_MAC)
+     - partition
+     - Pipelined complex multiply-accumulate
+     - 2 x 4,500
+   * - ``bf_round``
+     - partition
+     - Round and saturate to 16 bits
+     - 600
+   * - ``bf_async_fifo``
+     - partition
+     - 16-entry FIFO to the front end, Gray pointers, per-side reset
+     - 4,000
+   * - sequencer, front-end side
+     - partition
+     - Product schedule, output registers, dfe clock mux
+     - 1,500
+
+The top comes to about 9,000 cells and each partition to about 22,000, so
+the placed design holds about 97,000 cells. ``N_MAC`` is a parameter of
+``bf_partition`` (2 or 4, default 2). With 2, each CMAC serves two antennas
+and computes 8 products a slot; with 4, each serves one antenna. The slot stays
+8 cycles either way. ``N_MAC`` is set to the value whose synthesized partition
+comes nearest 22,000 cells; the counts are recorded in the run table.
+
+3 Memories
+==========
+
+Each group has two ``fakeram_256x64`` macros (16.72 x 42 um, pins on the left
+edge on M4) behind the wrapper ``bf_sram_256x64``. Their Liberty view is
+typical only, so a 10% derate is applied to them at every corner and figures
+that rest on them are estimates. The word layout is given in the interface
+specification, section 5.1. A load reads 8 words, SRAM A then SRAM B, one a
+cycle, and a burst writes both SRAMs for 4 cycles.
+
+4 Pipeline and latency
+======================
+
+A sample is carried through the stages below. Edge ``E`` is its accepting edge
+at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E
+     - Port register (``bf_stream_in``)
+   * - E + 1
+     - Broadcast register, per-partition ``bc_valid`` and ``ctl_active``
+   * - E + 2
+     - Partition input register
+   * - E + 3 to E + 17
+     - Ramp lanes, product operands, two multiplier stages, combine,
+       accumulate, round
+   * - E + 18
+     - FIFO write of the whole output sample
+
+The latency from layer input to FIFO write is 18 cycles for every sample,
+against the air-interface budget of 20. Assertions in ``bf_top`` (2 cycles)
+and ``bf_partition`` (16 cycles) check it on every sample in simulation.
+
+One sample per antenna every 8 cycles gives 1000 / (8 x 0.941176) =
+132.8 MSps, against the 122.88 MSps needed. The FIFO is sized in the interface
+specification, section 8.4, from the lateness bound of section 3.3.
+
+5 Clocks and gating
+===================
+
+5.1 Clocks
+----------
+
+The clocks are given in the following table. The three kinds are asynchronous
+to each other, and the four dfe clocks to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Targets
+   * - ``core_clk``
+     - 0.941176 ns
+     - Top logic, SRAMs, partition datapaths
+     - Insertion at most 600 ps; skew at most 100 ps over the domain and
+       80 ps within a partition; partition pins within 25 ps
+   * - ``dfe_clk0`` to ``dfe_clk3``
+     - 4.069 ns
+     - FIFO read side and output registers of one partition
+     - Insertion at most 350 ps, skew at most 80 ps
+   * - ``scan_clk``
+     - 10 ns
+     - Every flop, shift mode only
+     -
+
+Setup uncertainty is 30 ps on ``core_clk`` and 120 ps on the dfe clocks and
+``scan_clk``; hold uncertainty is 10 ps.
+
+5.2 Core clock structure
+------------------------
+
+The trunk starts at the ``core_clk`` pin at the centre of the north edge,
+passes the scan mux ``u_core_clk_mux`` and reaches a cluster of nine regional
+gates (``bf_clock_gate``): one for each partition, one for each SRAM pair and
+one for configuration. The symbol timer's nine enable registers stand beside
+the gates, each driving its gate directly. The four partition trunks are
+matched so that the partition clock pins arrive within 25 ps of each other.
+Local enables get gates from synthesis. The test-enable of every gate,
+regional or synthesized, is driven by ``scan_en``.
+
+A partition's enable is high while its group is active, while a load to it is
+in flight, while its ``st_idle`` is low, and while a reset of either of its
+sides is not yet acknowledged. The enable registers reset to open, so that
+every reset reaches every flop.
+
+5.3 Insertion and skew budget
+-----------------------------
+
+The first budget of insertion delay to the partition leaves is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+   * - Mux and root
+     - 100 ps
+   * - Regional gate
+     - 60 ps
+   * - Partition trunk
+     - 150 ps
+   * - Partition tree
+     - 220 ps
+   * - Total
+     - 530 ps, 70 ps under the limit
+
+The top's leaves are delayed to the same arrival. The partition is built to
+60 ps of internal skew, so that 60 ps inside plus 25 ps between partition pins
+leaves 15 ps of the 100 ps domain skew for the top's leaves and SRAM pins.
+Each SRAM clock pin is placed at the early edge of that window and its input
+registers at the late edge, about 40 ps apart, so that the clock leads the
+data and the SRAM's 50 ps hold need is met by the tree rather than by about
+five buffers on each of about 460 inputs.
+
+5.4 Gate enable timing
+----------------------
+
+A regional gate samples its enable at its own clock pin, about 100 ps after
+the root. The enable comes from a register clocked at a leaf (about 530 ps),
+so the path has 941 - 430 - 30 (uncertainty) - 57 (ICG setup at SS) - 22
+(OCV) = 400 ps for the register's clock-to-output (about 80 ps) and the wire.
+The enable registers must therefore lie within a few tens of microns of their
+gates.
+
+6 Resets
+========
+
+Every domain has its own ``bf_reset_sync`` at each level, asserting
+asynchronously and releasing after two edges. All other flops use the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In scan mode each synchronizer passes its input straight
+through.
+
+The minimum lengths in the interface specification are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - Longest path it must clear
+     - Length needed
+   * - ``core_rst_n``
+     - Enable register reset (1 edge), gate opens (1 edge), partition
+       control flops reset (1 edge); FIFO read side sees the write side's
+       reset through 2 dfe stages and clears at the next dfe edge
+     - 3 core cycles and 4 dfe cycles (16.3 ns); 32 core cycles (30.1 ns)
+       are specified
+   * - ``dfe_rst_n<g>``
+     - Read side clears at the first dfe edge; the top's 2-stage
+       synchronizer, the enable register and the gate (4 core edges), then
+       the write side's 2-stage synchronizer and pointer reset (3 core
+       edges)
+     - 7 core cycles (6.6 ns); 8 dfe cycles (32.6 ns) are specified
+
+7 Modes
+=======
+
+There are two modes. ``func`` has ``scan_mode`` and ``scan_en`` at 0, with
+``core_clk`` and the four dfe clocks. ``shift`` has both at 1, with
+``scan_clk`` on every flop through the clock muxes and every gate open. The
+scan chains are full scan with one clock domain per chain, none ending on a
+synchronizer's first stage. Each partition has three chains on its core side
+and one on its front-end side; the top has two. The flops of the reset
+synchronizers have an asynchronous reset and no scan twin, so they stay out
+of the chains.
+
+Every path between ``core_clk`` and a dfe clock is bounded, never cut by clock
+groups: the Gray pointers, the FIFO storage to the read-side register and
+every synchronizer input carry ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period with ``set_false_path -hold``.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is planned at about 64 x 83 um, from 22,000 cells at 62%
+starting utilization, and sized again from its synthesized area with scan
+flops. The outline is set so that the utilization at the floorplan is 62%,
+since the radio SoC is priced for volume. Data flows north to south. The
+broadcast, load, control and status pins are on the north edge with
+``core_clk`` at its centre. The front-end pins ``fe_data``, ``fe_valid``,
+``dfe_clk`` (in the middle of them) and ``dfe_rst_n`` are on the south edge.
+The weights and CMACs lie in the middle, and the FIFO and front-end logic at
+the south edge beside the front-end pins. The partition routes on M2 to M6
+and keeps its supply at or below M6, with power pins on M6.
+
+8.2 Top
+-------
+
+The outline is a rectangle near 2:1, first estimated at 292 x 146 um. Its
+width holds four partitions of 64 um and three channels of 8 um (280 um) with
+the core margins, and its height one partition (83 um), the north band
+(50 um) and the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South row
+     - ``u_part0`` to ``u_part3`` from west to east, channels under 10 um,
+       each directly above its own front-end pins on the die's south edge
+   * - North band, above partition g
+     - SRAM pair of group g, the two macros facing each other, with the
+       weight store between them
+   * - North band, centre
+     - Stream ports, ``core_clk`` and ``core_rst_n`` pins; stream input,
+       decoder, schedule, timer, clock root and regional gates between
+       pairs 1 and 2; scan ports beside them
+   * - Between band and row
+     - The 128-bit broadcast, running east and west and dropping into each
+       partition's north edge across the partition trunks
+
+The top routes signals up to M7.
+
+9 Power grid
+============
+
+The partition has M1 and M2 rails under the rows and M5 and M6 straps, with
+its power pins on M6. The top adds an M8 and M9 mesh, joined to the
+partitions' M6 pins and to the SRAMs' M4 rails through the lower straps. The
+static drop limit of 3% per rail is shared out as 1% for the partition and 2%
+for the top, because the drops of the two levels add. Each SRAM is counted at
+3 mW while accessed.
+
+10 Targets
+==========
+
+The targets of the design are listed below; the README gives the measured
+figures against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup and hold
+     - SS, 0.63 V, 100 C with 5% OCV; hold at FF too
+   * - Layer input to FIFO write
+     - At most 20 core cycles (18 planned)
+   * - Throughput
+     - 132.8 MSps per antenna accepted
+   * - Core clock insertion, skew
+     - 600 ps; 100 ps domain, 80 ps partition, 25 ps at partition pins
+   * - Dfe clock insertion, skew
+     - 350 ps; 80 ps
+   * - Gate enables
+     - One cycle from the symbol timer's register
+   * - Flops behind clock gates
+     - At least 85%
+   * - SLVT cells
+     - At most 35%
+   * - Static IR drop
+     - 1% partition, 2% top (3% per rail)
+   * - Partition utilization at start
+     - 62%

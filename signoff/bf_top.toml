@@ -1,0 +1,50 @@
+# =============================================================================
+# bf_top.toml : sign-off configuration of the top level
+# =============================================================================
+include = "signoff/bf_top.limits.toml"
+design  = "designs/bf_top.json"
+
+[files]
+synth = "build/bf_top/1_synth.v"
+odb   = "build/bf_top/6_final.odb"
+gds   = "build/bf_top/6_final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/bf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bf_top_shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "bf_partition"
+lef  = "build/bf_partition/views/bf_partition.lef"
+gds  = "build/bf_partition/6_final.gds"
+lib  = { slow = "build/bf_partition/views/bf_partition_ss.lib", typical = "build/bf_partition/views/bf_partition_tt.lib", fast = "build/bf_partition/views/bf_partition_ff.lib" }
+
+# =============================================================================
+# Simulation models of kit cells
+# =============================================================================
+[sim]
+models = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/ICGx2_ASAP7_75t_R.sv",
+          "tb/models/ICGx3_ASAP7_75t_R.sv", "tb/models/ICGx4_ASAP7_75t_R.sv"]
+
+# =============================================================================
+# Scan added by the flow
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and scan_mode low"
