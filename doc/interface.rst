@@ -762,9 +762,10 @@ ports are listed below. The top drives every core-side input from a register.
    * - ``st_idle``
      - out
      - core_clk
-     - Pipeline empty, no event or reset handshake pending and, while a
-       stop is in force, the read side drained; the top closes the gate only
-       while it is high
+     - Pipeline empty, FIFO empty as seen by the write side, read side not
+       running or draining, and no event or reset handshake pending; it
+       falls one edge after a ``bc_valid`` or ``wl_valid`` is sampled, and the
+       top closes the gate only while it is high
    * - ``dfe_clk``
      - in
      -

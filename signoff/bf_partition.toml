@@ -21,6 +21,13 @@ name = "shift"
 sdc  = ["constraints/bf_partition_shift.sdc"]
 
 # =============================================================================
+# Macros of the top's RTL, which the bench simulates around the partition
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# =============================================================================
 # Simulation models of kit cells
 # =============================================================================
 [sim]
