@@ -1,0 +1,2119 @@
+// ============================================================================
+// bf_top_tb.sv : self-checking testbench of bf_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module bf_top_tb;
+
+  import bf_model_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic          core_clk;
+  logic          core_rst_n;
+  logic [127:0]  s_axis_tdata;
+  logic [3:0]    s_axis_tuser;
+  logic          s_axis_tlast;
+  logic          s_axis_tvalid;
+  wire           s_axis_tready;
+  wire  [3:0]    stat_overflow;
+  wire  [3:0]    stat_underflow;
+  wire  [3:0]    stat_ramp_cut;
+  wire           stat_bad_packet;
+  wire           stat_slot_error;
+  logic          dfe_clk   [4];
+  logic          dfe_rst_n [4];
+  wire  [63:0]   fe_data   [4];
+  wire           fe_valid  [4];
+  logic          scan_clk;
+  logic          scan_en;
+  logic          scan_mode;
+  logic [17:0]   scan_in;
+  wire  [17:0]   scan_out;
+
+  bf_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tuser    (s_axis_tuser),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .stat_overflow   (stat_overflow),
+    .stat_underflow  (stat_underflow),
+    .stat_ramp_cut   (stat_ramp_cut),
+    .stat_bad_packet (stat_bad_packet),
+    .stat_slot_error (stat_slot_error),
+    .dfe_clk0        (dfe_clk[0]),
+    .dfe_clk1        (dfe_clk[1]),
+    .dfe_clk2        (dfe_clk[2]),
+    .dfe_clk3        (dfe_clk[3]),
+    .dfe_rst_n0      (dfe_rst_n[0]),
+    .dfe_rst_n1      (dfe_rst_n[1]),
+    .dfe_rst_n2      (dfe_rst_n[2]),
+    .dfe_rst_n3      (dfe_rst_n[3]),
+    .fe0_data        (fe_data[0]),
+    .fe1_data        (fe_data[1]),
+    .fe2_data        (fe_data[2]),
+    .fe3_data        (fe_data[3]),
+    .fe0_valid       (fe_valid[0]),
+    .fe1_valid       (fe_valid[1]),
+    .fe2_valid       (fe_valid[2]),
+    .fe3_valid       (fe_valid[3]),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  class bench_log;
+    int errors;
+    int printed;
+
+    function void error(string text);
+      errors++;
+      if (printed < 40) begin
+        printed++;
+        $display("ERROR %0.3f ns: %s", $realtime, text);
+      end
+    endfunction
+
+    function void note(string text);
+      $display("NOTE  %0.3f ns: %s", $realtime, text);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Stream source
+  // ==========================================================================
+
+  typedef struct {
+    bit [127:0] data;
+    bit [3:0]   user;
+    bit         last;
+    bit         is_cfg;
+    longint     due;
+    real        nominal;
+    int         id;
+    int         tag;
+    bit         check_late;
+  } beat_t;
+
+  typedef struct {
+    int     first;
+    int     body;
+    int     last;
+    longint first_due;
+    longint body_due;
+  } symbol_ids_t;
+
+  class stream_source;
+    bf_model       m;
+    bench_log      log;
+    beat_t         samp_q [$];
+    beat_t         cfg_q  [$];
+    int            next_sample_id;
+    real           nom_next;
+    real           sample_cycles;
+    longint        now_edge;
+    int            asap_left;
+    int            late_jitter;
+
+    bit [3:0]      sch_act  [SYMBOLS];
+    bit [3:0][5:0] sch_beam [SYMBOLS];
+    wset_t         beam_set [GROUPS][BEAMS];
+
+    function new(bf_model model, bench_log l, real cycles);
+      m             = model;
+      log           = l;
+      sample_cycles = cycles;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Samples
+    // ------------------------------------------------------------------------
+
+    function void stream_at(longint edge_index);
+      nom_next = real'(edge_index);
+    endfunction
+
+    // The nominal rate goes on from the sample accepted at edge_index
+    function void continue_after(longint edge_index);
+      nom_next = real'(edge_index) + sample_cycles;
+    endfunction
+
+    // A source that ran dry starts its nominal timeline afresh
+    function int push_sample(bit [3:0] user);
+      beat_t b;
+      if (samp_q.size() == 0 && nom_next < real'(now_edge + 2))
+        nom_next = real'(now_edge + 2);
+      b.data       = m.random_sample();
+      b.user       = {1'b0, user[2:0]};
+      b.last       = m.rand32();
+      b.is_cfg     = 0;
+      b.nominal    = nom_next;
+      b.id         = next_sample_id++;
+      b.tag        = 0;
+      b.check_late = 1;
+      if (asap_left > 0) begin
+        b.due        = 0;
+        b.check_late = 0;
+        asap_left--;
+      end
+      else
+        b.due = longint'($ceil(nom_next)) + ((late_jitter > 0) ? m.below(late_jitter + 1) : 0);
+      nom_next += sample_cycles;
+      samp_q.push_back(b);
+      return b.id;
+    endfunction
+
+    // Samples from..to-1 of a symbol: symbol start at 0, first body start at
+    // prefix, and now and then a further body start or a slot bit alone
+    function symbol_ids_t push_symbol_part(bit slot, int prefix, int from, int to);
+      symbol_ids_t ids = '{default: -1};
+      for (int j = from; j < to; j++) begin
+        bit [3:0] user = '0;
+        int id;
+        if (j == 0) begin
+          user[0] = 1;
+          user[2] = slot;
+        end
+        if (j == prefix)
+          user[1] = 1;
+        if (j > prefix && m.below(40) == 0)
+          user[1] = 1;
+        if (j > 0 && m.below(40) == 0)
+          user[2] = 1;
+        id = push_sample(user);
+        if (j == 0) begin
+          ids.first     = id;
+          ids.first_due = samp_q[$].due;
+        end
+        if (j == prefix) begin
+          ids.body     = id;
+          ids.body_due = samp_q[$].due;
+        end
+        ids.last = id;
+      end
+      return ids;
+    endfunction
+
+    function symbol_ids_t push_symbol(bit slot, int prefix, int body);
+      return push_symbol_part(slot, prefix, 0, prefix + body);
+    endfunction
+
+    // Moves a queued sample, and those behind it, to a later offer
+    function void set_sample_due(int id, longint due);
+      int i = -1;
+      for (int n = 0; n < samp_q.size(); n++)
+        if (samp_q[n].id == id)
+          i = n;
+      if (i < 0) begin
+        log.error($sformatf("bench: sample %0d already offered", id));
+        return;
+      end
+      samp_q[i].due = due;
+      for (int n = i + 1; n < samp_q.size(); n++)
+        if (samp_q[n].due < due)
+          samp_q[n].due = due;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    function void push_cfg(bit [127:0] d, bit last, longint not_before = 0, int tag = 0);
+      beat_t b;
+      b.data       = d;
+      b.user       = {1'b1, 3'(m.rand32())};
+      b.last       = last;
+      b.is_cfg     = 1;
+      b.due        = not_before;
+      b.nominal    = 0.0;
+      b.id         = -1;
+      b.tag        = tag;
+      b.check_late = 0;
+      cfg_q.push_back(b);
+    endfunction
+
+    function void write_beam(int g, int b, wset_t w, longint not_before = 0, int tag = 0);
+      beam_set[g][b] = w;
+      push_cfg(m.reserved_noise(m.weight_header(g, b), 1), 0, not_before);
+      for (int a = 0; a < 4; a++)
+        push_cfg(m.reserved_noise(m.weight_payload(w, a), 4), a == 3, not_before, (a == 3) ? tag : 0);
+    endfunction
+
+    function void write_random_beams(int count);
+      for (int g = 0; g < GROUPS; g++)
+        for (int b = 0; b < count; b++)
+          write_beam(g, b, m.random_set());
+    endfunction
+
+    function void schedule(int s, bit [3:0] act, bit [3:0][5:0] beam, longint not_before = 0);
+      push_cfg(m.reserved_noise(m.schedule_header(s, act, beam), 2), 1, not_before);
+    endfunction
+
+    function void control(bit write_step, int step, bit clear, bit [15:0] mask,
+                          longint not_before = 0, int tag = 0);
+      push_cfg(m.reserved_noise(m.control_header(write_step, step, clear, mask), 3), 1, not_before, tag);
+    endfunction
+
+    function void write_schedule(longint not_before = 0);
+      for (int s = 0; s < SYMBOLS; s++)
+        schedule(s, sch_act[s], sch_beam[s], not_before);
+    endfunction
+
+    // Every entry inactive
+    function void stop_schedule(longint not_before = 0);
+      bit [3:0][5:0] beam = '0;
+      for (int s = 0; s < SYMBOLS; s++)
+        schedule(s, 4'h0, beam, not_before);
+    endfunction
+
+    // Groups in mask active in entries first..last, beam = entry
+    function void plan_all_active(int first, int last, bit [3:0] mask = 4'hF);
+      for (int s = 0; s < SYMBOLS; s++) begin
+        sch_act[s] = (s >= first && s <= last) ? mask : 4'h0;
+        for (int g = 0; g < GROUPS; g++)
+          sch_beam[s][g] = 6'(s);
+      end
+    endfunction
+
+    // Well-formed packets that keep every scheduled beam written
+    function void random_packet(int beams);
+      int c = m.below(10);
+      if (c < 4)
+        write_beam(m.below(GROUPS), m.below(beams), m.random_set());
+      else if (c < 8) begin
+        int s = m.below(SYMBOLS);
+        for (int g = 0; g < GROUPS; g++)
+          sch_beam[s][g] = 6'(m.below(beams));
+        schedule(s, sch_act[s], sch_beam[s]);
+      end
+      else
+        control(1, m.range(1, 2), m.below(2), 16'(m.below(2)) << 14);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Front-end checker of one group
+  // ==========================================================================
+
+  typedef struct {
+    int         id;
+    int         period;
+    longint     wtime;
+    bit [127:0] y;
+  } exp_t;
+
+  class fe_checker;
+    int          g;
+    bf_model     m;
+    bench_log    log;
+    longint      resume_ps;
+    bit          judge;
+    int          skip;
+
+    exp_t        exp_q [$];
+    bit          in_run;
+    int          beat_no;
+    exp_t        cur;
+    int          run_period;
+    bit [63:0]   last_data;
+    bit          hold_exempt = 1;
+    longint      out_ps [$];
+
+    bit          core_flush;
+    int          core_flush_edges;
+    bit          dres_low;
+    bit          dres_pending;
+    int          dres_edges;
+    longint      dres_rise_ps;
+    bit          after_dres;
+
+    longint      restart_latency [$];
+    longint      underflow_ps [$];
+    longint      overflow_ps  [$];
+    int          runs_started;
+    int          underflows_seen;
+    int          drops_seen;
+    int          reset_losses;
+    int          tail_discards;
+    int          samples_checked;
+    int          dres_restarts;
+
+    function new(int group, bf_model model, bench_log l, longint resume);
+      g         = group;
+      m         = model;
+      log       = l;
+      resume_ps = resume;
+    endfunction
+
+    function void push_expected(exp_t e);
+      exp_q.push_back(e);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    function void core_reset_fall();
+      underflow_ps.delete();
+      overflow_ps.delete();
+      if (judge) begin
+        core_flush       = 1;
+        core_flush_edges = 0;
+      end
+      hold_exempt = 1;
+    endfunction
+
+    function void dfe_reset_fall();
+      judge        = 1;
+      dres_low     = 1;
+      dres_pending = 1;
+      dres_edges   = 0;
+      hold_exempt  = 1;
+    endfunction
+
+    function void dfe_reset_rise(longint t);
+      dres_low     = 0;
+      dres_rise_ps = t;
+      after_dres   = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Matching
+    // ------------------------------------------------------------------------
+
+    // Picks the sample that beat-0 data d must be, skipping only the losses
+    // that the specification allows at time t
+    function bit next_expected(bit [63:0] d, longint t, bit run_start, output exp_t s);
+      forever begin
+        exp_t h;
+        int occupancy;
+        if (exp_q.size() == 0) begin
+          log.error($sformatf("group %0d: output beat %016h with no sample expected", g, d));
+          return 0;
+        end
+        h = exp_q[0];
+
+        // Losses of a front-end reset
+        if (dres_pending && !dres_low) begin
+          if (h.wtime <= dres_rise_ps) begin
+            void'(exp_q.pop_front());
+            reset_losses++;
+            continue;
+          end
+          if (h.wtime <= dres_rise_ps + resume_ps && d != h.y[63:0]) begin
+            void'(exp_q.pop_front());
+            reset_losses++;
+            continue;
+          end
+          dres_pending = 0;
+        end
+
+        // Entries below the threshold when the stop came
+        if (run_start && m.period_ended(g, h.period) && d != h.y[63:0]) begin
+          int n = 0;
+          while (n < exp_q.size() && exp_q[n].period == h.period)
+            n++;
+          if (n <= 4) begin
+            for (int i = 0; i < n; i++)
+              void'(exp_q.pop_front());
+            tail_discards += n;
+            continue;
+          end
+        end
+
+        // Overflow: the write side may drop only near a full FIFO
+        occupancy = 0;
+        foreach (out_ps[i])
+          if (out_ps[i] >= h.wtime)
+            occupancy++;
+        if (occupancy >= 18 || (occupancy >= 14 && d != h.y[63:0])) begin
+          void'(exp_q.pop_front());
+          drops_seen++;
+          m.flag_overflow(g);
+          overflow_ps.push_back(h.wtime);
+          continue;
+        end
+
+        if (h.wtime >= t)
+          log.error($sformatf("group %0d: sample %0d leaves before its FIFO write", g, h.id));
+        s = exp_q.pop_front();
+        return 1;
+      end
+    endfunction
+
+    function void beat(bit [63:0] d, longint t);
+      exp_t s;
+      bit run_start = !in_run;
+
+      if (run_start) begin
+        in_run  = 1;
+        beat_no = 0;
+        runs_started++;
+      end
+
+      if (beat_no == 0) begin
+        if (!next_expected(d, t, run_start, s)) begin
+          s.id     = -1;
+          s.y      = '0;
+          s.period = -1;
+        end
+        else if (d != s.y[63:0])
+          log.error($sformatf("group %0d sample %0d beat 0: got %016h expected %016h",
+                              g, s.id, d, s.y[63:0]));
+        if (run_start) begin
+          run_period = s.period;
+          if (after_dres) begin
+            dres_restarts++;
+            after_dres = 0;
+          end
+          if (s.id >= 0) begin
+            if (exp_q.size() < 3 || exp_q[2].wtime >= t || exp_q[2].period != s.period)
+              log.error($sformatf("group %0d: run started with fewer than 4 entries written", g));
+            else
+              restart_latency.push_back(t - exp_q[2].wtime);
+          end
+        end
+        else if (s.period != run_period)
+          log.error($sformatf("group %0d: one run carries samples of two active periods", g));
+        out_ps.push_back(t);
+        while (out_ps.size() > 0 && out_ps[0] < t - 400000)
+          void'(out_ps.pop_front());
+        cur     = s;
+        beat_no = 1;
+      end
+      else begin
+        if (cur.id >= 0 && d != cur.y[127:64])
+          log.error($sformatf("group %0d sample %0d beat 1: got %016h expected %016h",
+                              g, cur.id, d, cur.y[127:64]));
+        samples_checked++;
+        beat_no = 0;
+      end
+      last_data   = d;
+      hold_exempt = 0;
+    endfunction
+
+    function void idle(bit [63:0] d, bit core_in_reset, longint last_edge_ps);
+      bit reset_related = dres_low || core_flush || core_in_reset;
+      if (in_run) begin
+        if (beat_no == 1 && !reset_related)
+          log.error($sformatf("group %0d: output stopped after beat 0 of sample %0d", g, cur.id));
+        if (beat_no == 0 && !reset_related)
+          if ((exp_q.size() > 0 && exp_q[0].period == run_period) || !m.period_ended(g, run_period)) begin
+            underflows_seen++;
+            m.flag_underflow(g);
+            underflow_ps.push_back(last_edge_ps);
+          end
+        in_run  = 0;
+        beat_no = 0;
+      end
+      if (!hold_exempt && d != last_data)
+        log.error($sformatf("group %0d: fe_data changed while fe_valid was low", g));
+      last_data = d;
+    endfunction
+
+    // Just before each rising edge of dfe_clk<g>
+    function void pre_edge(bit v, bit [63:0] d, longint t, bit core_in_reset);
+      if (judge && skip > 0) begin
+        skip--;
+        last_data = d;
+      end
+      else if (judge) begin
+        if (dres_low && dres_edges >= 1 && v)
+          log.error($sformatf("fe%0d_valid high after the first dfe_clk edge of its reset", g));
+        if (core_flush && core_flush_edges >= 3 && v)
+          log.error($sformatf("fe%0d_valid still high 3 dfe_clk cycles after core reset", g));
+        if (core_flush && (!v || core_flush_edges >= 3)) begin
+          reset_losses += exp_q.size();
+          exp_q.delete();
+          core_flush = 0;
+        end
+        if (v)
+          beat(d, t);
+        else
+          idle(d, core_in_reset, t);
+      end
+      if (dres_low)
+        dres_edges++;
+      if (core_flush)
+        core_flush_edges++;
+    endfunction
+
+    // Entries left at the end: only a tail below the threshold may stay
+    function void finish();
+      int left = exp_q.size();
+      if (left > 0) begin
+        int  p    = exp_q[0].period;
+        bit  same = 1;
+        foreach (exp_q[i])
+          if (exp_q[i].period != p)
+            same = 0;
+        if (same && left <= 4 && m.period_ended(g, p))
+          tail_discards += left;
+        else
+          log.error($sformatf("group %0d: %0d expected samples never left, first %0d",
+                              g, left, exp_q[0].id));
+      end
+      log.note($sformatf("group %0d: %0d samples checked, %0d runs, %0d underflows, %0d drops, %0d reset losses, %0d left below threshold",
+                         g, samples_checked, runs_started, underflows_seen, drops_seen,
+                         reset_losses, tail_discards));
+      if (samples_checked == 0)
+        log.error($sformatf("group %0d: no output sample checked", g));
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string         test_name;
+  int unsigned   seed;
+  real           period_ns;
+  longint        period_fs;
+  longint        dfe_period_fs = 4069010;
+  longint        core_t0_ps    = 1000;
+  longint        dfe_t0_ps [4];
+
+  bench_log      log;
+  bf_model       m;
+  stream_source  src;
+  fe_checker     chk [4];
+
+  // ==========================================================================
+  // Time base
+  // ==========================================================================
+
+  // $realtime is copied to a real first: inside an expression this
+  // simulator reads it as integer time.
+  function automatic longint now_ps();
+    real t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_ps(longint k);
+    return core_t0_ps + (k * period_fs + 500) / 1000;
+  endfunction
+
+  function automatic longint dfe_edge_ps(int g, longint m);
+    return dfe_t0_ps[g] + (m * dfe_period_fs + 500) / 1000;
+  endfunction
+
+  task automatic wait_until_ps(longint t);
+    longint n = now_ps();
+    if (t > n)
+      #((t - n) / 1000.0);
+  endtask
+
+  // Moves an asynchronous edge off every clock edge
+  function automatic longint clear_of_edges(longint t);
+    for (int pass = 0; pass < 8; pass++) begin
+      bit hit = 0;
+      longint k = (t - core_t0_ps) * 1000 / period_fs;
+      for (longint c = k - 1; c <= k + 1; c++)
+        if (core_edge_ps(c) == t || core_edge_ps(c) + period_fs / 2000 == t)
+          hit = 1;
+      for (int g = 0; g < 4; g++) begin
+        longint n = (t - dfe_t0_ps[g]) * 1000 / dfe_period_fs;
+        for (longint c = n - 1; c <= n + 1; c++)
+          if (dfe_edge_ps(g, c) == t || dfe_edge_ps(g, c) + dfe_period_fs / 2000 == t)
+            hit = 1;
+      end
+      if (!hit)
+        break;
+      t = t + 3;
+    end
+    return t;
+  endfunction
+
+  task automatic bench_abort(string text);
+    log.error(text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  beat_t   bus;
+  bit      bus_busy;
+  bit      bus_stale;
+  longint  bus_since;
+
+  longint  cyc = -1;
+  int      last_acc_id = -1;
+  longint  last_acc_edge;
+  longint  samp_edge [int];
+  longint  cfg_edge  [int];
+  int      cfg_accepted;
+  int      cfg_held;
+  int      idle_cycles;
+  int      samp_accepted;
+  int      worst_lateness;
+  longint  burst_edges [$];
+  int      burst_ids_from = -1;
+  int      burst_ids_to   = -1;
+
+  bit      feeder_on;
+  int      feeder_symbol;
+
+  bit      judge_core;
+  bit      core_in_reset;
+  int      core_reset_edges;
+  longint  rise_first_edge;
+  bit      tready_up;
+  longint  last_samp_edge  = -100;
+  longint  busy_until      = -100;
+  longint  stall_from      = -100;
+  longint  stall_to        = -100;
+  longint  last_clear_edge = -100;
+  bit [15:0]          last_clear_mask;
+  bit [STAT_BITS-1:0] prev_stat;
+
+  // Status bits that must be set by a deadline (section 9 bounds)
+  typedef struct { int bit_index; longint deadline_ps; } due_bit_t;
+  due_bit_t due_bits [$];
+  longint   clear_ps [STAT_BITS];
+
+  function automatic void expect_bit_by(int b, longint deadline_ps);
+    due_bit_t d;
+    d.bit_index   = b;
+    d.deadline_ps = deadline_ps;
+    due_bits.push_back(d);
+  endfunction
+
+  // Bursts in progress are lost by a core reset
+  typedef struct { int g; int b; longint accepted; } burst_t;
+  burst_t  recent_bursts [$];
+
+  function automatic bit [STAT_BITS-1:0] dut_stat();
+    return {stat_slot_error, stat_bad_packet, stat_ramp_cut, stat_underflow, stat_overflow};
+  endfunction
+
+  // Idle bus noise has its own generator, so the stimulus does not depend on
+  // how many idle cycles the design causes.
+  longint unsigned noise_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state;
+  endfunction
+
+  function automatic void drive_bus();
+    if (bus_busy) begin
+      s_axis_tvalid = 1;
+      s_axis_tdata  = bus.data;
+      s_axis_tuser  = bus.user;
+      s_axis_tlast  = bus.last;
+    end
+    else begin
+      s_axis_tvalid = 0;
+      s_axis_tdata  = {noise(), noise()};
+      s_axis_tuser  = 4'(noise());
+      s_axis_tlast  = 1'(noise());
+    end
+  endfunction
+
+  // Offer for edge k: a held beat stays, a due sample comes first
+  function automatic void core_drive(longint k);
+    if (!bus_busy) begin
+      if (src.samp_q.size() > 0 && src.samp_q[0].due <= k) begin
+        bus       = src.samp_q.pop_front();
+        bus_busy  = 1;
+        bus_since = k;
+      end
+      else if (src.cfg_q.size() > 0 && src.cfg_q[0].due <= k) begin
+        bus       = src.cfg_q.pop_front();
+        bus_busy  = 1;
+        bus_since = k;
+      end
+    end
+    if (!bus_busy)
+      idle_cycles++;
+    drive_bus();
+  endfunction
+
+  function automatic void accept_sample(longint k);
+    sample_result_t r = m.sample_beat(bus.data, bus.user);
+    real lateness = real'(k) - bus.nominal;
+    last_samp_edge    = k;
+    last_acc_id       = bus.id;
+    last_acc_edge     = k;
+    samp_edge[bus.id] = k;
+    samp_accepted++;
+    if (bus.check_late) begin
+      if (lateness > 24.0)
+        log.error($sformatf("sample %0d accepted %0.2f cycles after its nominal time", bus.id, lateness));
+      if (int'(lateness) > worst_lateness)
+        worst_lateness = int'(lateness);
+    end
+    if (bus.id >= burst_ids_from && bus.id <= burst_ids_to)
+      burst_edges.push_back(k);
+    if (r.slot_error) begin
+      log.note($sformatf("slot timing error expected at sample %0d", bus.id));
+      expect_bit_by(STAT_SLOT, core_edge_ps(k + 16));
+    end
+    for (int g = 0; g < 4; g++)
+      if (r.ramp_cut[g])
+        expect_bit_by(STAT_RAMP_CUT + g, core_edge_ps(k + 18 + 16));
+    for (int g = 0; g < 4; g++)
+      if (r.active[g]) begin
+        exp_t e;
+        e.id     = bus.id;
+        e.period = int'(r.period[g]);
+        e.wtime  = core_edge_ps(k + 18);
+        e.y      = r.y[g];
+        chk[g].push_expected(e);
+      end
+  endfunction
+
+  function automatic void accept_config(longint k);
+    config_result_t c = m.config_beat(bus.data, bus.last);
+    cfg_accepted++;
+    if (k > bus_since)
+      cfg_held++;
+    if (c.set_payload && k <= busy_until) begin
+      stall_from = k + 1;
+      stall_to   = busy_until + 1;
+    end
+    if (c.set_written) begin
+      burst_t bt;
+      busy_until  = k + 14;
+      bt.g        = c.set_group;
+      bt.b        = c.set_beam;
+      bt.accepted = k;
+      recent_bursts.push_back(bt);
+      while (recent_bursts.size() > 8)
+        void'(recent_bursts.pop_front());
+    end
+    if (c.bad_packet && bus.last)
+      expect_bit_by(STAT_BAD, core_edge_ps(k + 16));
+    if (c.clear) begin
+      last_clear_edge = k;
+      last_clear_mask = c.clear_mask;
+      for (int b = 0; b < STAT_BITS; b++)
+        if (c.clear_mask[b])
+          clear_ps[b] = core_edge_ps(k);
+      for (int i = due_bits.size() - 1; i >= 0; i--)
+        if (c.clear_mask[due_bits[i].bit_index])
+          due_bits.delete(i);
+    end
+    if (bus.tag != 0)
+      cfg_edge[bus.tag] = k;
+  endfunction
+
+  // Just before rising edge k of core_clk
+  function automatic void core_pre_edge(longint k);
+    bit tready = s_axis_tready;
+    bit [STAT_BITS-1:0] st = dut_stat();
+
+    if (judge_core) begin
+      if (!core_rst_n) begin
+        if (tready)
+          log.error("s_axis_tready high during core reset");
+        if (core_reset_edges >= 1 && st != 0)
+          log.error($sformatf("status %04h not zero during core reset", st));
+      end
+      else begin
+        bit must_low = (k - last_samp_edge >= 1) && (k - last_samp_edge <= 7);
+        bit may_low  = must_low || (k >= stall_from && k <= stall_to) ||
+                       (!tready_up && k <= rise_first_edge + 3);
+        if (must_low && tready)
+          log.error($sformatf("s_axis_tready high %0d cycles after an accepted sample", k - last_samp_edge));
+        if (!may_low && !tready)
+          log.error("s_axis_tready low with no rule to hold it low");
+        if (tready)
+          tready_up = 1;
+        for (int b = 0; b < STAT_BITS; b++)
+          if (prev_stat[b] && !st[b] && !(last_clear_mask[b] && k - last_clear_edge <= 24))
+            log.error($sformatf("status bit %0d fell without a clear", b));
+        for (int g = 0; g < 4; g++) begin
+          while (chk[g].underflow_ps.size() > 0) begin
+            longint t = chk[g].underflow_ps.pop_front();
+            if (t > clear_ps[STAT_UNDERFLOW + g])
+              expect_bit_by(STAT_UNDERFLOW + g, t + (6 * dfe_period_fs + 4 * period_fs) / 1000);
+          end
+          while (chk[g].overflow_ps.size() > 0) begin
+            longint t = chk[g].overflow_ps.pop_front();
+            if (t > clear_ps[STAT_OVERFLOW + g])
+              expect_bit_by(STAT_OVERFLOW + g, t + (16 * period_fs) / 1000);
+          end
+        end
+        for (int i = due_bits.size() - 1; i >= 0; i--)
+          if (due_bits[i].deadline_ps < core_edge_ps(k)) begin
+            if (!st[due_bits[i].bit_index])
+              log.error($sformatf("status bit %0d not set within its bound", due_bits[i].bit_index));
+            due_bits.delete(i);
+          end
+      end
+    end
+    prev_stat = st;
+
+    if (core_rst_n && s_axis_tvalid && tready && bus_busy) begin
+      if (bus.is_cfg)
+        accept_config(k);
+      else
+        accept_sample(k);
+      bus_busy = 0;
+    end
+    if (!core_rst_n)
+      core_reset_edges++;
+  endfunction
+
+  initial begin : core_clock
+    core_clk = 0;
+    wait (period_fs > 0);
+    for (longint k = 0; ; k++) begin
+      wait_until_ps(core_edge_ps(k));
+      core_pre_edge(k);
+      core_clk = 1;
+      cyc = k;
+      src.now_edge = k;
+      wait_until_ps(core_edge_ps(k) + period_fs / 2000);
+      core_clk = 0;
+      core_drive(k + 1);
+    end
+  end
+
+  // ==========================================================================
+  // Front-end clocks
+  // ==========================================================================
+
+  task automatic dfe_clock(int g);
+    dfe_clk[g] = 0;
+    wait (period_fs > 0);
+    for (longint n = 0; ; n++) begin
+      wait_until_ps(dfe_edge_ps(g, n));
+      chk[g].pre_edge(fe_valid[g], fe_data[g], now_ps(), !core_rst_n);
+      dfe_clk[g] = 1;
+      wait_until_ps(dfe_edge_ps(g, n) + dfe_period_fs / 2000);
+      dfe_clk[g] = 0;
+    end
+  endtask
+
+  initial begin : dfe_clocks
+    fork
+      dfe_clock(0);
+      dfe_clock(1);
+      dfe_clock(2);
+      dfe_clock(3);
+    join_none
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_fall();
+    core_rst_n = 0;
+    m.core_reset();
+    foreach (recent_bursts[i])
+      if (cyc - recent_bursts[i].accepted <= 20)
+        m.forget_beam(recent_bursts[i].g, recent_bursts[i].b);
+    recent_bursts.delete();
+    due_bits.delete();
+    src.samp_q.delete();
+    src.cfg_q.delete();
+    feeder_symbol    = 0;
+    bus_stale        = bus_busy;
+    judge_core       = 1;
+    core_in_reset    = 1;
+    core_reset_edges = 0;
+    tready_up        = 0;
+    last_samp_edge   = -100;
+    busy_until       = -100;
+    stall_to         = -100;
+    for (int g = 0; g < 4; g++)
+      chk[g].core_reset_fall();
+  endfunction
+
+  task automatic core_reset_fall_now();
+    core_reset_fall();
+    #0.010;
+    if (s_axis_tready)
+      log.error("s_axis_tready did not fall with core_rst_n");
+  endtask
+
+  // A beat held on the bus since before the reset is dropped, so that the
+  // next queued beat is offered from the first cycle after the rise.
+  function automatic void core_reset_rise();
+    core_rst_n      = 1;
+    core_in_reset   = 0;
+    rise_first_edge = cyc + 1;
+    if (bus_stale)
+      bus_busy = 0;
+    bus_stale = 0;
+    core_drive(cyc + 1);
+    src.stream_at(cyc + 24);
+  endfunction
+
+  function automatic void dfe_reset_fall(int g);
+    dfe_rst_n[g] = 0;
+    chk[g].dfe_reset_fall();
+  endfunction
+
+  function automatic void dfe_reset_rise(int g);
+    dfe_rst_n[g] = 1;
+    chk[g].dfe_reset_rise(now_ps());
+  endfunction
+
+  task automatic wait_cfg(int tag);
+    longint limit = cyc + 4000;
+    while (!cfg_edge.exists(tag)) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort($sformatf("timeout waiting for configuration beat %0d", tag));
+    end
+  endtask
+
+  // Core reset of the given length in core cycles. A control write waits
+  // on the stream so that the first cycle after the rise carries a beat.
+  int post_reset_step = 18;
+  int access_tag      = 9000;
+
+  task automatic core_reset_pulse(longint fall_ps, int cycles);
+    longint rise_ps;
+    fall_ps = clear_of_edges(fall_ps);
+    wait_until_ps(fall_ps);
+    core_reset_fall_now();
+    rise_ps = clear_of_edges(fall_ps + (longint'(cycles) * period_fs) / 1000 + 20);
+    access_tag++;
+    src.control(1, post_reset_step, 0, 16'h0, 0, access_tag);
+    wait_until_ps(rise_ps);
+    core_reset_rise();
+    wait_cfg(access_tag);
+    if (cfg_edge[access_tag] > rise_first_edge + 4)
+      log.error("first beat after core reset accepted after the fourth edge");
+  endtask
+
+  task automatic dfe_reset_pulse(int g, longint fall_ps, int cycles);
+    longint rise_ps;
+    fall_ps = clear_of_edges(fall_ps);
+    wait_until_ps(fall_ps);
+    dfe_reset_fall(g);
+    rise_ps = clear_of_edges(fall_ps + (longint'(cycles) * dfe_period_fs) / 1000 + 20);
+    wait_until_ps(rise_ps);
+    dfe_reset_rise(g);
+  endtask
+
+  // All resets together from power-up, each held for its given length
+  task automatic power_on(int core_cycles, int dfe_cycles);
+    longint start = clear_of_edges(200);
+    longint core_rise;
+    longint dfe_rise;
+    wait_until_ps(start);
+    core_reset_fall();
+    for (int g = 0; g < 4; g++) begin
+      dfe_reset_fall(g);
+      chk[g].skip = 1;
+    end
+    #0.010;
+    if (s_axis_tready)
+      log.error("s_axis_tready did not fall with core_rst_n");
+    core_rise = clear_of_edges(start + (longint'(core_cycles) * period_fs) / 1000 + 20);
+    dfe_rise  = clear_of_edges(start + (longint'(dfe_cycles) * dfe_period_fs) / 1000 + 20);
+    if (core_rise < dfe_rise) begin
+      wait_until_ps(core_rise);
+      core_reset_rise();
+      wait_until_ps(dfe_rise);
+      for (int g = 0; g < 4; g++)
+        dfe_reset_rise(g);
+    end
+    else begin
+      wait_until_ps(dfe_rise);
+      for (int g = 0; g < 4; g++)
+        dfe_reset_rise(g);
+      wait_until_ps(core_rise);
+      core_reset_rise();
+    end
+  endtask
+
+  // ==========================================================================
+  // Waiting and checking
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_accepted(int id);
+    longint limit = cyc + 4000;
+    foreach (src.samp_q[i])
+      if (src.samp_q[i].id == id && src.samp_q[i].due + 4000 > limit)
+        limit = src.samp_q[i].due + 4000;
+    while (last_acc_id < id) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort($sformatf("timeout waiting for sample %0d", id));
+    end
+  endtask
+
+  // Waits for n more samples to be accepted
+  task automatic wait_samples(int n);
+    int target = samp_accepted + n;
+    longint limit = cyc + 20 * n + 4000;
+    while (samp_accepted < target) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort($sformatf("timeout waiting for %0d samples", n));
+    end
+  endtask
+
+  task automatic wait_source_empty();
+    longint limit = cyc + 200000;
+    while (src.samp_q.size() > 0 || src.cfg_q.size() > 0 || bus_busy) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort("timeout waiting for the stream to drain");
+    end
+  endtask
+
+  task automatic settle(int ns);
+    wait_until_ps(now_ps() + longint'(ns) * 1000);
+  endtask
+
+  function automatic string stat_text(bit [STAT_BITS-1:0] s);
+    return $sformatf("slot %b bad %b cut %04b under %04b over %04b",
+                     s[13], s[12], s[11:8], s[7:4], s[3:0]);
+  endfunction
+
+  function automatic void check_status(string where);
+    bit [STAT_BITS-1:0] st = dut_stat();
+    if (st != m.exp_stat)
+      log.error($sformatf("%s: status %s, expected %s", where, stat_text(st), stat_text(m.exp_stat)));
+    else
+      log.note($sformatf("%s: status %s", where, stat_text(st)));
+  endfunction
+
+  task automatic program_and_wait(int step);
+    src.control(1, step, 0, 16'h0);
+    src.write_schedule();
+    wait_source_empty();
+  endtask
+
+  // Symbol index after every sample offered so far, -1 while timing is
+  // invalid
+  function automatic int index_after_queue();
+    bit valid = m.timing_valid;
+    int index = m.sym_index;
+    for (int i = -1; i < src.samp_q.size(); i++) begin
+      bit [3:0] user;
+      if (i < 0 && !(bus_busy && !bus.is_cfg))
+        continue;
+      user = (i < 0) ? bus.user : src.samp_q[i].user;
+      if (user[0]) begin
+        if (user[2]) begin
+          valid = 1;
+          index = 0;
+        end
+        else if (valid && index == 13)
+          valid = 0;
+        else if (valid)
+          index++;
+      end
+    end
+    return valid ? index : -1;
+  endfunction
+
+  // Ends the stream: the schedule turns idle during one more symbol, so the
+  // symbol after it is idle for every group and each output stops normally.
+  task automatic finish_stream();
+    symbol_ids_t last;
+    symbol_ids_t ids;
+    int index = index_after_queue();
+    last = src.push_symbol(index == 13, 24, 16);
+    src.stop_schedule(last.first_due);
+    ids = src.push_symbol(index == 12, 16, 24);
+    wait_source_empty();
+    settle(1000);
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+
+  // Keeps symbols queued; a slot starts whenever feeder_symbol wraps to 0
+  task automatic feeder();
+    symbol_ids_t ids;
+    while (feeder_on) begin
+      if (core_rst_n && src.samp_q.size() < 48) begin
+        ids = src.push_symbol(feeder_symbol == 0, 16, 24);
+        feeder_symbol = (feeder_symbol + 1) % SYMBOLS;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Keeps well-formed configuration beats queued
+  bit filler_on;
+
+  task automatic filler(int beams);
+    while (filler_on) begin
+      if (src.cfg_q.size() < 6)
+        src.random_packet(beams);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    symbol_ids_t ids;
+    real msps;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(1, 7);
+    program_and_wait(2);
+
+    // Opening burst of 96 samples offered back to back, the source running
+    // ahead of the nominal rate from then on
+    src.stream_at(cyc + 20);
+    burst_ids_from = src.next_sample_id;
+    burst_ids_to   = src.next_sample_id + 95;
+    src.asap_left  = 96;
+    ids = src.push_symbol(1, 4, 12);
+    ids = src.push_symbol_part(0, 40, 0, 80);
+    wait_accepted(burst_ids_to);
+    src.continue_after(last_acc_edge);
+
+    // Then 122.88 MSps, every group active and ramping
+    ids = src.push_symbol_part(0, 40, 80, 400);
+    for (int s = 2; s <= 7; s++)
+      ids = src.push_symbol(0, 40, 360);
+
+    if (burst_edges.size() != 96)
+      log.error($sformatf("burst: %0d of 96 samples recorded", burst_edges.size()));
+    else begin
+      msps = 95.0 * 1000.0 / (real'(burst_edges[95] - burst_edges[0]) * period_ns);
+      $display("FIGURE msps_per_antenna %0.2f", msps);
+    end
+
+    finish_stream();
+    check_status("end of workload");
+    for (int g = 0; g < 4; g++)
+      if (chk[g].drops_seen != 0 || chk[g].underflows_seen != 0)
+        log.error($sformatf("group %0d: drops or underflows in the workload", g));
+  endtask
+
+  // ==========================================================================
+  // Test: ramp (R1, R15)
+  // ==========================================================================
+
+  task automatic test_ramp();
+    symbol_ids_t ids;
+    symbol_ids_t ids5;
+
+    power_on(40, 10);
+
+    // A different beam in every symbol, each a near copy of the one before
+    for (int g = 0; g < 4; g++) begin
+      src.write_beam(g, 1, m.random_set());
+      for (int b = 2; b <= 7; b++)
+        src.write_beam(g, b, m.derived_set(src.beam_set[g][b-1]));
+    end
+    src.plan_all_active(1, 7);
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 8, 16);
+
+    // ramp_step 1: full ramps, the first from the reset set
+    ids = src.push_symbol(0, 20, 30);
+    ids = src.push_symbol(0, 20, 30);
+    src.control(1, 18, 0, 16'h0, ids.first_due + 60);
+
+    // ramp_step 18: a full ramp, then a body start at step 16 before sample 288
+    ids = src.push_symbol(0, 288, 30);
+    ids = src.push_symbol(0, 272, 30);
+
+    // ramp_step 22 written in the cycle before the symbol start
+    ids5 = src.push_symbol(0, 352, 30);
+    src.set_sample_due(ids5.first, ids5.first_due + 2);
+    src.control(1, 22, 0, 16'h0, ids5.first_due + 1, 1);
+
+    // Cut at step 5, then an empty prefix cut at once
+    ids = src.push_symbol(0, 100, 30);
+    src.control(1, 1, 0, 16'h0, ids.first_due + 60);
+    ids = src.push_symbol(0, 0, 30);
+
+    wait_accepted(ids5.first);
+    if (!cfg_edge.exists(1) || cfg_edge[1] != samp_edge[ids5.first] - 1)
+      log.error("ramp_step write was not accepted in the cycle before the symbol start");
+
+    finish_stream();
+    check_status("end of ramp");
+    if (m.cov_ramp_tie == 0)
+      log.error("no ramp step with D = -1 at k = 8");
+    if (m.cov_saturated == 0)
+      log.error("no saturated output");
+    if (m.cov_cut_ramps < 8)
+      log.error("fewer cut ramps than planned");
+    log.note($sformatf("ramp samples %0d, full ramps %0d, cut ramps %0d, ties D=-1 k=8 %0d, saturated %0d, rounding ties %0d",
+                   m.cov_ramp_samples, m.cov_full_ramps, m.cov_cut_ramps, m.cov_ramp_tie, m.cov_saturated, m.cov_round_tie));
+  endtask
+
+  // ==========================================================================
+  // Test: active and inactive patterns (R2)
+  // ==========================================================================
+
+  task automatic test_pattern();
+    symbol_ids_t ids [SYMBOLS];
+    bit [13:0] pattern [4];
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+
+    // Entries 1 to 9: g0 A I A A I I A I A, g1 A I I A A I I I A,
+    // g2 A in 1 to 8, g3 I A I I A I A I
+    pattern[0] = 14'b00000101001101 << 1;
+    pattern[1] = 14'b00000100011001 << 1;
+    pattern[2] = 14'b00000011111111 << 1;
+    pattern[3] = 14'b00000001010010 << 1;
+    for (int s = 0; s < SYMBOLS; s++)
+      for (int g = 0; g < 4; g++) begin
+        src.sch_act[s][g]  = pattern[g][s];
+        src.sch_beam[s][g] = 6'((s + 3 * g) % 16);
+      end
+    post_reset_step = 1;
+    program_and_wait(1);
+
+    // Slot 1, with a front-end reset of group 0 in its inactive symbol 2
+    src.stream_at(cyc + 20);
+    for (int s = 0; s < SYMBOLS; s++)
+      ids[s] = src.push_symbol(s == 0, 16, 24);
+    wait_accepted(ids[2].first + 20);
+    if (m.active[0])
+      log.error("bench: group 0 expected inactive in symbol 2");
+    dfe_reset_pulse(0, now_ps() + 700, 10);
+    wait_source_empty();
+
+    // Slot 2, core reset in symbol 6 while groups 1 and 3 are inactive
+    for (int s = 0; s <= 6; s++)
+      ids[s] = src.push_symbol(s == 0, 16, 24);
+    wait_accepted(ids[6].first + 20);
+    if (m.active[1] || m.active[3])
+      log.error("bench: groups 1 and 3 expected inactive in symbol 6");
+    core_reset_pulse(now_ps() + 300, 36);
+    src.write_schedule();
+
+    // The rest of slot 2 is ignored, slot 3 brings the groups back
+    src.stream_at(cyc + 30);
+    for (int s = 7; s < SYMBOLS; s++)
+      ids[s] = src.push_symbol(0, 16, 24);
+    for (int s = 0; s <= 8; s++)
+      ids[s] = src.push_symbol(s == 0, 16, 24);
+    finish_stream();
+    check_status("end of pattern");
+  endtask
+
+  // ==========================================================================
+  // Test: weight-set write against a load (R3)
+  // ==========================================================================
+
+  task automatic test_loadwrite();
+    symbol_ids_t ids [17];
+    symbol_ids_t first;
+    int offset [17];
+    int early = 0;
+    int late  = 0;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(0, 13);
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    first = src.push_symbol(1, 16, 24);
+
+    // Point i writes the beam that the body start of its symbol loads, with
+    // the last beat offered from 8 cycles before to 8 after that sample
+    for (int i = 0; i < 17; i++) begin
+      int index = (i + 1) % SYMBOLS;
+      int g     = i % 4;
+      int entry = (index + 1) % SYMBOLS;
+      int d     = i - 8;
+      longint body_due;
+      wset_t w  = m.random_set();
+
+      ids[i]   = src.push_symbol(index == 0, 16, 24);
+      body_due = ids[i].body_due;
+      if (d < 0) begin
+        body_due = body_due + 1 - d;
+        src.set_sample_due(ids[i].body, body_due);
+      end
+      src.beam_set[g][entry] = w;
+      src.push_cfg(m.reserved_noise(m.weight_header(g, entry), 1), 0, ids[i].first_due + 2);
+      for (int a = 0; a < 3; a++)
+        src.push_cfg(m.reserved_noise(m.weight_payload(w, a), 4), 0, ids[i].first_due + 2);
+      src.push_cfg(m.reserved_noise(m.weight_payload(w, 3), 4), 1, body_due + d, 100 + i);
+    end
+
+    for (int i = 0; i < 17; i++) begin
+      wait_accepted(ids[i].last);
+      wait_cfg(100 + i);
+      offset[i] = int'(cfg_edge[100 + i] - samp_edge[ids[i].body]);
+      if (offset[i] < 0)
+        early++;
+      else
+        late++;
+    end
+    log.note($sformatf("last beat against body start: %p", offset));
+    if (early == 0 || late == 0)
+      log.error("sweep did not place last beats on both sides of the body start");
+
+    finish_stream();
+    check_status("end of loadwrite");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset in a handshake, slot timing errors (R9)
+  // ==========================================================================
+
+  task automatic test_slot();
+    symbol_ids_t ids;
+    symbol_ids_t mark;
+    int a;
+    int b;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    wait_source_empty();
+    wait_cycles(40);
+
+    // Core reset falling in each cycle of a waiting sample's handshake
+    for (int i = 0; i < 8; i++) begin
+      longint edge_at;
+      longint fall;
+      src.stream_at(cyc + 4);
+      src.asap_left = 2;
+      a = src.push_sample(4'h0);
+      b = src.push_sample(4'h0);
+      wait_accepted(a);
+      edge_at = samp_edge[a] + 1 + i;
+      fall = core_edge_ps(edge_at) - 80 - longint'(m.below(int'(period_fs / 1000) - 200));
+      core_reset_pulse(fall, 32 + m.below(3));
+      if (samp_edge.exists(b))
+        log.error($sformatf("sample accepted at edge %0d after the core reset fell", samp_edge[b]));
+      wait_source_empty();
+    end
+
+    // A packet cut by a core reset is dropped without a flag
+    src.push_cfg(m.weight_header(0, 20), 0);
+    src.push_cfg(m.weight_payload(m.random_set(), 0), 0);
+    src.push_cfg(m.weight_payload(m.random_set(), 1), 0);
+    wait_source_empty();
+    core_reset_pulse(now_ps() + 300, 32);
+    src.plan_all_active(0, 13);
+    program_and_wait(1);
+    settle(100);
+    check_status("packet cut by core reset");
+
+    // Slot start after symbol 6
+    src.stream_at(cyc + 20);
+    for (int s = 0; s <= 6; s++)
+      ids = src.push_symbol(s == 0, 16, 8);
+    ids = src.push_symbol(1, 16, 8);
+    for (int s = 1; s <= 3; s++)
+      ids = src.push_symbol(0, 16, 8);
+    mark = ids;
+    for (int s = 4; s < SYMBOLS; s++)
+      ids = src.push_symbol(0, 16, 8);
+    wait_accepted(mark.last);
+    settle(40);
+    check_status("slot start after symbol 6");
+    src.control(0, 0, 1, 16'h2000);
+    wait_accepted(mark.last + 60);
+    check_status("slot error cleared");
+
+    // No slot start after symbol 13: timing invalid until the next slot
+    for (int s = 0; s < 2; s++)
+      ids = src.push_symbol(0, 16, 8);
+    for (int s = 0; s <= 4; s++)
+      ids = src.push_symbol(s == 0, 16, 8);
+    mark = ids;
+    wait_accepted(mark.body);
+    settle(40);
+    check_status("no slot start after symbol 13");
+
+    // Core reset in mid-slot, recovery at the next slot start
+    wait_accepted(mark.body + 4);
+    core_reset_pulse(now_ps() + 500, 40);
+    program_and_wait(1);
+    src.stream_at(cyc + 20);
+    for (int s = 5; s < SYMBOLS; s++)
+      ids = src.push_symbol(0, 16, 8);
+    for (int s = 0; s <= 3; s++)
+      ids = src.push_symbol(s == 0, 16, 8);
+    finish_stream();
+    check_status("end of slot");
+  endtask
+
+  // ==========================================================================
+  // Test: overflow (R10)
+  // ==========================================================================
+
+  task automatic test_overflow();
+    symbol_ids_t ids;
+    symbol_ids_t burst;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(1, 2);
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 8, 16);
+
+    // 340 samples back to back fill every FIFO, then the source pauses
+    // briefly and goes on at the nominal rate
+    src.asap_left = 340;
+    burst = src.push_symbol_part(0, 16, 0, 340);
+    wait_accepted(burst.last);
+    src.continue_after(last_acc_edge + 40);
+    ids = src.push_symbol_part(0, 16, 340, 716);
+    ids = src.push_symbol(0, 16, 24);
+    finish_stream();
+    check_status("end of overflow");
+    for (int g = 0; g < 4; g++)
+      if (chk[g].drops_seen == 0)
+        log.error($sformatf("group %0d: no sample dropped by the burst", g));
+
+    src.control(0, 0, 1, 16'h000F);
+    wait_source_empty();
+    settle(100);
+    check_status("overflow cleared");
+  endtask
+
+  // ==========================================================================
+  // Test: restarts (R11)
+  // ==========================================================================
+
+  task automatic test_restart();
+    symbol_ids_t ids;
+    int starts;
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+    for (int s = 0; s < SYMBOLS; s++) begin
+      src.sch_act[s][0] = s % 2;
+      src.sch_act[s][1] = (s % 3) != 0;
+      src.sch_act[s][2] = (s % 3) == 1;
+      src.sch_act[s][3] = (s % 2) == 0;
+      for (int g = 0; g < 4; g++)
+        src.sch_beam[s][g] = 6'((5 * s + g) % 16);
+    end
+    program_and_wait(1);
+
+    // Two slots with source lateness up to 16 cycles
+    src.late_jitter = 16;
+    src.stream_at(cyc + 20);
+    for (int n = 0; n < 2 * SYMBOLS; n++)
+      ids = src.push_symbol(n % SYMBOLS == 0, 16, 16);
+    finish_stream();
+    src.late_jitter = 0;
+    check_status("end of restart");
+
+    starts = 0;
+    for (int g = 0; g < 4; g++)
+      starts += chk[g].restart_latency.size();
+    if (starts < 20)
+      log.error($sformatf("only %0d restarts measured", starts));
+  endtask
+
+  // ==========================================================================
+  // Test: largest configuration traffic at the nominal rate (R12)
+  // ==========================================================================
+
+  task automatic test_cfgload();
+    symbol_ids_t ids;
+    int cfg_before;
+    int samp_before;
+    int idle_before;
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+    for (int s = 0; s < SYMBOLS; s++) begin
+      src.sch_act[s] = 4'hF;
+      for (int g = 0; g < 4; g++)
+        src.sch_beam[s][g] = 6'(m.below(16));
+    end
+    program_and_wait(2);
+
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 16, 16);
+    wait_accepted(ids.last);
+
+    // A configuration beat offered in every cycle with no sample waiting
+    cfg_before  = cfg_accepted;
+    samp_before = samp_accepted;
+    filler_on   = 1;
+    fork
+      filler(16);
+    join_none
+    for (int s = 1; s <= 7; s++)
+      ids = src.push_symbol(0, 32, 168);
+    wait_cycles(20);
+    idle_before = idle_cycles;
+    wait_accepted(ids.body);
+    if (idle_cycles != idle_before)
+      log.error($sformatf("stream idle in %0d cycles under full configuration load", idle_cycles - idle_before));
+    filler_on = 0;
+    log.note($sformatf("configuration beats %0d against samples %0d, worst lateness %0d cycles",
+                       cfg_accepted - cfg_before, samp_accepted - samp_before, worst_lateness));
+
+    finish_stream();
+    check_status("end of cfgload");
+    for (int g = 0; g < 4; g++)
+      if (chk[g].drops_seen != 0 || chk[g].underflows_seen != 0)
+        log.error($sformatf("group %0d: drops or underflows under configuration load", g));
+  endtask
+
+  // ==========================================================================
+  // Test: status clear (R13)
+  // ==========================================================================
+
+  // Outcome of one clear against one event, in order of offset
+  function automatic void check_sweep(string name, int offsets [$], bit outcome [$]);
+    bit seen_clear = 0;
+    string text = "";
+    foreach (offsets[i]) begin
+      text = {text, $sformatf(" %0d:%0b", offsets[i], outcome[i])};
+      if (!outcome[i])
+        seen_clear = 1;
+      else if (seen_clear)
+        log.error($sformatf("%s: bit set again by a later clear at offset %0d", name, offsets[i]));
+    end
+    if (!outcome[0])
+      log.error($sformatf("%s: clear before the event left the bit clear", name));
+    if (outcome[outcome.size()-1])
+      log.error($sformatf("%s: clear long after the event left the bit set", name));
+    log.note($sformatf("%s clear offset:outcome%s", name, text));
+  endfunction
+
+  task automatic test_status();
+    symbol_ids_t ids;
+    symbol_ids_t a_ids [$];
+    symbol_ids_t b_ids [$];
+    int  offsets [$];
+    bit  outcome [$];
+    bit [3:0][5:0] beam;
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+    src.plan_all_active(1, 3);
+    src.sch_act[2] = 4'b1110;
+    program_and_wait(18);
+
+    // Clear against a bad packet, from 10 cycles before to 24 after
+    for (int d = -10; d <= 24; d++) begin
+      longint x;
+      if (d == 0)
+        continue;
+      src.control(0, 0, 1, 16'h1000);
+      wait_source_empty();
+      settle(60);
+      if (stat_bad_packet)
+        log.error("bad packet bit not cleared");
+      x = cyc + 10;
+      if (d > 0) begin
+        src.push_cfg(128'h0, 1, x, 200);
+        src.control(0, 0, 1, 16'h1000, x + d, 201);
+      end
+      else begin
+        src.control(0, 0, 1, 16'h1000, x, 201);
+        src.push_cfg(128'h0, 1, x - d, 200);
+      end
+      wait_source_empty();
+      if (cfg_edge[201] - cfg_edge[200] != d)
+        log.error($sformatf("bad packet sweep: offset %0d placed as %0d", d, cfg_edge[201] - cfg_edge[200]));
+      cfg_edge.delete(200);
+      cfg_edge.delete(201);
+      settle(60);
+      offsets.push_back(d);
+      outcome.push_back(stat_bad_packet);
+      m.exp_stat[STAT_BAD] = stat_bad_packet;
+    end
+    check_sweep("bad packet", offsets, outcome);
+    offsets.delete();
+    outcome.delete();
+
+    // Malformed packets of every kind, each flagged; the packets dropped
+    // after a missing TLAST would activate group 3 in symbol 2 and change
+    // ramp_step if they were taken
+    beam = '0;
+    for (int k = 0; k < 12; k++) begin
+      case (k)
+        0: src.push_cfg(128'h7, 1);
+        1: begin
+          src.push_cfg(128'hF, 0);
+          src.push_cfg(128'h0, 0);
+          src.push_cfg(128'h0, 1);
+        end
+        2: begin
+          src.push_cfg(m.weight_header(1, 3), 0);
+          src.push_cfg(m.weight_payload(m.random_set(), 0), 1);
+        end
+        3: begin
+          src.push_cfg(m.weight_header(2, 4), 0);
+          for (int p = 0; p < 3; p++)
+            src.push_cfg(m.weight_payload(m.random_set(), p), p == 2);
+        end
+        4: begin
+          src.push_cfg(m.weight_header(3, 2), 0);
+          for (int p = 0; p < 4; p++)
+            src.push_cfg(m.weight_payload(m.random_set(), p), 0);
+          src.schedule(2, 4'hF, beam);
+        end
+        5: begin
+          src.push_cfg(m.schedule_header(2, 4'hF, beam), 0);
+          src.control(1, 5, 0, 16'h0);
+        end
+        6: src.schedule(14, 4'hF, beam);
+        7: src.schedule(15, 4'hF, beam);
+        8: src.control(1, 0, 0, 16'h0);
+        9: src.control(1, 23, 0, 16'h0);
+        10: src.control(1, 31, 1, 16'h3FFF);
+        11: begin
+          src.push_cfg(m.control_header(1, 4, 0, 16'h0), 0);
+          src.push_cfg(m.control_header(1, 6, 0, 16'h0), 1);
+        end
+      endcase
+      wait_source_empty();
+      settle(60);
+      if (!stat_bad_packet)
+        log.error($sformatf("malformed packet %0d not flagged", k));
+      if (m.exp_stat[STAT_BAD] != 1)
+        log.error($sformatf("model: malformed packet %0d not flagged", k));
+      src.control(0, 0, 1, 16'h1000);
+      wait_source_empty();
+      settle(60);
+      check_status($sformatf("malformed packet %0d cleared", k));
+    end
+
+    // Clear against a slot error, from 12 cycles before to 24 after
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 4, 12);
+    for (int d = -12; d <= 24; d++) begin
+      symbol_ids_t a;
+      symbol_ids_t b;
+      if (d >= 0 && d < 8)
+        continue;
+      a = src.push_symbol(1, 4, 12);
+      src.control(0, 0, 1, 16'h2000, a.first_due + 30);
+      b = src.push_symbol(1, 4, 12);
+      if (d < 0) begin
+        src.set_sample_due(b.first, b.first_due + 13);
+        src.control(0, 0, 1, 16'h2000, b.first_due + 13 + d, 300 + d);
+      end
+      else begin
+        src.set_sample_due(b.first + 1, b.first_due + d + 1);
+        src.control(0, 0, 1, 16'h2000, b.first_due + d, 300 + d);
+      end
+      a_ids.push_back(a);
+      b_ids.push_back(b);
+      offsets.push_back(d);
+    end
+    foreach (offsets[i]) begin
+      wait_accepted(a_ids[i].last);
+      if (stat_slot_error)
+        log.error("slot error bit not cleared");
+      wait_accepted(b_ids[i].last);
+      if (cfg_edge[300 + offsets[i]] - samp_edge[b_ids[i].first] != offsets[i])
+        log.error($sformatf("slot error sweep: offset %0d placed as %0d", offsets[i],
+                              cfg_edge[300 + offsets[i]] - samp_edge[b_ids[i].first]));
+      outcome.push_back(stat_slot_error);
+    end
+    check_sweep("slot error", offsets, outcome);
+    m.exp_stat[STAT_SLOT] = stat_slot_error;
+    wait_source_empty();
+    src.control(0, 0, 1, 16'h2000);
+    wait_source_empty();
+    settle(60);
+    check_status("slot error cleared");
+
+    // One more slot start, then cut ramps and underflows in symbol 1,
+    // cleared for group 0 while it is inactive in symbol 2, together with a
+    // new ramp_step
+    ids = src.push_symbol(1, 16, 16);
+    ids = src.push_symbol_part(0, 16, 0, 40);
+    wait_accepted(ids.last);
+    wait_cycles(120);
+    src.stream_at(cyc);
+    ids = src.push_symbol_part(0, 16, 40, 56);
+    ids = src.push_symbol(0, 16, 40);
+    src.control(1, 1, 1, 16'h0110, ids.first_due + 200);
+    wait_accepted(ids.last);
+    check_status("cleared for group 0 while inactive");
+    ids = src.push_symbol(0, 16, 40);
+    finish_stream();
+    check_status("end of status traffic");
+
+    // Reserved mask bits clear nothing, then each bit alone
+    src.control(0, 0, 1, 16'hC000);
+    wait_source_empty();
+    settle(60);
+    check_status("reserved mask bits");
+    for (int b = 0; b < STAT_BITS; b++) begin
+      src.control(0, 0, 1, 16'(1) << b);
+      wait_source_empty();
+      settle(40);
+      check_status($sformatf("bit %0d cleared", b));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: configuration beats held between samples (R14)
+  // ==========================================================================
+
+  task automatic test_cfgheld();
+    symbol_ids_t ids;
+    symbol_ids_t first;
+    bit [3:0][5:0] beam;
+    int held_before;
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+    src.plan_all_active(1, 8);
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    ids   = src.push_symbol(1, 16, 24);
+    first = src.push_symbol(0, 16, 24);
+    for (int s = 2; s <= 8; s++)
+      ids = src.push_symbol(0, 16, 24);
+    held_before = cfg_held;
+
+    // New sets for later symbols and new beams for entries 6 to 8
+    for (int g = 0; g < 4; g++)
+      src.write_beam(g, 5 + g, m.derived_set(src.beam_set[g][5 + g]), first.first_due);
+    for (int s = 6; s <= 8; s++) begin
+      for (int g = 0; g < 4; g++)
+        src.sch_beam[s][g] = 6'(9 + (s + g) % 4);
+      src.schedule(s, src.sch_act[s], src.sch_beam[s]);
+    end
+
+    // Malformed packets between samples; the dropped ones would change
+    // beams or ramp_step if they were taken
+    src.push_cfg(m.weight_header(0, 7), 0);
+    src.push_cfg(m.weight_payload(m.random_set(), 0), 0);
+    src.push_cfg(m.weight_payload(m.random_set(), 1), 1);
+    src.push_cfg(m.weight_header(1, 8), 0);
+    for (int p = 0; p < 4; p++)
+      src.push_cfg(m.weight_payload(m.random_set(), p), 0);
+    beam = '0;
+    src.schedule(7, 4'hF, beam);
+    src.control(1, 2, 0, 16'h0);
+    src.push_cfg(128'h9, 0);
+    src.push_cfg(128'h0, 0);
+    src.push_cfg(128'h0, 1);
+    src.control(1, 0, 0, 16'h0);
+    src.control(1, 25, 0, 16'h0);
+    src.push_cfg(m.control_header(1, 3, 0, 16'h0), 0);
+    src.push_cfg(m.control_header(1, 3, 0, 16'h0), 1);
+    src.write_beam(2, 12, m.random_set());
+
+    wait_source_empty();
+    log.note($sformatf("configuration beats held with TVALID high: %0d", cfg_held - held_before));
+    if (cfg_held - held_before < 20)
+      log.error("too few configuration beats held across the sample window");
+    finish_stream();
+    check_status("end of cfgheld");
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  task automatic recover_after_core_reset();
+    src.write_schedule();
+  endtask
+
+  task automatic test_resets();
+    longint fall;
+    longint rise;
+
+    // All resets together at their minimum lengths from the power-up state
+    power_on(32, 8);
+    src.write_random_beams(14);
+    src.plan_all_active(0, 13);
+    post_reset_step = 1;
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    feeder_symbol = 0;
+    feeder_on     = 1;
+    fork
+      feeder();
+    join_none
+    wait_accepted(120);
+
+    // Front-end resets of one group while the others run, the fall swept
+    // across a dfe_clk period from a FIFO write
+    for (int i = 0; i < 24; i++) begin
+      int g = i % 4;
+      wait_samples(30);
+      fall = clear_of_edges(core_edge_ps(last_acc_edge + 18) + (longint'(i) * dfe_period_fs) / 24000 + 1);
+      if (i % 2 == 0)
+        dfe_reset_pulse(g, fall, 8);
+      else begin
+        wait_until_ps(fall);
+        dfe_reset_fall(g);
+        rise = fall + (8 * dfe_period_fs) / 1000 + 100;
+        for (int n = 0; n < src.samp_q.size(); n++)
+          if (core_edge_ps(src.samp_q[n].due) > rise + 300) begin
+            rise = core_edge_ps(src.samp_q[n].due) - 200;
+            break;
+          end
+        wait_until_ps(clear_of_edges(rise));
+        dfe_reset_rise(g);
+      end
+    end
+    wait_samples(40);
+
+    // Core resets at their minimum length, the fall swept across a dfe_clk
+    // period
+    for (int j = 0; j < 16; j++) begin
+      int g = j % 4;
+      longint n;
+      wait_samples(110);
+      n = (now_ps() - dfe_t0_ps[g]) * 1000 / dfe_period_fs + 2;
+      fall = dfe_edge_ps(g, n) + (longint'(j) * dfe_period_fs) / 16000 + 1;
+      core_reset_pulse(fall, 32);
+      recover_after_core_reset();
+    end
+    wait_samples(110);
+
+    // Every reset together at its minimum length in mid-traffic
+    fall = clear_of_edges(now_ps() + 400);
+    wait_until_ps(fall);
+    core_reset_fall_now();
+    for (int g = 0; g < 4; g++)
+      dfe_reset_fall(g);
+    access_tag++;
+    src.control(1, post_reset_step, 0, 16'h0, 0, access_tag);
+    wait_until_ps(clear_of_edges(fall + (32 * period_fs) / 1000 + 20));
+    core_reset_rise();
+    wait_until_ps(clear_of_edges(fall + (8 * dfe_period_fs) / 1000 + 20));
+    for (int g = 0; g < 4; g++)
+      dfe_reset_rise(g);
+    recover_after_core_reset();
+    wait_samples(110);
+
+    // A long front-end reset of group 2 alone
+    dfe_reset_pulse(2, now_ps() + 1000, 40);
+    wait_samples(60);
+
+    feeder_on = 0;
+    wait_cycles(2);
+    finish_stream();
+    check_status("end of resets");
+    for (int g = 0; g < 4; g++)
+      if (chk[g].dres_restarts < 6)
+        log.error($sformatf("group %0d: only %0d restarts after a front-end reset", g, chk[g].dres_restarts));
+  endtask
+
+  // ==========================================================================
+  // Test: second-review cases
+  // ==========================================================================
+
+  task automatic test_review2();
+    symbol_ids_t ids [SYMBOLS];
+    symbol_ids_t part;
+
+    power_on(40, 10);
+    src.write_random_beams(16);
+    for (int s = 0; s < SYMBOLS; s++)
+      for (int g = 0; g < 4; g++)
+        src.sch_beam[s][g] = 6'((7 * s + 2 * g) % 16);
+    src.sch_act[0]  = 4'b1111;
+    src.sch_act[1]  = 4'b1111;
+    src.sch_act[2]  = 4'b1110;
+    src.sch_act[3]  = 4'b1011;
+    src.sch_act[4]  = 4'b1111;
+    src.sch_act[5]  = 4'b1010;
+    src.sch_act[6]  = 4'b1111;
+    src.sch_act[7]  = 4'b1011;
+    src.sch_act[8]  = 4'b1110;
+    src.sch_act[9]  = 4'b1111;
+    src.sch_act[10] = 4'b1111;
+    src.sch_act[11] = 4'b1001;
+    src.sch_act[12] = 4'b1111;
+    src.sch_act[13] = 4'b1111;
+    program_and_wait(1);
+
+    // Scheduled stops are not underflows
+    src.stream_at(cyc + 20);
+    for (int s = 0; s < SYMBOLS; s++)
+      ids[s] = src.push_symbol(s == 0, 16, 24);
+
+    // Front-end reset of group 1 in mid-traffic
+    wait_accepted(ids[4].first + 12);
+    dfe_reset_pulse(1, now_ps() + 500, 9);
+    wait_accepted(ids[13].body);
+    settle(40);
+    check_status("scheduled stops");
+    if (stat_underflow != 0)
+      log.error("stat_underflow set by scheduled stops");
+
+    // Lost slot start, then recovery at the next slot
+    for (int s = 0; s < 2; s++)
+      ids[s] = src.push_symbol(0, 16, 24);
+    ids[0] = src.push_symbol(1, 16, 24);
+
+    // Group 0 active in symbol 1 and inactive in 2: the source stalls three
+    // samples before the end of symbol 1 so that the entries left at the stop
+    // stay below the threshold
+    part = src.push_symbol_part(0, 16, 0, 37);
+    wait_accepted(part.last);
+    wait_cycles(120);
+    src.stream_at(cyc);
+    ids[1] = src.push_symbol_part(0, 16, 37, 40);
+    for (int s = 2; s <= 4; s++)
+      ids[s] = src.push_symbol(0, 16, 24);
+    wait_accepted(ids[2].first);
+    if (m.active[0] || !m.timing_valid)
+      log.error("bench: group 0 expected inactive in symbol 2 of a valid slot");
+
+    // Group 3 reset near the end of its symbol 2 before the inactive symbol 3
+    wait_accepted(ids[2].last - 5);
+    dfe_reset_pulse(3, now_ps() + 200, 9);
+    finish_stream();
+    check_status("end of review2");
+    if (chk[0].tail_discards == 0)
+      log.error("group 0: no entries were left below the threshold at a stop");
+    if (chk[1].dres_restarts == 0)
+      log.error("group 1: no restart after its front-end reset");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function automatic int unsigned name_hash(string text);
+    int unsigned h = 2166136261;
+    for (int i = 0; i < text.len(); i++)
+      h = (h ^ int'(text[i])) * 16777619;
+    return h;
+  endfunction
+
+  function automatic void final_report();
+    longint low  = 0;
+    longint high = 0;
+    int     starts = 0;
+
+    for (int g = 0; g < 4; g++)
+      chk[g].finish();
+
+    // The start of the read side is fixed within one dfe_clk cycle
+    for (int g = 0; g < 4; g++)
+      foreach (chk[g].restart_latency[i]) begin
+        longint d = chk[g].restart_latency[i];
+        if (starts == 0 || d < low)
+          low = d;
+        if (starts == 0 || d > high)
+          high = d;
+        starts++;
+      end
+    if (starts > 0) begin
+      log.note($sformatf("restart latency from the fourth FIFO write: %0.3f to %0.3f ns over %0d starts",
+                         low / 1000.0, high / 1000.0, starts));
+      if (high - low > (dfe_period_fs + 500) / 1000 + 2)
+        log.error("restart latency spreads over more than one dfe_clk cycle");
+    end
+
+    if (m.errors > 0)
+      log.error($sformatf("stimulus outside the model (%0d): %s", m.errors, m.error_text));
+    log.note($sformatf("samples accepted %0d, configuration beats %0d, worst lateness %0d cycles",
+                       samp_accepted, cfg_accepted, worst_lateness));
+    if (log.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", log.errors);
+      $display("BENCH FAIL");
+    end
+  endfunction
+
+  initial begin : main
+    real    sample_cycles;
+    longint resume_ps;
+
+    scan_clk      = 0;
+    scan_en       = 0;
+    scan_mode     = 0;
+    scan_in       = '0;
+    core_rst_n    = 1;
+    for (int g = 0; g < 4; g++)
+      dfe_rst_n[g] = 1;
+    s_axis_tvalid = 0;
+    s_axis_tdata  = '0;
+    s_axis_tuser  = '0;
+    s_axis_tlast  = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941176;
+
+    // Write side resumes at most 6 dfe_clk plus 8 core_clk cycles after
+    // dfe_rst_n<g> rises
+    sample_cycles = (1000.0 / 122.88) / period_ns;
+    resume_ps     = (6 * dfe_period_fs + 8 * longint'(period_ns * 1.0e6)) / 1000;
+
+    log = new();
+    m   = new(seed ^ name_hash(test_name));
+    src = new(m, log, sample_cycles);
+    for (int g = 0; g < 4; g++) begin
+      chk[g]       = new(g, m, log, resume_ps);
+      dfe_t0_ps[g] = 300 + m.below(4069);
+    end
+    $display("NOTE  test %s seed %0d period %0.6f ns dfe phases %0d %0d %0d %0d ps",
+             test_name, seed, period_ns, dfe_t0_ps[0], dfe_t0_ps[1], dfe_t0_ps[2], dfe_t0_ps[3]);
+    period_fs = longint'(period_ns * 1.0e6);
+
+    // Watchdog in simulated time
+    fork
+      begin
+        #400000.0;
+        bench_abort("watchdog: run did not finish");
+      end
+    join_none
+
+    case (test_name)
+      "workload":  test_workload();
+      "ramp":      test_ramp();
+      "pattern":   test_pattern();
+      "loadwrite": test_loadwrite();
+      "slot":      test_slot();
+      "overflow":  test_overflow();
+      "restart":   test_restart();
+      "cfgload":   test_cfgload();
+      "status":    test_status();
+      "cfgheld":   test_cfgheld();
+      "resets":    test_resets();
+      "review2":   test_review2();
+      default:     log.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_report();
+    $finish;
+  end
+
+endmodule
