@@ -70,7 +70,7 @@
       "+test=cfgload",
       "+test=status",
       "+test=cfgheld",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=review2"
     ]
   },

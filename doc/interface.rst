@@ -499,8 +499,11 @@ ones, and ``stat_ramp_cut[g]`` is set.
 ----------------------------
 
 An inactive group keeps its sets. When it becomes active again, its old set is
-the set of its last active symbol, so the ramp starts from the weights that
-were last transmitted. After reset the first ramp starts from zero.
+the set that its new set held before the next load, which is the set of its
+last active symbol, so the ramp starts from the weights that were last
+transmitted. The one exception is a load that reached the partition before a
+timing error cancelled its symbol: that set becomes the old set of the next
+ramp. After reset the first ramp starts from zero.
 
 8 Output path
 =============

@@ -289,9 +289,11 @@ module bf_partition #(
   // ==========================================================================
 
   // A sample taken at the pins is written to the FIFO sixteen edges later.
+  // The check waits sixteen edges after reset, because flops that start at
+  // random hold no sample history before their first reset.
   a_write_latency : assert property (
     @(posedge core_clk) disable iff (!core_reset_n)
-    push == $past(bc_valid && core_reset_n, 16)
+    !$past(core_reset_n, 16) || push == $past(bc_valid && core_reset_n, 16)
   );
 
   // Samples arrive at most once in eight cycles, one per slot.

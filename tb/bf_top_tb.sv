@@ -394,7 +394,7 @@ module bf_top_tb;
     // ------------------------------------------------------------------------
 
     // Picks the sample that beat-0 data d must be, skipping only the losses
-    // that the specification allows at time t
+    // allowed at time t
     function bit next_expected(bit [63:0] d, longint t, bit run_start, output exp_t s);
       forever begin
         exp_t h;
@@ -681,7 +681,7 @@ module bf_top_tb;
   bit [15:0]          last_clear_mask;
   bit [STAT_BITS-1:0] prev_stat;
 
-  // Status bits that must be set by a deadline (section 9 bounds)
+  // Status bits that must be set by a deadline
   typedef struct { int bit_index; longint deadline_ps; } due_bit_t;
   due_bit_t due_bits [$];
   longint   clear_ps [STAT_BITS];
@@ -980,7 +980,8 @@ module bf_top_tb;
   endtask
 
   // Core reset of the given length in core cycles. A control write waits
-  // on the stream so that the first cycle after the rise carries a beat.
+  // on the stream so that the first cycle after the rise carries a beat; it
+  // leaves ramp_step at its reset value when post_reset_step is 0.
   int post_reset_step = 18;
   int access_tag      = 9000;
 
@@ -991,7 +992,7 @@ module bf_top_tb;
     core_reset_fall_now();
     rise_ps = clear_of_edges(fall_ps + (longint'(cycles) * period_fs) / 1000 + 20);
     access_tag++;
-    src.control(1, post_reset_step, 0, 16'h0, 0, access_tag);
+    src.control(post_reset_step != 0, post_reset_step, 0, 16'h0, 0, access_tag);
     wait_until_ps(rise_ps);
     core_reset_rise();
     wait_cfg(access_tag);
@@ -1451,17 +1452,27 @@ module bf_top_tb;
     settle(40);
     check_status("no slot start after symbol 13");
 
-    // Core reset in mid-slot, recovery at the next slot start
+    // Core reset in mid-slot: the schedule is cleared, so a whole slot
+    // passes with every group inactive
     wait_accepted(mark.body + 4);
+    post_reset_step = 0;
     core_reset_pulse(now_ps() + 500, 40);
-    program_and_wait(1);
     src.stream_at(cyc + 20);
     for (int s = 5; s < SYMBOLS; s++)
       ids = src.push_symbol(0, 16, 8);
+    for (int s = 0; s < SYMBOLS; s++)
+      ids = src.push_symbol(s == 0, 16, 8);
+
+    // Recovery at the next slot start, with ramp_step back at 18
+    wait_source_empty();
+    src.write_schedule();
+    wait_source_empty();
     for (int s = 0; s <= 3; s++)
       ids = src.push_symbol(s == 0, 16, 8);
     finish_stream();
     check_status("end of slot");
+    if (m.exp_stat[11:8] != 4'hF)
+      log.error("bench: ramps after the core reset expected cut with ramp_step 18");
   endtask
 
   // ==========================================================================
@@ -1657,9 +1668,10 @@ module bf_top_tb;
     // after a missing TLAST would activate group 3 in symbol 2 and change
     // ramp_step if they were taken
     beam = '0;
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 13; k++) begin
       case (k)
         0: src.push_cfg(128'h7, 1);
+        12: src.push_cfg(m.weight_header(0, 5), 1);
         1: begin
           src.push_cfg(128'hF, 0);
           src.push_cfg(128'h0, 0);
@@ -2091,7 +2103,7 @@ module bf_top_tb;
     // Watchdog in simulated time
     fork
       begin
-        #400000.0;
+        #100000.0;
         bench_abort("watchdog: run did not finish");
       end
     join_none

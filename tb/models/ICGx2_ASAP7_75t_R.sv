@@ -2,6 +2,8 @@
 // ICGx2_ASAP7_75t_R.sv : simulation model of the integrated clock gate
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

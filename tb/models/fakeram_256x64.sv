@@ -2,6 +2,8 @@
 // fakeram_256x64.sv : simulation model of the 256 x 64 SRAM
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
