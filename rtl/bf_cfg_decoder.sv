@@ -38,14 +38,13 @@ module bf_cfg_decoder (
   output logic             busy
 );
 
-  typedef enum logic [2:0] {
-    HEADER   = 3'd0,
-    PAYLOAD1 = 3'd1,
-    PAYLOAD2 = 3'd2,
-    PAYLOAD3 = 3'd3,
-    PAYLOAD4 = 3'd4,
-    DROP     = 3'd5
-  } packet_state_t;
+  // Packet states
+  localparam logic [2:0] HEADER   = 3'd0;
+  localparam logic [2:0] PAYLOAD1 = 3'd1;
+  localparam logic [2:0] PAYLOAD2 = 3'd2;
+  localparam logic [2:0] PAYLOAD3 = 3'd3;
+  localparam logic [2:0] PAYLOAD4 = 3'd4;
+  localparam logic [2:0] DROP     = 3'd5;
 
   localparam logic [3:0] TYPE_WEIGHT   = 4'd1;
   localparam logic [3:0] TYPE_SCHEDULE = 4'd2;
@@ -53,9 +52,9 @@ module bf_cfg_decoder (
   localparam logic [4:0] STEP_RESET    = 5'd18;
   localparam logic [4:0] STEP_MAX      = 5'd22;
 
-  packet_state_t   state_q;
-  packet_state_t   state_next;
-  packet_state_t   state_after_port;
+  logic [2:0]      state_q;
+  logic [2:0]      state_next;
+  logic [2:0]      state_after_port;
 
   logic [1:0]      header_group_q;
   logic [5:0]      header_beam_q;
@@ -67,10 +66,10 @@ module bf_cfg_decoder (
   // Packet state
   // ==========================================================================
 
-  function automatic packet_state_t packet_step(packet_state_t state,
-                                                logic [3:0]    kind,
-                                                logic          last);
-    packet_state_t next;
+  function automatic logic [2:0] packet_step(logic [2:0] state,
+                                             logic [3:0] kind,
+                                             logic       last);
+    logic [2:0] next;
     case (state)
       HEADER:   next = last ? HEADER : ((kind == TYPE_WEIGHT) ? PAYLOAD1 : DROP);
       PAYLOAD1: next = last ? HEADER : PAYLOAD2;
@@ -82,7 +81,7 @@ module bf_cfg_decoder (
     return next;
   endfunction
 
-  function automatic logic is_payload(packet_state_t state);
+  function automatic logic is_payload(logic [2:0] state);
     return (state >= PAYLOAD1) && (state <= PAYLOAD4);
   endfunction
 

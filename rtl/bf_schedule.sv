@@ -34,13 +34,6 @@ module bf_schedule (
   end
 
   // The timer only asks for symbols 0 to 13
-  always_comb begin
-    read_entry = '0;
-    for (int s = 0; s < SYMBOLS; s++) begin
-      if (read_symbol == 4'(s)) begin
-        read_entry = table_q[s];
-      end
-    end
-  end
+  assign read_entry = table_q[read_symbol];
 
 endmodule

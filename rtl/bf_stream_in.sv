@@ -55,12 +55,13 @@ module bf_stream_in (
   // Port register
   // ==========================================================================
 
+  // Both consumers take the beat at the next edge, so the data flops load
+  // every cycle and only the flags tell whether a beat was accepted. This
+  // keeps TVALID off the enables of 133 flops.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data  <= s_axis_tdata;
-      beat_marks <= s_axis_tuser[2:0];
-      port_last  <= s_axis_tlast;
-    end
+    beat_data  <= s_axis_tdata;
+    beat_marks <= s_axis_tuser[2:0];
+    port_last  <= s_axis_tlast;
   end
 
   always_ff @(posedge clk) begin

@@ -138,12 +138,6 @@ module bf_symbol_timer (
 
   assign read_symbol = (symbol_q == LAST_SYMBOL) ? 4'd0 : symbol_q + 4'd1;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      ld_req_next[g] = load_start_q & read_entry[g][6];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_req <= '0;
@@ -152,8 +146,10 @@ module bf_symbol_timer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
+  for (genvar g = 0; g < 4; g++) begin : g_load
+    assign ld_req_next[g] = load_start_q & read_entry[g][6];
+
+    always_ff @(posedge clk) begin
       if (ld_req_next[g]) begin
         ld_beam[g] <= read_entry[g][5:0];
       end
@@ -196,28 +192,22 @@ module bf_symbol_timer (
                        | st_event
                        | ~dfe_rst_n_sync;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      en_part_next[g] = part_activity[g] | (part_hold_q[g] != 3'd0);
+  for (genvar g = 0; g < 4; g++) begin : g_part_hold
+    assign en_part_next[g] = part_activity[g] | (part_hold_q[g] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        part_hold_q[g] <= PART_HOLD;
+      end else if (part_activity[g]) begin
+        part_hold_q[g] <= PART_HOLD;
+      end else if (part_hold_q[g] != 3'd0) begin
+        part_hold_q[g] <= part_hold_q[g] - 3'd1;
+      end
     end
   end
 
   assign en_sram_next = ld_req_next | wr_req | store_busy;
   assign en_cfg_next  = cfg_activity;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      part_hold_q <= {4{PART_HOLD}};
-    end else begin
-      for (int g = 0; g < 4; g++) begin
-        if (part_activity[g]) begin
-          part_hold_q[g] <= PART_HOLD;
-        end else if (part_hold_q[g] != 3'd0) begin
-          part_hold_q[g] <= part_hold_q[g] - 3'd1;
-        end
-      end
-    end
-  end
 
   // Reset opens every gate, so that every reset reaches every flop
   always_ff @(posedge clk) begin
@@ -231,5 +221,12 @@ module bf_symbol_timer (
       en_cfg_q  <= en_cfg_next;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   symbol_q <= LAST_SYMBOL);
 
 endmodule

@@ -159,13 +159,28 @@ module bf_top (
 
   assign dfe_rst_n = {dfe_rst_n3, dfe_rst_n2, dfe_rst_n1, dfe_rst_n0};
 
-  bf_sync #(
-    .WIDTH  (4),
-    .STAGES (2)
-  ) u_dfe_reset_sync (
+  bf_sync u_dfe_reset_sync0 (
     .clk (root_clk),
-    .d   (dfe_rst_n),
-    .q   (dfe_rst_n_sync)
+    .d   (dfe_rst_n[0]),
+    .q   (dfe_rst_n_sync[0])
+  );
+
+  bf_sync u_dfe_reset_sync1 (
+    .clk (root_clk),
+    .d   (dfe_rst_n[1]),
+    .q   (dfe_rst_n_sync[1])
+  );
+
+  bf_sync u_dfe_reset_sync2 (
+    .clk (root_clk),
+    .d   (dfe_rst_n[2]),
+    .q   (dfe_rst_n_sync[2])
+  );
+
+  bf_sync u_dfe_reset_sync3 (
+    .clk (root_clk),
+    .d   (dfe_rst_n[3]),
+    .q   (dfe_rst_n_sync[3])
   );
 
   // ==========================================================================

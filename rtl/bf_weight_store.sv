@@ -27,14 +27,13 @@ module bf_weight_store (
   output logic        busy
 );
 
-  typedef enum logic [1:0] {
-    IDLE  = 2'd0,
-    LOAD  = 2'd1,
-    BURST = 2'd2
-  } operation_t;
+  // Operations
+  localparam logic [1:0] IDLE  = 2'd0;
+  localparam logic [1:0] LOAD  = 2'd1;
+  localparam logic [1:0] BURST = 2'd2;
 
-  operation_t op_q;
-  operation_t op_next;
+  logic [1:0] op_q;
+  logic [1:0] op_next;
   logic [2:0] count_q;
   logic       ld_pending_q;
   logic       ld_first_q;

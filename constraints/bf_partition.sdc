@@ -1,0 +1,39 @@
+# ============================================================================
+# bf_partition.sdc : partition constraints for synthesis and layout
+# ============================================================================
+
+# Both modes are timed together, with scan_mode and scan_en left free, so
+# that placement and repair see the shift paths as well.
+set constraints_dir [file dirname [info script]]
+
+source $constraints_dir/bf_partition_clocks.sdc
+
+# ============================================================================
+# scan_clk, 100 MHz
+# ============================================================================
+
+# In shift mode the top's clock mux drives scan_clk into the core_clk port.
+create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
+set_clock_uncertainty -setup 120 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+
+# The functional clocks and scan_clk meet only at the clock muxes and on the
+# core_clk port, one mode at a time.
+set_clock_groups -logically_exclusive -group {core_clk dfe_clk} -group {scan_clk}
+
+source $constraints_dir/bf_partition_base.sdc
+source $constraints_dir/bf_partition_io.sdc
+source $constraints_dir/bf_partition_scan.sdc
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# scan_en and scan_mode change between shift and capture under the tester's
+# scan_clk timing, like the scan inputs.
+set_input_delay -clock scan_clk -max 3000 [get_ports {scan_en scan_mode}]
+set_input_delay -clock scan_clk -min 0    [get_ports {scan_en scan_mode}]
+
+# scan_mode selects the front-end clock mux, which the timer checks as a
+# clock gate. It is static within each mode, so the gate has no hold check.
+set_false_path -hold -from [get_ports scan_mode]

@@ -1,0 +1,164 @@
+# ============================================================================
+# floorplan_partition.tcl : partition outline, pins, regions and taps
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+read_corner_libs $flow_corners
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_verilog $build_dir/1_synth.v
+link_design $level
+read_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Cell area with scan flops
+# ============================================================================
+
+# The outline is sized for the netlist after every plain flop has become
+# its scan twin, so that the utilization at the floorplan is the target.
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master    [$inst getMaster]
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set twin      [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set scan_area [expr {$scan_area + [master_area [$db findMaster $twin]] - [master_area $master]}]
+  }
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The planned outline is 64 x 83 um, so the core keeps that aspect ratio.
+# Taps and end caps count in the utilization, so the core is sized twice:
+# once from the logic, and again with the taps that the first outline got.
+set utilization  $target_utilization
+set aspect       [expr {83.0 / 64.0}]
+set core_margin  1.08
+set site_width   0.054
+set row_height   0.270
+set tap_distance 25
+
+proc core_box {area} {
+  global utilization aspect core_margin site_width row_height
+  set width  [expr {sqrt($area / $utilization / $aspect)}]
+  set width  [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
+  set height [expr {$area / $utilization / $width}]
+  set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+  set die_w  [expr {$width + 2 * $core_margin}]
+  set die_h  [expr {$height + 2 * $core_margin}]
+  return [list [list 0 0 $die_w $die_h] \
+               [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]]
+}
+
+proc tap_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+set logic_area [expr {$cell_area + $scan_area}]
+lassign [core_box $logic_area] die_box core_box
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+set first_tap_area [tap_area]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+
+lassign [core_box [expr {$logic_area + $first_tap_area}]] die_box core_box
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# Each constant load gets its own tie cell, so that stitching a scan output
+# later frees a tie cell rather than splitting a shared one.
+repair_tie_fanout -separation 0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+repair_tie_fanout -separation 0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+source $flow_dir/pins_partition.tcl
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$pin_exclusions
+
+# ============================================================================
+# Front-end region
+# ============================================================================
+
+# The FIFO storage and every register of the front-end clock are held in a
+# band along the south edge, under the front-end pins, so that the read
+# multiplexer and the output registers stay short. The band is sized for
+# its members, as scan flops, at the core's utilization.
+set south_members [get_cells {u_fifo.entry*}]
+foreach register [all_registers -clock dfe_clk -cells] {
+  lappend south_members $register
+}
+
+set south_area 0.0
+foreach cell $south_members {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set twin   [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set south_area [expr {$south_area + [master_area $master]}]
+}
+
+set core        [$block getCoreArea]
+set core_lx     [ord::dbu_to_microns [$core xMin]]
+set core_ly     [ord::dbu_to_microns [$core yMin]]
+set core_ux     [ord::dbu_to_microns [$core xMax]]
+set band_height [expr {$south_area / $utilization / ($core_ux - $core_lx)}]
+set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+
+set south_region [odb::dbRegion_create $block front_end]
+odb::dbBox_create $south_region \
+  [ord::microns_to_dbu $core_lx] [ord::microns_to_dbu $core_ly] \
+  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu [expr {$core_ly + $band_height}]]
+set south_group [odb::dbGroup_create $south_region front_end]
+foreach cell $south_members {
+  $south_group addInst [sta::sta_to_db_inst $cell]
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+source $flow_dir/scan_swap.tcl
+
+report_design_area
+save_stage 2_1_floorplan.odb

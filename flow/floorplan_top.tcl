@@ -1,0 +1,172 @@
+# ============================================================================
+# floorplan_top.tcl : top outline, macros, pins, regions and taps
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+read_corner_libs $flow_corners
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_lef $partition_dir/views/bf_partition.lef
+read_verilog $build_dir/1_synth.v
+link_design $level
+read_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The partitions stand in a row along the south edge with 8 um channels.
+# The north band holds the SRAM pairs and the shared logic, and its lower
+# 8 um carry the broadcast east and west into the partitions' north edges.
+set partition_master [$db findMaster bf_partition]
+set sram_master      [$db findMaster fakeram_256x64]
+set partition_w      [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_h      [ord::dbu_to_microns [$partition_master getHeight]]
+set sram_w           [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_h           [ord::dbu_to_microns [$sram_master getHeight]]
+
+set core_margin      2.16
+set channel          8.0
+set broadcast_band   8.1
+set site_width       0.054
+set row_height       0.270
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+set core_w [snap [expr {4 * $partition_w + 3 * $channel}] [expr {4 * $site_width}]]
+set core_h [snap [expr {$partition_h + $broadcast_band + $sram_h}] [expr {2 * $row_height}]]
+set die_w  [expr {$core_w + 2 * $core_margin}]
+set die_h  [expr {$core_h + 2 * $core_margin}]
+
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# West to east in group order, flush with the south edge of the core, on
+# the site and row grid.
+set partition_x {}
+foreach group {0 1 2 3} {
+  set x [snap [expr {$core_margin + $group * ($partition_w + $channel)}] $site_width]
+  lappend partition_x $x
+  place_macro -macro_name u_part$group -location [list $x $core_margin] -orientation R0
+}
+
+# ============================================================================
+# SRAM pairs
+# ============================================================================
+
+# Each pair stands above its partition against the north edge of the core.
+# SRAM A is mirrored so that its pins face east and those of SRAM B west,
+# both toward the weight store between them.
+set store_gap 16.0
+set sram_y    [expr {$die_h - $core_margin - $sram_h}]
+set sram_y    [expr {floor($sram_y / $row_height) * $row_height}]
+
+proc sram_of {group side} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" &&
+        [string match "u_store${group}.u_sram_${side}.*" [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  utl::error FLW 20 "No SRAM $side in group $group."
+}
+
+foreach group {0 1 2 3} x [lrange $partition_x 0 end] {
+  set centre [expr {$x + $partition_w / 2}]
+  set a_x    [snap [expr {$centre - $store_gap / 2 - $sram_w}] $site_width]
+  set b_x    [snap [expr {$centre + $store_gap / 2}] $site_width]
+  place_macro -macro_name [sram_of $group a] -location [list $a_x $sram_y] -orientation MY
+  place_macro -macro_name [sram_of $group b] -location [list $b_x $sram_y] -orientation R0
+}
+
+# ============================================================================
+# Ties and pins
+# ============================================================================
+
+repair_tie_fanout -separation 0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+repair_tie_fanout -separation 0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+
+source $flow_dir/pins_top.tcl
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$pin_exclusions
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# The stream input, decoder, schedule, symbol timer, clock root and regional
+# gates are held between SRAM pairs 1 and 2, below the stream pins. Each
+# weight store is held between the two SRAMs of its pair.
+proc fence {name box patterns} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group  [odb::dbGroup_create $region $name]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  utl::info FLW 21 "Region $name holds $count cells."
+}
+
+set macro_halo 2.0
+set band_low   [expr {$core_margin + $partition_h + $macro_halo}]
+set band_high  [expr {$die_h - $core_margin}]
+
+set pair1_east [expr {[lindex $partition_x 1] + $partition_w / 2 + $store_gap / 2 + $sram_w + $macro_halo}]
+set pair2_west [expr {[lindex $partition_x 2] + $partition_w / 2 - $store_gap / 2 - $sram_w - $macro_halo}]
+fence shared_logic [list $pair1_east $band_low $pair2_west $band_high] \
+  {u_stream_in.* u_cfg_decoder.* u_schedule.* u_symbol_timer.* u_core_clk_mux* u_gate_* u_core_reset_sync.*}
+
+foreach group {0 1 2 3} x $partition_x {
+  set centre [expr {$x + $partition_w / 2}]
+  fence store$group [list [expr {$centre - $store_gap / 2 + $macro_halo}] $sram_y \
+                          [expr {$centre + $store_gap / 2 - $macro_halo}] $band_high] \
+    [list u_store${group}.*]
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Rows stop 2 um short of every macro, which keeps the macro pins clear and
+# leaves room for the SRAM input hold buffers beside them.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+source $flow_dir/scan_swap.tcl
+
+report_design_area
+save_stage 2_1_floorplan.odb

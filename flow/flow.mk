@@ -1,0 +1,165 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# =============================================================================
+
+THREADS   ?= 8
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+PART_DIR := $(BUILD)/bf_partition
+TOP_DIR  := $(BUILD)/bf_top
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# =============================================================================
+# Inputs of each stage
+# =============================================================================
+
+FLOW_COMMON := flow/flow.mk flow/platform.tcl
+OR_COMMON   := $(FLOW_COMMON) flow/config.tcl
+
+PART_RTL := $(shell grep -v '^\#' flow/bf_partition.f)
+TOP_RTL  := $(shell grep -v '^\#' flow/bf_top.f)
+PART_SDC := $(wildcard constraints/bf_partition*.sdc)
+TOP_SDC  := $(wildcard constraints/bf_top*.sdc)
+
+PART_SYNTH_V := $(PART_DIR)/1_synth.v
+PART_FP_DB   := $(PART_DIR)/2_floorplan.odb
+PART_GP_DB   := $(PART_DIR)/3_1_place_gp.odb
+PART_PLACED  := $(PART_DIR)/3_place.odb
+PART_VIEWS   := $(PART_DIR)/views/bf_partition.lef \
+                $(PART_DIR)/views/bf_partition_ss.lib \
+                $(PART_DIR)/views/bf_partition_ff.lib \
+                $(PART_DIR)/views/bf_partition_tt.lib
+
+TOP_SYNTH_V := $(TOP_DIR)/1_synth.v
+TOP_FP_DB   := $(TOP_DIR)/2_floorplan.odb
+TOP_GP_DB   := $(TOP_DIR)/3_1_place_gp.odb
+TOP_PLACED  := $(TOP_DIR)/3_place.odb
+
+# $(call stage,LEVEL,TOOL COMMAND,LOG): run one stage with its log and run time
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) TMPDIR=/tmp \
+	  /usr/bin/time -f "$(3): %e s elapsed, %M kB" -a -o $(BUILD)/$(1)/logs/runtime.txt \
+	  $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
+endef
+
+# =============================================================================
+# Partition
+# =============================================================================
+
+.PHONY: synth-partition floorplan-partition place-partition abstract-partition
+
+synth-partition: $(PART_SYNTH_V)
+floorplan-partition: $(PART_FP_DB)
+place-partition: $(PART_PLACED)
+abstract-partition: $(PART_VIEWS)
+
+$(PART_SYNTH_V): flow/synth.tcl flow/bf_partition.f $(PART_RTL) $(FLOW_COMMON)
+	$(call stage,bf_partition,env RTL_LIST=flow/bf_partition.f $(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(PART_DIR)/2_1_floorplan.odb: $(PART_SYNTH_V) flow/floorplan_partition.tcl flow/pins_partition.tcl \
+                              flow/scan_swap.tcl $(PART_SDC) $(OR_COMMON)
+	$(call stage,bf_partition,$(OPENROAD) flow/floorplan_partition.tcl,2_1_floorplan)
+
+$(PART_FP_DB): $(PART_DIR)/2_1_floorplan.odb flow/pdn_partition.tcl $(PART_SDC) $(OR_COMMON)
+	$(call stage,bf_partition,$(OPENROAD) flow/pdn_partition.tcl,2_2_pdn)
+
+$(PART_GP_DB): $(PART_FP_DB) flow/global_place.tcl flow/pins_partition.tcl flow/scan_stitch.tcl \
+               flow/report.tcl $(PART_SDC) $(OR_COMMON)
+	$(call stage,bf_partition,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
+
+$(PART_DIR)/3_2_place_repair.odb: $(PART_GP_DB) flow/repair.tcl $(PART_SDC) $(OR_COMMON)
+	$(call stage,bf_partition,$(OPENROAD) flow/repair.tcl,3_2_place_repair)
+
+$(PART_PLACED): $(PART_DIR)/3_2_place_repair.odb flow/detail_place.tcl flow/report.tcl $(PART_SDC) $(OR_COMMON)
+	$(call stage,bf_partition,$(OPENROAD) flow/detail_place.tcl,3_3_place_detail)
+
+$(PART_DIR)/views/bf_partition.lef: $(PART_PLACED) flow/abstract.tcl $(PART_SDC) $(OR_COMMON)
+	@mkdir -p $(PART_DIR)/views
+	$(call stage,bf_partition,env VIEW=lef $(OPENROAD) flow/abstract.tcl,4_abstract_lef)
+
+$(PART_DIR)/views/bf_partition_%.lib: $(PART_PLACED) flow/abstract.tcl $(PART_SDC) $(OR_COMMON)
+	@mkdir -p $(PART_DIR)/views
+	$(call stage,bf_partition,env VIEW=$* $(OPENROAD) flow/abstract.tcl,4_abstract_$*)
+
+# =============================================================================
+# Top
+# =============================================================================
+
+.PHONY: synth-top floorplan-top place-top
+
+synth-top: $(TOP_SYNTH_V)
+floorplan-top: $(TOP_FP_DB)
+place-top: $(TOP_PLACED)
+
+$(TOP_SYNTH_V): flow/synth.tcl flow/bf_top.f $(TOP_RTL) $(PART_DIR)/views/bf_partition_ss.lib $(FLOW_COMMON)
+	$(call stage,bf_top,env RTL_LIST=flow/bf_top.f $(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH_V) $(PART_VIEWS) flow/floorplan_top.tcl flow/pins_top.tcl \
+                             flow/scan_swap.tcl $(TOP_SDC) $(OR_COMMON)
+	$(call stage,bf_top,$(OPENROAD) flow/floorplan_top.tcl,2_1_floorplan)
+
+$(TOP_FP_DB): $(TOP_DIR)/2_1_floorplan.odb flow/pdn_top.tcl $(TOP_SDC) $(OR_COMMON)
+	$(call stage,bf_top,$(OPENROAD) flow/pdn_top.tcl,2_2_pdn)
+
+$(TOP_GP_DB): $(TOP_FP_DB) flow/global_place.tcl flow/pins_top.tcl flow/scan_stitch.tcl \
+              flow/report.tcl $(TOP_SDC) $(OR_COMMON)
+	$(call stage,bf_top,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
+
+$(TOP_DIR)/3_2_place_repair.odb: $(TOP_GP_DB) flow/repair.tcl $(TOP_SDC) $(OR_COMMON)
+	$(call stage,bf_top,$(OPENROAD) flow/repair.tcl,3_2_place_repair)
+
+$(TOP_PLACED): $(TOP_DIR)/3_2_place_repair.odb flow/detail_place.tcl flow/report.tcl $(TOP_SDC) $(OR_COMMON)
+	$(call stage,bf_top,$(OPENROAD) flow/detail_place.tcl,3_3_place_detail)
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+.PHONY: ci-flow check-floorplan check-floorplan-fault
+
+# The partition through global placement, then the failure checks on it
+# with the flow's constraints and with each sign-off mode's.
+ci-flow: $(PART_GP_DB) flow/ci_checks.tcl
+	@rm -f $(PART_DIR)/ci_checks.rpt
+	$(call stage,bf_partition,env SDC=constraints/bf_partition.sdc $(OPENROAD) flow/ci_checks.tcl,ci_flow)
+	$(call stage,bf_partition,env SDC=constraints/bf_partition_func.sdc $(OPENROAD) flow/ci_checks.tcl,ci_func)
+	$(call stage,bf_partition,env SDC=constraints/bf_partition_shift.sdc $(OPENROAD) flow/ci_checks.tcl,ci_shift)
+	@cat $(PART_DIR)/ci_checks.rpt
+
+check-floorplan: $(PART_FP_DB) $(PART_GP_DB) scripts/check_floorplan.tcl
+	$(call stage,bf_partition,env FLOORPLAN_DB=2_floorplan.odb PLACED_DB=3_1_place_gp.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@cat $(PART_DIR)/check_floorplan.rpt
+	@if [ -f $(TOP_PLACED) ]; then \
+	  LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FLOW_THREADS=$(THREADS) FLOORPLAN_DB=2_floorplan.odb \
+	    PLACED_DB=3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { tail -n 30 $(TOP_DIR)/logs/check_floorplan.log; exit 1; }; \
+	  cat $(TOP_DIR)/check_floorplan.rpt; \
+	else \
+	  echo "check-floorplan: bf_top is not placed, so only bf_partition was checked"; \
+	fi
+
+# The check must fail on a copy of the partition with one pin on the wrong
+# side. This target passes only when it does.
+check-floorplan-fault: $(PART_GP_DB) scripts/check_floorplan.tcl scripts/damage_floorplan.tcl
+	@mkdir -p $(BUILD)/flow_scratch/logs
+	LEVEL=bf_partition BUILD_DIR=$(PART_DIR) FLOW_THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/damage_floorplan.tcl > $(BUILD)/flow_scratch/logs/damage.log 2>&1
+	@if LEVEL=bf_partition BUILD_DIR=$(BUILD)/flow_scratch FLOW_THREADS=$(THREADS) \
+	     FLOORPLAN_DB=damaged.odb PLACED_DB=damaged.odb \
+	     $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/flow_scratch/logs/check_damaged.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a damaged database"; exit 1; \
+	elif grep -q "^FAIL north_pins" $(BUILD)/flow_scratch/check_floorplan.rpt; then \
+	  grep FAIL $(BUILD)/flow_scratch/check_floorplan.rpt; \
+	  echo "check-floorplan-fault: the check failed on the moved pin, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/flow_scratch/logs/check_damaged.log; \
+	  echo "check-floorplan-fault: the check failed without naming the moved pin"; exit 1; \
+	fi

@@ -1,0 +1,202 @@
+# ============================================================================
+# scan_stitch.tcl : stitch scan chains by placed location
+# ============================================================================
+
+# Each clock domain gets its own chains. The domain's scan flops are
+# ordered along a serpentine of horizontal bands, north to south, inside
+# one vertical stripe per chain, so that each link is short. A chain never
+# ends on the first stage of a synchronizer.
+set block [ord::get_db_block]
+
+# ============================================================================
+# Flops by domain
+# ============================================================================
+
+proc domain_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A flop captures a crossing when a register of another clock reaches its D.
+set register_clocks [dict create]
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+  }
+}
+
+proc captures_crossing {inst clock} {
+  global register_clocks
+  foreach start [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells -flat] {
+    set name [get_full_name $start]
+    if {[dict exists $register_clocks $name] && $clock ni [dict get $register_clocks $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Ordering
+# ============================================================================
+
+set band_height [ord::microns_to_dbu 5.0]
+
+proc serpentine {flops} {
+  global band_height
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    set band [expr {-($y / $band_height)}]
+    set along [expr {($band % 2) ? -$x : $x}]
+    lappend keyed [list $band $along [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
+  }
+  return $ordered
+}
+
+proc stripes {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [inst_centre $inst] 0] [$inst getName] $inst]
+  }
+  set sorted [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set size   [expr {int(ceil([llength $sorted] / double($count)))}]
+  set result {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members {}
+    foreach entry [lrange $sorted [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {
+      lappend members [lindex $entry 2]
+    }
+    lappend result $members
+  }
+  return $result
+}
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+# The net that feeds logic from an input port, past its port buffer.
+proc port_input_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The load that carries a constant to an output port: the port itself or
+# the input of its port buffer.
+proc port_output_load {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net   [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+      }
+    }
+  }
+  return $bterm
+}
+
+proc move_load {load net} {
+  set old_net [$load getNet]
+  $load disconnect
+  $load connect $net
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+
+proc stitch {chain flops clock} {
+  global chain_report
+  set block [ord::get_db_block]
+
+  # Move a synchronizer's first stage away from the end of the chain.
+  set last [expr {[llength $flops] - 1}]
+  set tail $last
+  while {$tail > 0 && [captures_crossing [lindex $flops $tail] $clock]} {
+    incr tail -1
+  }
+  if {$tail != $last} {
+    set flops [concat [lrange $flops 0 [expr {$tail - 1}]] [lrange $flops [expr {$tail + 1}] end] [list [lindex $flops $tail]]]
+  }
+
+  set previous [port_input_net scan_in\[$chain\]]
+  set length   0
+  set from     {}
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set here     [inst_centre $inst]
+    if {$from ne {}} {
+      set length [expr {$length + abs([lindex $here 0] - [lindex $from 0]) + abs([lindex $here 1] - [lindex $from 1])}]
+    }
+    set from $here
+  }
+  move_load [port_output_load scan_out\[$chain\]] $previous
+
+  puts $chain_report [format "%-5d %-9s %6d  %8.1f  %s  %s" $chain $clock [llength $flops] \
+    [ord::dbu_to_microns $length] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+set chain_report [open $build_dir/3_scan_chains.rpt w]
+puts $chain_report "Chain Domain     Flops  Length_um  First  Last"
+
+set chained 0
+foreach {clock chains} $scan_chains {
+  set flops [domain_flops $clock]
+  incr chained [llength $flops]
+  foreach chain $chains members [stripes $flops [llength $chains]] {
+    stitch $chain [serpentine $members] $clock
+  }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+puts $chain_report "Scan flops: $scan_flops, in chains: $chained"
+close $chain_report
+
+if {$chained != $scan_flops} {
+  utl::error FLW 3 "Scan stitch: $chained of $scan_flops scan flops fall in a chain domain."
+}
+utl::info FLW 4 "Scan stitch: $chained scan flops in [expr {[llength $scan_chains] / 2}] domains."
