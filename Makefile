@@ -38,3 +38,11 @@ ci-early: ci-flow synth-top
 	    --out $(BUILD)/ci/bf_partition.early -j $(THREADS)
 	signoff run signoff/bf_top.toml --early $(TOP_SYNTH_V) \
 	    --out $(BUILD)/ci/bf_top.early -j $(THREADS)
+
+# =============================================================================
+# Layout picture for the README
+# =============================================================================
+.PHONY: layout-image
+layout-image: $(TOP_PLACED) scripts/layout_image.tcl
+	DB=$(TOP_PLACED) IMAGE=runs/bf_top_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_image.tcl

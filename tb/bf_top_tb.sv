@@ -337,6 +337,7 @@ module bf_top_tb;
     bit          dres_pending;
     int          dres_edges;
     longint      dres_rise_ps;
+    longint      dres_lost_ps;
     bit          after_dres;
 
     longint      restart_latency [$];
@@ -383,9 +384,10 @@ module bf_top_tb;
       hold_exempt  = 1;
     endfunction
 
-    function void dfe_reset_rise(longint t);
+    function void dfe_reset_rise(longint t, longint lost_until);
       dres_low     = 0;
       dres_rise_ps = t;
+      dres_lost_ps = lost_until;
       after_dres   = 1;
     endfunction
 
@@ -407,7 +409,7 @@ module bf_top_tb;
 
         // Losses of a front-end reset
         if (dres_pending && !dres_low) begin
-          if (h.wtime <= dres_rise_ps) begin
+          if (h.wtime <= dres_lost_ps) begin
             void'(exp_q.pop_front());
             reset_losses++;
             continue;
@@ -589,6 +591,9 @@ module bf_top_tb;
   bf_model       m;
   stream_source  src;
   fe_checker     chk [4];
+
+  // Set for the scan phase, which stops core_clk and every dfe_clk
+  bit            scan_on;
 
   // ==========================================================================
   // Time base
@@ -878,6 +883,7 @@ module bf_top_tb;
     wait (period_fs > 0);
     for (longint k = 0; ; k++) begin
       wait_until_ps(core_edge_ps(k));
+      wait (!scan_on);
       core_pre_edge(k);
       core_clk = 1;
       cyc = k;
@@ -897,6 +903,7 @@ module bf_top_tb;
     wait (period_fs > 0);
     for (longint n = 0; ; n++) begin
       wait_until_ps(dfe_edge_ps(g, n));
+      wait (!scan_on);
       chk[g].pre_edge(fe_valid[g], fe_data[g], now_ps(), !core_rst_n);
       dfe_clk[g] = 1;
       wait_until_ps(dfe_edge_ps(g, n) + dfe_period_fs / 2000);
@@ -965,9 +972,16 @@ module bf_top_tb;
     chk[g].dfe_reset_fall();
   endfunction
 
+  // The read side leaves reset at the second dfe_clk edge after the rise,
+  // and the write side sees that through its own synchronizer, so every
+  // sample written up to one core cycle after that edge is lost.
   function automatic void dfe_reset_rise(int g);
+    longint t = now_ps();
+    longint n = (t - dfe_t0_ps[g]) * 1000 / dfe_period_fs;
+    while (dfe_edge_ps(g, n) <= t)
+      n++;
     dfe_rst_n[g] = 1;
-    chk[g].dfe_reset_rise(now_ps());
+    chk[g].dfe_reset_rise(t, dfe_edge_ps(g, n + 1) + period_fs / 1000);
   endfunction
 
   task automatic wait_cfg(int tag);
@@ -1938,6 +1952,207 @@ module bf_top_tb;
     for (int g = 0; g < 4; g++)
       if (chk[g].dres_restarts < 6)
         log.error($sformatf("group %0d: only %0d restarts after a front-end reset", g, chk[g].dres_restarts));
+
+    // Scan mode from a fresh reset
+    scan_check();
+  endtask
+
+  // ==========================================================================
+  // Scan mode with shift disabled
+  // ==========================================================================
+
+  // With scan_mode high and scan_en low the block runs on scan_clk alone,
+  // core_clk and every dfe_clk stopped. The read side then drains faster
+  // than samples arrive, so each group sends short runs with underflows
+  // between them, and only the order and values of its beats are checked.
+  localparam real SCAN_QUARTER_NS = 2.5;
+
+  typedef struct {
+    bit [127:0] y;
+    int         period;
+    longint     written;
+  } scan_exp_t;
+
+  scan_exp_t  scan_want    [4][$];
+  scan_exp_t  scan_cur     [4];
+  bit         scan_run     [4];
+  int         scan_beat    [4];
+  bit [63:0]  scan_last    [4];
+  bit         scan_seen    [4];
+  int         scan_samples [4];
+  int         scan_discards [4];
+  longint     scan_cycle;
+
+  // Output of group g just before a rising edge of scan_clk
+  function automatic void scan_output(int g);
+    bit [63:0] d         = fe_data[g];
+    bit        run_start = !scan_run[g];
+
+    if (!fe_valid[g]) begin
+      if (scan_run[g] && scan_beat[g] == 1)
+        log.error($sformatf("scan: group %0d stopped after beat 0", g));
+      if (scan_seen[g] && d != scan_last[g])
+        log.error($sformatf("scan: fe%0d_data changed while fe%0d_valid was low", g, g));
+      scan_run[g]  = 0;
+      scan_last[g] = d;
+      return;
+    end
+
+    if (run_start) begin
+      scan_run[g]  = 1;
+      scan_beat[g] = 0;
+    end
+
+    if (scan_beat[g] == 0) begin
+      // Entries below the threshold when a stop came are discarded
+      if (run_start && scan_want[g].size() > 0 && d != scan_want[g][0].y[63:0]
+          && m.period_ended(g, scan_want[g][0].period)) begin
+        int n = 0;
+        while (n < scan_want[g].size() && scan_want[g][n].period == scan_want[g][0].period)
+          n++;
+        if (n <= 3) begin
+          for (int i = 0; i < n; i++)
+            void'(scan_want[g].pop_front());
+          scan_discards[g] += n;
+        end
+      end
+      if (scan_want[g].size() == 0) begin
+        log.error($sformatf("scan: group %0d beat %016h with no sample expected", g, d));
+        scan_cur[g].y = '0;
+      end
+      else begin
+        scan_cur[g] = scan_want[g].pop_front();
+        if (scan_cycle <= scan_cur[g].written)
+          log.error($sformatf("scan: group %0d sample leaves before its FIFO write", g));
+        if (d != scan_cur[g].y[63:0])
+          log.error($sformatf("scan: group %0d beat 0: got %016h expected %016h",
+                              g, d, scan_cur[g].y[63:0]));
+      end
+      scan_beat[g] = 1;
+    end
+    else begin
+      if (d != scan_cur[g].y[127:64])
+        log.error($sformatf("scan: group %0d beat 1: got %016h expected %016h",
+                            g, d, scan_cur[g].y[127:64]));
+      scan_samples[g]++;
+      scan_beat[g] = 0;
+    end
+    scan_seen[g] = 1;
+    scan_last[g] = d;
+  endfunction
+
+  function automatic void scan_accept();
+    if (bus.is_cfg) begin
+      config_result_t c = m.config_beat(bus.data, bus.last);
+      cfg_accepted++;
+    end
+    else begin
+      sample_result_t r = m.sample_beat(bus.data, bus.user);
+      samp_accepted++;
+      for (int g = 0; g < 4; g++)
+        if (r.active[g]) begin
+          scan_exp_t e;
+          e.y       = r.y[g];
+          e.period  = int'(r.period[g]);
+          e.written = scan_cycle + 18;
+          scan_want[g].push_back(e);
+        end
+    end
+    bus_busy = 0;
+  endfunction
+
+  // Beats are offered from the source queues as fast as the block takes them
+  task automatic scan_cycles(int n);
+    repeat (n) begin
+      #(SCAN_QUARTER_NS);
+      for (int g = 0; g < 4; g++)
+        scan_output(g);
+      if (core_rst_n && s_axis_tvalid && s_axis_tready && bus_busy)
+        scan_accept();
+      scan_clk = 1;
+      scan_cycle++;
+      #(2 * SCAN_QUARTER_NS);
+      scan_clk = 0;
+      if (!bus_busy && core_rst_n) begin
+        if (src.cfg_q.size() > 0) begin
+          bus      = src.cfg_q.pop_front();
+          bus_busy = 1;
+        end
+        else if (src.samp_q.size() > 0) begin
+          bus      = src.samp_q.pop_front();
+          bus_busy = 1;
+        end
+      end
+      drive_bus();
+      #(SCAN_QUARTER_NS);
+    end
+  endtask
+
+  task automatic scan_drain();
+    longint limit = scan_cycle + 20000;
+    while (src.cfg_q.size() > 0 || src.samp_q.size() > 0 || bus_busy) begin
+      scan_cycles(1);
+      if (scan_cycle > limit)
+        bench_abort("scan: timeout waiting for the stream to drain");
+    end
+  endtask
+
+  task automatic scan_check();
+    bit [3:0][5:0] beam;
+    symbol_ids_t   ids;
+    int            first_count = samp_accepted;
+
+    // Functional clocks stop low, so the clock muxes switch without an edge
+    scan_on = 1;
+    settle(10);
+    bus_busy  = 0;
+    drive_bus();
+    scan_clk  = 0;
+    scan_en   = 0;
+    scan_mode = 1;
+
+    // Every reset for 40 scan_clk cycles
+    core_rst_n = 0;
+    for (int g = 0; g < 4; g++)
+      dfe_rst_n[g] = 0;
+    m.core_reset();
+    scan_cycles(40);
+    if (s_axis_tready)
+      log.error("scan: s_axis_tready high during core reset");
+    core_rst_n = 1;
+    for (int g = 0; g < 4; g++)
+      dfe_rst_n[g] = 1;
+
+    // One fresh beam per group, active in symbol 1 with ramp_step 1
+    src.control(1, 1, 0, 16'h0);
+    for (int g = 0; g < 4; g++) begin
+      src.write_beam(g, 1, m.random_set());
+      beam[g] = 6'd1;
+    end
+    src.schedule(1, 4'hF, beam);
+    scan_drain();
+
+    ids = src.push_symbol(1, 4, 8);
+    ids = src.push_symbol(0, 20, 28);
+    ids = src.push_symbol(0, 4, 8);
+    ids = src.push_symbol(0, 4, 4);
+    scan_drain();
+    scan_cycles(200);
+
+    for (int g = 0; g < 4; g++) begin
+      int left = scan_want[g].size();
+      if (left > 3 || (left > 0 && !m.period_ended(g, scan_want[g][0].period)))
+        log.error($sformatf("scan: group %0d: %0d expected samples never left", g, left));
+      if (scan_samples[g] + scan_discards[g] + left != 48)
+        log.error($sformatf("scan: group %0d: %0d samples expected, model gave %0d",
+                            g, 48, scan_samples[g] + scan_discards[g] + left));
+      if (scan_samples[g] < 45)
+        log.error($sformatf("scan: group %0d carried only %0d samples", g, scan_samples[g]));
+      log.note($sformatf("scan: group %0d: %0d samples checked, %0d discarded at the stop, %0d left",
+                         g, scan_samples[g], scan_discards[g], left));
+    end
+    if (samp_accepted - first_count != 80)
+      log.error($sformatf("scan: %0d of 80 samples accepted", samp_accepted - first_count));
   endtask
 
   // ==========================================================================
