@@ -10,7 +10,9 @@ requirements and the plan, and a second set of cases was worked through the
 plan later. Each finding below gives the failing case, its severity, the fix
 or the reason for none, and the bench run or flow run that covers it. The
 bench runs are those of the top-level testbench, named by their ``+test``
-argument. The status column says whether that run passes on the current RTL.
+argument. The status column says whether that run passes on the RTL; a run
+that passes covers the case only as far as its checks reach, and sign-off
+figures that need a routed layout are marked not run.
 
 1.1 First review
 ----------------
@@ -33,23 +35,23 @@ argument. The status column says whether that run passes on the current RTL.
      - Loads start at the first body start of a symbol; the partition holds
        old, new and working sets.
      - ``test=ramp``
-     - open
+     - passes on RTL
    * - R2
      - A gated partition lost the edges of a load, of the first sample and of
        a front-end reset during an inactive symbol.
      - high
      - Per-partition ``bc_valid``; the gate enable includes loads in flight,
        ``st_idle`` and unacknowledged resets; enable registers reset open.
-     - ``test=gating``
-     - open
+     - ``test=pattern``
+     - passes on RTL
    * - R3
      - A load between the words of a weight-set write read a mix of old and
        new weights.
      - medium
      - The set is buffered and written as one burst; a load and a burst never
        interleave; the outcome follows port order.
-     - ``test=set_write_race``
-     - open
+     - ``test=loadwrite``
+     - passes on RTL
    * - R4
      - An SRAM clock lagging its registers needed about five hold buffers on
        each of about 460 inputs.
@@ -71,7 +73,7 @@ argument. The status column says whether that run passes on the current RTL.
      - Every core-to-dfe path carries a one-period maximum delay with a hold
        false path and a reason.
      - Sign-off ``constrained``, ``exceptions``, ``crossings``
-     - open
+     - early sign-off only
    * - R7
      - The gate-enable budget counted the gate's own delay as lead.
      - low
@@ -84,7 +86,7 @@ argument. The status column says whether that run passes on the current RTL.
      - medium
      - Every gate's test-enable is ``scan_en``.
      - Floorplan and scan check; scan shift simulation
-     - open
+     - check passes (r03); shift simulation not written
    * - R9
      - A beat transferred on the edge of a reset; the symbol index restarted
        wrongly after a mid-slot reset; a missing slot start indexed entry 14.
@@ -92,8 +94,8 @@ argument. The status column says whether that run passes on the current RTL.
      - TREADY gated by the asynchronous reset; groups inactive until a slot
        start and a completed load; slot errors per the interface
        specification, section 6.3.
-     - ``test=reset_handshake``
-     - open
+     - ``test=slot``
+     - passes on RTL
    * - R10
      - 132.8 MSps cannot be seen at a front end that carries 122.88 MSps, and
        overflow was unspecified.
@@ -101,42 +103,42 @@ argument. The status column says whether that run passes on the current RTL.
      - Workload opens with a back-to-back burst and prints the accepted
        rate; overflow drops a whole sample and sets a status bit.
      - ``test=workload``, ``test=overflow``
-     - open
+     - passes on RTL
    * - R11
      - A FIFO restart fixes the front-end latency only within one dfe cycle.
      - medium
      - Accepted: the dfe phase is unknown; the bound is specified and the
        front end realigns on each rise of ``fe<g>_valid``.
-     - ``test=restarts``
-     - open
+     - ``test=restart``
+     - passes on RTL
    * - R12
      - FIFO depth, threshold and the late-sample bound were not derived.
      - medium
      - Specified with the lateness bound (see S1).
-     - ``test=config_load``
-     - open
+     - ``test=cfgload``
+     - passes on RTL
    * - R13
      - A status clear or control change sent while a partition was gated was
        lost.
      - medium
      - Sticky status at the top outside every gate; controls are levels.
-     - ``test=status_clear``
-     - open
+     - ``test=status``
+     - passes on RTL
    * - R14
      - TREADY low for the rest of a slot left no cycles for configuration;
        a TREADY from TVALID had 151 ps.
      - low
      - Window counted from each sample; TREADY from a register with a
        holding register for configuration beats.
-     - ``test=handshake``
-     - open
+     - ``test=cfgheld``
+     - passes on RTL
    * - R15
      - Ramp end, tie rounding, scaling, saturation and start-up were not
        exact.
      - low
      - Specified exactly in the interface specification, sections 7 and 8.1.
      - ``test=ramp``
-     - open
+     - passes on RTL
 
 1.2 Second review
 -----------------
@@ -158,8 +160,8 @@ argument. The status column says whether that run passes on the current RTL.
      - The bound is on each sample's lateness against its nominal time, with
        configuration beats only where no sample waits; threshold and depth
        derived from it.
-     - ``test=config_load``
-     - open
+     - ``test=cfgload``
+     - passes on RTL
    * - S2
      - A restart between the two beats of a sample swapped the antenna pairs
        with no status.
@@ -167,7 +169,7 @@ argument. The status column says whether that run passes on the current RTL.
      - A FIFO entry holds a whole sample, so every start and stop falls on a
        sample boundary.
      - ``test=review2``
-     - open
+     - passes on RTL
    * - S3
      - Samples left below the start threshold were sent ahead of the next
        active symbol.
@@ -175,15 +177,15 @@ argument. The status column says whether that run passes on the current RTL.
      - A stop drains the FIFO regardless of the threshold before the group
        is active again.
      - ``test=review2``
-     - open
+     - passes on RTL
    * - S4
      - Recovery from a lost slot start contradicted itself and could send a
        stale set.
      - medium
      - Every slot start sets the index to 0; after an error the next slot
        start is accepted and groups return after a completed load.
-     - ``test=review2``, ``test=reset_handshake``
-     - open
+     - ``test=review2``, ``test=slot``
+     - passes on RTL
    * - S5
      - A scheduled stop looked like an underflow, and its event was held
        behind the closed gate.
@@ -191,4 +193,13 @@ argument. The status column says whether that run passes on the current RTL.
      - An empty FIFO under a stop is not an underflow; the gate stays open
        until ``st_idle`` shows the read side drained and events delivered.
      - ``test=review2``
-     - open
+     - passes on RTL
+   * - S6
+     - A stop that lasts only a few dfe cycles (an inactive symbol of 4
+       samples at burst pace after a source stall left 3 entries waiting)
+       ends the drain early, and an old entry is sent first in the next active
+       symbol. Found by a testbench probe outside the twelve runs.
+     - medium
+     - Not fixed yet. The drain must finish for every stop, however short.
+     - Probe ``+test=short +tail=3``, to join the bench with the fix
+     - open, fails on RTL

@@ -85,8 +85,12 @@ until synthesis replaces them.
      - Product schedule, output registers, dfe clock mux
      - 1,500
 
-The top comes to about 9,000 cells and each partition to about 22,000, so
-the placed design holds about 97,000 cells. ``N_MAC`` is a parameter of
+The estimates give about 9,000 cells for the top and 22,000 for each
+partition. The first synthesis (run r01) gave 25,524 cells for the partition
+with ``N_MAC`` at 2 and 37,802 with 4, and 6,369 for the top without its hold
+buffers. ``N_MAC`` is therefore 2, and the planned sizes are corrected to
+25,500 cells a partition and 6,400 for the top, about 108,500 placed.
+``N_MAC`` is a parameter of
 ``bf_partition`` (2 or 4, default 2). With 2, each CMAC serves two antennas
 and computes 8 products a slot; with 4, each serves one antenna. The slot stays
 8 cycles either way. ``N_MAC`` is set to the value whose synthesized partition
@@ -276,10 +280,11 @@ every synchronizer input carry ``set_max_delay -ignore_clock_latency`` of one
 8.1 Partition
 -------------
 
-The partition is planned at about 64 x 83 um, from 22,000 cells at 62%
-starting utilization, and sized again from its synthesized area with scan
-flops. The outline is set so that the utilization at the floorplan is 62%,
-since the radio SoC is priced for volume. Data flows north to south. The
+The partition was first planned at about 64 x 83 um, from 22,000 cells at
+62% starting utilization. It is sized from its synthesized area with scan
+flops, so that the utilization at the floorplan is 62%, since the radio SoC is
+priced for volume. With 25,500 cells this gives an outline of 73.0 x 94.0 um
+(run r03). Data flows north to south. The
 broadcast, load, control and status pins are on the north edge with
 ``core_clk`` at its centre. The front-end pins ``fe_data``, ``fe_valid``,
 ``dfe_clk`` (in the middle of them) and ``dfe_rst_n`` are on the south edge.
@@ -290,10 +295,11 @@ and keeps its supply at or below M6, with power pins on M6.
 8.2 Top
 -------
 
-The outline is a rectangle near 2:1, first estimated at 292 x 146 um. Its
-width holds four partitions of 64 um and three channels of 8 um (280 um) with
-the core margins, and its height one partition (83 um), the north band
-(50 um) and the margins.
+The outline is a rectangle near 2:1. Its width holds four partitions and
+three channels of 8 um with the core margins, and its height one partition,
+the north band (about 50 um) and the margins. The first estimate was
+292 x 146 um; with the partition at 73.0 x 94.0 um the die is
+320.5 x 148.5 um (run r04).
 
 .. list-table::
    :header-rows: 1

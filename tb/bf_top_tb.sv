@@ -2228,6 +2228,39 @@ module bf_top_tb;
       log.error("group 1: no restart after its front-end reset");
   endtask
 
+  // Second review S6: a stop of a few dfe cycles. It fails on the RTL and
+  // stays out of the sign-off run list until the drain is fixed.
+  task automatic test_short_stop();
+    symbol_ids_t ids;
+    symbol_ids_t part;
+    int tail;
+    power_on(40, 10);
+    src.write_random_beams(16);
+    for (int s = 0; s < SYMBOLS; s++) begin
+      src.sch_act[s] = (s % 2 == 1) ? 4'hF : 4'h0;
+      for (int g = 0; g < 4; g++) src.sch_beam[s][g] = 6'(s);
+    end
+    program_and_wait(1);
+    if (!$value$plusargs("tail=%d", tail)) tail = 3;
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 16, 24);
+    for (int s = 1; s <= 9; s += 4) begin
+      part = src.push_symbol_part(0, 16, 0, 40 - tail);
+      wait_accepted(part.last);
+      wait_cycles(120);
+      src.stream_at(cyc);
+      src.asap_left = tail + 4 + 8;
+      ids = src.push_symbol_part(0, 16, 40 - tail, 40);
+      ids = src.push_symbol(0, 0, 4);
+      ids = src.push_symbol_part(0, 4, 0, 8);
+      wait_accepted(ids.last);
+      src.continue_after(last_acc_edge);
+      ids = src.push_symbol_part(0, 4, 8, 40);
+      ids = src.push_symbol(0, 16, 24);
+    end
+    finish_stream();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2336,6 +2369,7 @@ module bf_top_tb;
       "cfgheld":   test_cfgheld();
       "resets":    test_resets();
       "review2":   test_review2();
+      "short":     test_short_stop();
       default:     log.error($sformatf("unknown test %s", test_name));
     endcase
 
