@@ -21,6 +21,83 @@ name = "shift"
 sdc  = ["constraints/bf_partition_shift.sdc"]
 
 # =============================================================================
+# Port budgets of the partition, derived in its SDC
+# =============================================================================
+
+# Broadcast, load and control inputs from top registers across the trunk
+[[timing.port]]
+name     = "bc_*"
+input_ns = [0.0, 0.45]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name     = "wl_*"
+input_ns = [0.0, 0.45]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name     = "ctl_*"
+input_ns = [0.0, 0.45]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+# Status events and st_idle to the top's sticky bits and gate enables
+[[timing.port]]
+name      = "st_*"
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Front-end outputs, counted from the dfe_clk pin as at the top
+[[timing.port]]
+name      = "fe_*"
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+against   = "pin"
+
+# Clocks, resets and static scan controls from the top
+[[timing.port]]
+name    = "core_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "dfe_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_clk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_mode"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.45]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# =============================================================================
 # Macros of the top's RTL, which the bench simulates around the partition
 # =============================================================================
 [[macro]]

@@ -21,6 +21,74 @@ name = "shift"
 sdc  = ["constraints/bf_top_shift.sdc"]
 
 # =============================================================================
+# Port budgets outside the specification's modes
+# =============================================================================
+
+# Functional ports in shift mode, timed against scan_clk by the tester
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "fe*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports in functional mode, where the chains are capture paths
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.38]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.38]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks, resets and static scan controls
+[[timing.port]]
+name    = "core_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "dfe_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_clk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_mode"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# =============================================================================
 # Macros
 # =============================================================================
 [[macro]]
