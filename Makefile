@@ -33,7 +33,7 @@ ci-function:
 	signoff run signoff/bf_top.toml --only lock,design,bench,mutants \
 	    --out $(BUILD)/ci/bf_top -j 6
 
-ci-early: ci-flow synth-top
+ci-early: ci-flow abstract-partition synth-top
 	signoff run signoff/bf_partition.toml --early $(PART_GP_DB) \
 	    --out $(BUILD)/ci/bf_partition.early -j $(THREADS)
 	signoff run signoff/bf_top.toml --early $(TOP_SYNTH_V) \

@@ -33,7 +33,8 @@ clocks because no clock tree is built yet.
 | SLVT share of cells | at most 35% | partition 4.4%, top 1.2% | r03, r04 |
 | Partition size (N_MAC 2) | planned 22,000 cells | 25,524 synthesized | r01, 3e26d80 |
 | Top size | planned 9,000 cells | 6,369 synthesized | r01, 3e26d80 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 17 of 20; partition passes | sign-off mutants, 471b978 |
+| Early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | make ci, 471b978 |
 | Clock insertion, skew, IR drop, flops behind gates | see doc/plan.rst | not measured | no clock tree yet |
 
 ### Closed
