@@ -61,6 +61,14 @@ clocks because no clock tree is built yet.
   project's own scripts for clock targets, gated flop share, scan shift,
   four-state reset simulation and flat timing, and coverage.
 - Hold at FF at the top, which is repaired after the clock tree.
+- The top's scan stitching can end a chain on a reset synchronizer's first
+  stage (seen on the placed top of a later run, chain 0 ending on
+  `u_dfe_reset_sync0.stage[0]`). The floorplan check catches it on the placed
+  top; the stitching fix is not in this commit, and `make ci` checks only the
+  partition's chains, since CI does not place the top.
+- In shift mode OpenSTA passes no clock edge through a clock gate whose SE is
+  held high, so the flow's own check reports gated registers as unconstrained
+  there and does not judge that count.
 
 ## Tools
 
