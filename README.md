@@ -35,7 +35,7 @@ clocks because no clock tree is built yet.
 | Top size | planned 9,000 cells | 6,369 synthesized | r01, 3e26d80 |
 | Mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 17 of 20; partition passes | sign-off mutants, 471b978 |
 | Early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | make ci, 471b978 |
-| Clock insertion, skew, IR drop, flops behind gates | see doc/plan.rst | not measured | no clock tree yet |
+| Clock insertion, skew, IR drop, flops behind gates | see the design plan, section 10 | not measured | no clock tree yet |
 
 ### Closed
 
