@@ -24,6 +24,24 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Clock mux
+# ============================================================================
+
+# The mux's output gate drives the root of every tree; the smallest AO21
+# took 78 ps at SS with a 113 ps slew (run r11), so it gets a stronger,
+# faster one.
+set root_driver ""
+foreach iterm [[$block findNet root_clk] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_driver [$iterm getInst]
+  }
+}
+if {$root_driver ne "" && [string match AO21x1_* [[$root_driver getMaster] getName]]} {
+  $root_driver swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+  utl::info FLW 27 "Clock mux gate [$root_driver getName] is now $clock_mux_cell."
+}
+
+# ============================================================================
 # Trees
 # ============================================================================
 
@@ -130,6 +148,19 @@ foreach sram $srams {
   utl::info FLW 11 "[$sram getName] clocked from [$drive_net getName], the root of its pair's tree."
 }
 
+# The SRAM's clock pin sits at the north end of its west or east edge, some
+# 40 um from its tree's root, and loads it with 25 fF: on the bare wire it
+# arrived 74 ps after the root at FF, later than its input registers (run
+# r11). A buffer at the pin takes that load off the wire.
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] ok x y
+  insert_buffer -load_pins [get_pins [$sram getName]/clk] -buffer_cell $clock_sram_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _] \
+    -net_name clk_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]
+}
+
 # ============================================================================
 # Arrivals
 # ============================================================================
@@ -183,26 +214,286 @@ set partition_latency [dict get [read $handle] ss]
 close $handle
 
 # A chain of delay buffers at one load pin, until the arrival that measure
-# gives reaches the target within half a buffer's delay
+# gives reaches the target. Where a buffer overshoots, the one of the trim
+# cells that comes nearest the target takes its place: the partition pins'
+# first BUFx2 added 57 ps and left them 47 ps apart (run r12 probe).
 proc delay_to {load_pin measure target cell prefix} {
-  set step  20.0
+  global clock_trim_buffers delay_tolerance
   set count 0
-  while {$target - [eval $measure] > $step / 2} {
-    set before [eval $measure]
+  while {$target - [eval $measure] > $delay_tolerance} {
     set iterm [sta::sta_to_db_pin [get_pins $load_pin]]
     lassign [$iterm getAvgXY] ok x y
     insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${prefix}_$count -net_name ${prefix}_$count
     estimate_parasitics -placement
-    set step [expr {max(1.0, [eval $measure] - $before)}]
     incr count
+    if {[eval $measure] > $target + $delay_tolerance} {
+      set buffer [[ord::get_db_block] findInst [driver_of $load_pin]]
+      set best_error 1e9
+      set best_cell  $cell
+      foreach trim [concat $cell $clock_trim_buffers] {
+        $buffer swapMaster [[ord::get_db] findMaster $trim]
+        estimate_parasitics -placement
+        set error [expr {abs([eval $measure] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best_cell  $trim
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+      estimate_parasitics -placement
+      break
+    }
     if {$count > 30} {
       utl::error FLW 16 "$load_pin is still early after 30 delay buffers."
     }
   }
   return $count
 }
+
+# ============================================================================
+# Local clock gates lifted in their trees
+# ============================================================================
+
+# Synthesis puts a clock gate on each register enable, and the tree builder
+# builds each gate's own tree below its place as a leaf of its parent tree,
+# so a gated register arrives about the depth of that tree after the
+# parent's own registers (r11: the broadcast and hold registers 150 ps after
+# the stream registers that feed them, the cause of most hold buffers). Each
+# such gate is taken up its parent tree to the buffer whose arrival is
+# early by that depth.
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+proc is_regional_gate {inst} {
+  return [string match u_gate_* [$inst getName]]
+}
+
+# The driving instance and its input pin, one step up a clock net
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The first clock gate above a clock pin, and the tree it belongs to: the
+# regional gate's name, or root for the registers that no regional gate
+# reaches.
+proc gates_above {iterm} {
+  set local ""
+  set tree  root
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} {
+      break
+    }
+    if {[is_clock_gate $driver]} {
+      if {[is_regional_gate $driver]} {
+        set tree [$driver getName]
+        break
+      }
+      if {$local eq ""} {
+        set local [$driver getName]
+      }
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      break
+    }
+  }
+  return [list $local $tree]
+}
+
+proc lift_local_gates {} {
+  set block [ord::get_db_block]
+  set gate_sinks   [dict create]
+  set direct_sinks [dict create]
+  foreach pin [top_registers] {
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    if {[is_clock_gate $inst]} {
+      continue
+    }
+    lassign [gates_above [sta::sta_to_db_pin [get_pins $pin]]] local tree
+    if {$local eq ""} {
+      dict lappend direct_sinks $tree $pin
+    } else {
+      dict lappend gate_sinks $local $pin
+    }
+  }
+  set targets [dict create]
+  dict for {tree pins} $direct_sinks {
+    dict set targets $tree [mean_arrival $pins]
+  }
+  set lifted 0
+  dict for {gate pins} $gate_sinks {
+    set gate_inst [$block findInst $gate]
+    set clock_pin [$gate_inst findITerm CLK]
+    lassign [gates_above $clock_pin] parent_local tree
+    if {$parent_local ne "" || ![dict exists $targets $tree]} {
+      continue
+    }
+    set excess [expr {[mean_arrival $pins] - [dict get $targets $tree]}]
+    if {$excess < 15.0} {
+      continue
+    }
+    set at_gate [pin_arrival $gate/CLK]
+    set desired [expr {$at_gate - $excess}]
+    # Candidate nets: each buffer output up the parent tree, as far as the
+    # tree's root or a gate.
+    set best_net  [$clock_pin getNet]
+    set best_err  [expr {abs($at_gate - $desired)}]
+    set iterm $clock_pin
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [clock_driver $iterm]
+      if {$driver eq ""} {
+        break
+      }
+      set output ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set output $candidate
+        }
+      }
+      set arrival [pin_arrival [$driver getName]/[[$output getMTerm] getName]]
+      set error [expr {abs($arrival + 15.0 - $desired)}]
+      if {$error < $best_err} {
+        set best_err $error
+        set best_net [$output getNet]
+      }
+      if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]]} {
+        break
+      }
+      set iterm [clock_input $driver]
+      if {$iterm eq ""} {
+        break
+      }
+    }
+    if {$best_net ne [$clock_pin getNet]} {
+      set from [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+      $clock_pin connect $best_net
+      incr lifted
+      utl::info FLW 24 [format "Gate %s (%d registers, %.1f ps late in tree %s) moved from %s to %s." \
+        $gate [llength $pins] $excess $tree $from [$best_net getName]]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {gate pins} $gate_sinks {
+    lassign [gates_above [[[ord::get_db_block] findInst $gate] findITerm CLK]] parent_local tree
+    if {[dict exists $targets $tree]} {
+      utl::info FLW 25 [format "Gate %s: registers now %.1f ps from their tree's own (%s)." \
+        $gate [expr {[mean_arrival $pins] - [mean_arrival [dict get $direct_sinks $tree]]}] $tree]
+    }
+  }
+  return $lifted
+}
+
+set lifted [lift_local_gates]
+utl::info FLW 26 "$lifted local clock gates lifted."
+
+# The tree builder's wire buffers on long leaves left some leaves 80 to
+# 100 ps after the rest of their tree (run r12: the stores' far registers).
+# Each leaf buffer whose registers are late by more than the leaf tolerance
+# is taken up its tree in the same way, never past a clock gate.
+proc lift_late_leaves {} {
+  global leaf_tolerance
+  set block [ord::get_db_block]
+  set leaf_sinks [dict create]
+  set tree_sinks [dict create]
+  foreach pin [top_registers] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      continue
+    }
+    set driver [clock_driver $iterm]
+    if {$driver eq "" || [is_clock_gate $driver]} {
+      continue
+    }
+    lassign [gates_above $iterm] local tree
+    set key [expr {$local eq "" ? $tree : $local}]
+    dict lappend tree_sinks $key $pin
+    dict lappend leaf_sinks [$driver getName] [list $key $pin]
+  }
+  set means [dict create]
+  dict for {key pins} $tree_sinks {
+    dict set means $key [mean_arrival $pins]
+  }
+  set lifted 0
+  dict for {leaf entries} $leaf_sinks {
+    set key  [lindex $entries 0 0]
+    set pins [lmap entry $entries {lindex $entry 1}]
+    set excess [expr {[mean_arrival $pins] - [dict get $means $key]}]
+    if {$excess < $leaf_tolerance} {
+      continue
+    }
+    set leaf_inst [$block findInst $leaf]
+    set input [clock_input $leaf_inst]
+    if {$input eq ""} {
+      continue
+    }
+    set at_input [pin_arrival $leaf/[[$input getMTerm] getName]]
+    set desired  [expr {$at_input - $excess}]
+    set best_net [$input getNet]
+    set best_err $excess
+    set iterm $input
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [clock_driver $iterm]
+      if {$driver eq ""} {
+        break
+      }
+      set output ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set output $candidate
+        }
+      }
+      set arrival [pin_arrival [$driver getName]/[[$output getMTerm] getName]]
+      set error [expr {abs($arrival - $desired)}]
+      if {$error < $best_err} {
+        set best_err $error
+        set best_net [$output getNet]
+      }
+      if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]]} {
+        break
+      }
+      set iterm [clock_input $driver]
+      if {$iterm eq ""} {
+        break
+      }
+    }
+    if {$best_net ne [$input getNet]} {
+      set from [[$input getNet] getName]
+      $input disconnect
+      $input connect $best_net
+      incr lifted
+      utl::info FLW 28 [format "Leaf %s (%d registers, %.1f ps late in %s) moved from %s to %s." \
+        $leaf [llength $pins] $excess $key $from [$best_net getName]]
+    }
+  }
+  estimate_parasitics -placement
+  return $lifted
+}
+
+set lifted [lift_late_leaves]
+utl::info FLW 29 "$lifted late leaves lifted."
 
 # ============================================================================
 # Branches of the top's side balanced
@@ -227,6 +518,11 @@ proc branch_of {pin top_net} {
     }
     if {$driver eq ""} {
       return ""
+    }
+    # A regional gate starts its own branch, even where the tree's repair
+    # has put a wire buffer between it and the top's root.
+    if {[string match u_gate_* [$driver getName]] && [string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]/CLK
     }
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
@@ -283,35 +579,20 @@ proc leaf_gap {} {
 utl::info FLW 18 [format "Before balancing: partition pins at %s ps, top leaves at %.1f ps, partitions add %.1f ps." \
   [join [lmap arrival [partition_arrivals] {format %.1f $arrival}] {, }] [top_mean_arrival] $partition_latency]
 
+# The top's side is delayed at its root buffer's input, each partition at
+# its pin, with the trimmed delay chains above.
+set partition_leaf [expr {[tcl::mathfunc::max {*}[partition_arrivals]] + $partition_latency}]
 set delay_count 0
-while {[leaf_gap] < -12.0} {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $top_root/Y]] -filter "direction == input"] {
-    lappend loads $pin
-  }
-  insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer -buffer_name clk_top_delay_$delay_count \
-    -net_name clk_top_delay_$delay_count
-  incr delay_count
-  if {$delay_count > 40} {
-    utl::error FLW 15 "The top's leaves are still early after 40 delay buffers."
-  }
-  estimate_parasitics -placement
-}
-while {[leaf_gap] > 12.0} {
+if {[top_mean_arrival] < $partition_leaf - $delay_tolerance} {
+  set delay_count [delay_to $top_root/A top_mean_arrival $partition_leaf $clock_delay_buffer clk_top_delay]
+} else {
+  set top_leaf [top_mean_arrival]
   foreach part {0 1 2 3} {
-    set iterm [sta::sta_to_db_pin [get_pins u_part$part/core_clk]]
-    lassign [$iterm getAvgXY] ok x y
-    insert_buffer -load_pins [get_pins u_part$part/core_clk] -buffer_cell $clock_match_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clk_part${part}_delay_$delay_count -net_name clk_part${part}_delay_$delay_count
+    incr delay_count [delay_to u_part$part/core_clk [list pin_arrival u_part$part/core_clk] \
+      [expr {$top_leaf - $partition_latency}] $clock_match_buffer clk_part${part}_delay]
   }
-  incr delay_count
-  if {$delay_count > 40} {
-    utl::error FLW 17 "The partitions' leaves are still early after 40 delay buffers."
-  }
-  estimate_parasitics -placement
 }
-utl::info FLW 12 [format "Leaves: %d delay stages, top leaves %.1f ps from the partitions' leaves." \
+utl::info FLW 12 [format "Leaves: %d delay buffers, top leaves %.1f ps from the partitions' leaves." \
   $delay_count [leaf_gap]]
 utl::info FLW 13 "Partition pins at [join [lmap arrival [partition_arrivals] {format %.1f $arrival}] {, }] ps."
 detailed_placement -max_displacement $max_displacement

@@ -38,7 +38,7 @@ if {$level eq "bf_partition"} {
   set pin_layer        M5
   set sdc_file         $root_dir/constraints/bf_top.sdc
   set scan_chains      {core_clk {0 1}}
-  set place_density    0.60
+  set place_density    0.50
   set max_displacement {1500 400}
 }
 
@@ -56,6 +56,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_buffer BUFx2_ASAP7_75t_R
+set clock_sram_buffer  BUFx8_ASAP7_75t_L
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_tolerance    6.0
+set clock_mux_cell     AO21x2_ASAP7_75t_L
+set leaf_tolerance     30.0
 set trunk_repeater_distance 40
 set hold_margin       6
 
@@ -218,3 +223,20 @@ suppress_message STA 1111
 # The SRAM's one view is read into each corner, and the timer notes each
 # second reading of the same library.
 suppress_message STA 1140
+
+# The platform bars every cell with xp in its name, the hold cells HB1xp67
+# to HB4xp67 among them. At the top, hold repair may use them: each gives
+# the delay of several buffers in one cell.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc hold_cells_free {} {
+  global level hold_cells
+  if {$level eq "bf_top"} {
+    unset_dont_use $hold_cells
+  }
+}
+proc hold_cells_barred {} {
+  global level hold_cells
+  if {$level eq "bf_top"} {
+    set_dont_use $hold_cells
+  }
+}

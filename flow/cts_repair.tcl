@@ -25,9 +25,11 @@ repair_timing -setup -repair_tns 100
 # At the top, hold repair can run out of buffers where the tree leaves too
 # much skew between branches. What it leaves is reported and repaired again
 # after global routing, rather than stopping the flow.
+hold_cells_free
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   utl::warn FLW 23 "Hold repair stopped: $message"
 }
+hold_cells_barred
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement

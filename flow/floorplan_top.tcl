@@ -26,7 +26,8 @@ set db    [ord::get_db]
 # Outline
 # ============================================================================
 
-# The partitions stand in a row along the south edge with 8 um channels.
+# The partitions stand in a row along the south edge with 8 um channels,
+# above a strip for the front-end port buffers.
 # The north band holds the SRAM pairs and the shared logic, and its lower
 # part carries the broadcast east and west into the partitions' north
 # edges. At 8.1 um that band overflowed on M2, M4 and M6 at global route
@@ -49,7 +50,13 @@ proc snap {value step} {
 }
 
 set core_w [snap [expr {4 * $partition_w + 3 * $channel}] [expr {4 * $site_width}]]
-set core_h [snap [expr {$partition_h + $broadcast_band + $sram_h}] [expr {2 * $row_height}]]
+# Below the partitions lie four rows for the front-end port buffers, with
+# the 2 um macro halo above them. On the bare 2 um strip the buffers went
+# to the channels, and their wires ran under partitions 0 and 3 to reach
+# them, overflowing global routing there (M2 and M3, about 3,800).
+set front_end_rows  4
+set front_end_strip [expr {($front_end_rows + 8) * $row_height}]
+set core_h [snap [expr {$front_end_strip + $partition_h + $broadcast_band + $sram_h}] [expr {2 * $row_height}]]
 set die_w  [expr {$core_w + 2 * $core_margin}]
 set die_h  [expr {$core_h + 2 * $core_margin}]
 
@@ -69,7 +76,7 @@ set partition_x {}
 foreach group {0 1 2 3} {
   set x [snap [expr {$core_margin + $group * ($partition_w + $channel)}] $site_width]
   lappend partition_x $x
-  place_macro -macro_name u_part$group -location [list $x $core_margin] -orientation R0
+  place_macro -macro_name u_part$group -location [list $x [expr {$core_margin + $front_end_strip}]] -orientation R0
 }
 
 # ============================================================================
@@ -136,17 +143,44 @@ proc fence {name box patterns} {
       }
     }
   }
+  # Synthesis flattens the logic, so only registers keep their module's
+  # name. Each fenced register takes the gate that drives its D along:
+  # left outside, the schedule table's write gates sat in the broadcast
+  # band, 20 to 40 um below their registers, and global routing read the
+  # table's write paths 0.8 ns short (run r12 probe).
+  set members [$group getInsts]
+  foreach inst $members {
+    set d_pin [$inst findITerm D]
+    if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$d_pin getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL" && ![[$driver getMaster] isBlock] &&
+          ![regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} {
+        $group addInst $driver
+        incr count
+      }
+    }
+  }
   utl::info FLW 21 "Region $name holds $count cells."
 }
 
 set macro_halo 2.0
-set band_low   [expr {$core_margin + $partition_h + $macro_halo}]
+set band_low   [expr {$core_margin + $front_end_strip + $partition_h + $macro_halo}]
 set band_high  [expr {$die_h - $core_margin}]
 
 set pair1_east [expr {[lindex $partition_x 1] + $partition_w / 2 + $store_gap / 2 + $sram_w + $macro_halo}]
 set pair2_west [expr {[lindex $partition_x 2] + $partition_w / 2 - $store_gap / 2 - $sram_w - $macro_halo}]
-fence shared_logic [list $pair1_east $band_low $pair2_west $band_high] \
-  {u_stream_in.* u_cfg_decoder.* u_schedule.* u_symbol_timer.* u_core_clk_mux* u_gate_* u_core_reset_sync.*}
+# The shared logic stands between the two SRAM pairs, above the broadcast
+# band: placed in the band, its schedule table and decoder filled it to 76%
+# beside the broadcast registers (run r11). The clock mux and the regional
+# gates with their enable registers keep the band's middle, beside the
+# partition trunks.
+fence clock_root [list $pair1_east $band_low $pair2_west [expr {$sram_y - $macro_halo}]] \
+  {u_core_clk_mux* root_clk* u_gate_*}
+fence shared_logic [list $pair1_east [expr {$sram_y - $macro_halo}] $pair2_west $band_high] \
+  {u_stream_in.* u_cfg_decoder.* u_schedule.* u_symbol_timer.* u_core_reset_sync.*}
 
 foreach group {0 1 2 3} x $partition_x {
   set centre [expr {$x + $partition_w / 2}]

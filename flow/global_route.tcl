@@ -33,9 +33,11 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+hold_cells_free
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   utl::warn FLW 23 "Hold repair stopped: $message"
 }
+hold_cells_barred
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
