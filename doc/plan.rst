@@ -299,8 +299,9 @@ The outline is a rectangle near 2:1. Its width holds four partitions and
 three channels of 8 um with the core margins, and its height one partition,
 the north band (about 50 um) and the margins. The first estimate was
 292 x 146 um; with the partition at 73.0 x 94.0 um the die was
-320.5 x 148.5 um (run r04), and with the wider broadcast band of section
-11.1 it is 320.544 x 156.600 um (run r11).
+320.5 x 148.5 um (run r04), with the wider broadcast band of section
+11.1 320.544 x 156.600 um (run r11), and with four rows for the front-end
+port buffers below the partitions 320.544 x 159.840 um (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +316,15 @@ the north band (about 50 um) and the margins. The first estimate was
        weight store between them
    * - North band, centre
      - Stream ports, ``core_clk`` and ``core_rst_n`` pins; stream input,
-       decoder, schedule, timer, clock root and regional gates between
-       pairs 1 and 2; scan ports beside them
+       decoder, schedule and timer between pairs 1 and 2; scan ports
+       beside them
    * - Between band and row
      - The 128-bit broadcast, running east and west and dropping into each
-       partition's north edge across the partition trunks
+       partition's north edge across the partition trunks; in its middle
+       the clock mux and the regional gates with their enable registers
+   * - Below the row
+     - Four rows for the front-end port buffers, each under the partition
+       pin it buffers
 
 The top routes signals up to M7.
 
@@ -398,9 +403,13 @@ height to two rows, and a margin of 1.08 um is added on each side.
      - 73.008 x 93.960 um, 6,860 um2
 
 The top's width holds the four partition outlines, three channels of 8 um
-between them and its core margins. Its height holds one partition, a band
-of 16.2 um for the broadcast, the SRAM height of 42 um and the margins.
-The band was 8.1 um until global routing overflowed there (run r09).
+between them and its core margins. Its height holds a strip of 3.24 um
+below the partitions (four rows for the front-end port buffers and the
+2 um macro halo), one partition, a band of 16.2 um for the broadcast, the
+SRAM height of 42 um and the margins. The band was 8.1 um until global
+routing overflowed there (run r09). Without the strip the port buffers
+went to the channels and their wires overflowed the 2 um under
+partitions 0 and 3 (run r12 probe).
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +417,7 @@ The band was 8.1 um until global routing overflowed there (run r09).
    * - Quantity
      - Value
    * - Top die
-     - 320.544 x 156.600 um, 50,197 um2 (2.05 to 1)
+     - 320.544 x 159.840 um, 51,236 um2 (2.01 to 1)
 
 These figures are from the partition floorplan of the routed run r08 and
-the top floorplan of run r11.
+the top floorplan of run r12.

@@ -127,6 +127,21 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and scan_mode low"
 
 # =============================================================================
+# Clock-domain crossings and asynchronous inputs
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage[*]_reg"]
+reason = "core reset, asserted asynchronously and released through the top's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["dfe_rst_n0", "dfe_rst_n1", "dfe_rst_n2", "dfe_rst_n3"]
+to     = ["u_dfe_reset_sync*.stage[0]_reg"]
+reason = "each front end's reset, read as a status level on core_clk through a two-stage bf_sync"
+
+# =============================================================================
 # Supply feed
 # =============================================================================
 
