@@ -135,6 +135,16 @@ threads.
      - 17,479
      -
      - 320.544 x 156.600 um
+   * - r12
+     - top
+     - be8a61f
+     - global route, repair; stopped before detailed routing
+     - -1,143.2 on global-route parasitics
+     - -45,578.3
+     - -360.5
+     - 0
+     -
+     - 320.544 x 159.840 um, 536 hold buffers after the tree
 
 2 Records
 =========
@@ -152,3 +162,4 @@ threads.
    r09_top_clock_tree
    r10_partition_signoff
    r11_top_global_route
+   r12_top_route

@@ -11,18 +11,22 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 ![Placed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_place.png)
 
 The placed top of run r04 (commit 3e26d80), 320.5 x 148.5 um; the outline
-is now 320.544 x 156.600 um with a wider broadcast band (r11). The routed
-top does not exist yet.
+is now 320.544 x 159.840 um, with a wider broadcast band (r11) and four
+rows below the partitions for the front-end port buffers (r12).
 
 ## Status
 
 The design is not signed off. The partition is built to GDS and its whole
 sign-off run ends OPEN, with one listed miss (run r10, figures below). The
-top has its clock tree and hold repair, but global routing of it did not
-converge in two rounds (r09, r11), so it has no GDS and no sign-off run
-yet. Its supply feed for sign-off is set (a bump array of 40 um pitch on
-M9) but has not been run. The RTL is
-frozen (doc/plan.rst, section 11).
+top is not yet routed. Its clock tree, floorplan and hold repair were
+reworked in r12 (commit be8a61f): hold buffers after the tree fell from
+2,583 to 536, the partition pins arrive within 3.3 ps of each other, and
+global routing converged to no overflow, where r11 stopped at 17,479. On
+global-route parasitics the top then misses setup by up to 2.36 ns before
+repair (1.14 ns after), and each incremental reroute after repair ran for
+more than 30 minutes; the run did not reach detailed routing in this
+round (runs/r12_top_route.rst). So the top has no GDS and no sign-off run
+in either mode yet. The RTL is frozen (doc/plan.rst, section 11).
 
 Figures are from the runs named, on the commits given there. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold at FF
@@ -49,6 +53,10 @@ and SS.
 | Top size | planned 9,000 cells | 6,369 synthesized, 10,777 after tree and hold repair | r01, r09 |
 | Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | sign-off coverage, 62b170a |
 | Top setup and hold after the tree | 0 ps | setup -21.9 ps, hold -6.5 ps at FF (estimated wires) | r09 |
+| Top hold buffers after the tree | as few as the skew allows | 536 (2,583 in r09) | r12 |
+| Top partition pins, core_clk at SS | within 25 ps | 252.4 to 255.7 ps (22 ps apart in r11) | r12, after the tree, placement estimates |
+| Top global route | no overflow | 0 after 40 iterations (17,479 after 20 in r11) | r12 |
+| Top setup WNS on global-route parasitics | 0 ps | -2,363.7 ps before repair, -1,143.2 ps after; hold -360.5 ps | r12 |
 | Top routing, GDS, sign-off, flat timing, core clock over the whole domain | see the design plan, section 10 | not built | none |
 
 ### Closed
@@ -72,19 +80,29 @@ and SS.
 
 ### Open
 
-- The top's global routing. In r09 (8.1 um broadcast band) it overflowed
-  by 25,213 after the tree and 2,583 hold buffers. With a 16.2 um band and
-  the front-end ports aligned under the partition pins (r11) a probe fell
-  to 4,153, but the full run still overflowed by 17,479 after 20
-  iterations, around the shared-logic fence where the regional gates, the
-  tree's delay buffers and most hold buffers sit. The hold buffers come
-  from skew inside the top's branches (up to about 130 ps at FF between
-  the stream registers and the broadcast register) and from the front-end
-  scan outputs, whose dfe-side flops launch long before the mean scan_clk
-  arrival at the top's registers.
-- The top's partition pins arrive 371.9 to 394.2 ps at SS after the leaf
-  stage (r11), 22 ps apart against 25 ps; the leaf stage's buffers add
-  unevenly.
+- The top's routing. In r12 global routing converged (no overflow), but
+  on its parasitics the top missed setup by 2,363.7 ps at SS before repair
+  and 1,143.2 ps after (746 endpoints, the weight stores' write data and
+  the schedule table among the worst), and hold by 360.5 ps; placement
+  estimates had read +13.7 ps and 0.0 ps at the same point. A separate
+  global route of the same database (eight iterations, no repair) read
+  -153.5 ps of core_clk setup at SS and -8.3 ps of hold at FF, so most of the loss came
+  from the repair on global-route parasitics: 755 buffers for 370 slew
+  misses, legalized up to 60.8 um from their places, and rerouted. The
+  worst path of that separate route is a decoder word fanned out to 49
+  loads into store 0's write data (an AO21 into 44.8 fF, 356 ps slew),
+  captured behind the SRAM pair 0 gate, whose output runs about 100 um
+  from the band's middle to its drive buffer (185.7 ps slew). Each
+  incremental reroute after a repair step ran for more than 30 minutes,
+  and the run did not reach detailed routing in this round. Probes and
+  their figures are in runs/r12_top_route.rst.
+- The top's clock targets over the whole core_clk domain (insertion at
+  most 600 ps, skew at most 100 ps) are measured on placement estimates
+  only. After the tree of r12 the top's registers arrive 466.1 to
+  569.2 ps at SS and the partitions' flops about 502 ps on average (pins
+  252.4 to 255.7 ps, plus the partition's own 246.8 ps), which would be
+  about 103 ps of skew against 100; the final report needs the routed
+  top.
 - The partition's scan_out[3] has no port buffer (signoff/pending): repair
   removed it in r08. The flow now keeps port buffers, but the partition
   was not rebuilt with it.
