@@ -32,7 +32,9 @@ A fourth probe with SRAM pairs 1 and 2 moved 10 um apart read overflow
 
 .. code-block:: text
 
-   Floorplan       die 320.544 x 159.840 um; partitions at y = 5.4 um
+   Floorplan       die 320.544 x 159.840 um; partitions at y = 5.4 um;
+                   make check-floorplan: every rule passes, no row within
+                   2 um of a macro, channels 8.064, 8.016, 7.968 um
    Clock tree      17 local gates and 9 late leaves lifted; partition pins
                    252.5 to 255.0 ps at SS; top leaves 1.8 ps from the
                    partitions' leaves; 536 hold buffers after the tree
@@ -66,11 +68,22 @@ overflow allowed, no repair) read -153.5 ps of core_clk setup at SS and
 So the repair on global-route parasitics, rather than the route itself,
 cost the top most of its slack: its 755 buffers were legalized up to
 60.8 um from where repair put them, and the reroute that followed was
-slow. The next round
-repairs slew and load with a larger margin after the tree, where cells
-still move freely, keeps the repair after global routing to timing, gives
-each SRAM pair's gate a drive buffer beside the gate, and buffers the
-decoder's write word toward each store.
+slow.
+
+The same separate route, on the tree's database and on a copy whose
+repair after the tree used slew and load margins of 30% instead of 10%:
+
+.. code-block:: text
+
+                      slew or load misses   setup WNS SS   hold WNS FF
+   margins 10%        340                   -153.5 ps      -8.3 ps
+   margins 30%        203                   -234.3 ps      -19.6 ps
+
+The larger margins leave fewer misses for the repair after global routing
+but read worse timing, so they are not taken as they stand. The next round
+has to keep the repair after global routing from moving cells far, and
+shorten the two nets of the worst path: the SRAM pair gates' outputs,
+which cross the band from its middle, and the decoder's write word.
 
 3 Not done
 ==========

@@ -48,7 +48,7 @@ and SS.
 | Flops behind clock gates | at least 85% | partition 99.2%; top 89.3%; whole block 98.3% | check-cells, r08 partition and r09 top after its tree |
 | SLVT share of cells | at most 35% | partition 4.5%, top 1.8%, whole block 4.3% | check-cells, same |
 | Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | check-channels, r09 and r11 |
-| Top floorplan and scan rules | pass | pass, dfe_clk pins 0.36 um from their groups' middle | check-floorplan, r11 |
+| Top floorplan and scan rules | pass | pass, dfe_clk pins 0.36 um from their groups' middle, no row within 2 um of a macro | check-floorplan, r12 |
 | Partition size (N_MAC 2) | planned 22,000 cells | 25,583 synthesized | r08 |
 | Top size | planned 9,000 cells | 6,369 synthesized, 10,777 after tree and hold repair | r01, r09 |
 | Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | sign-off coverage, 62b170a |
@@ -73,6 +73,13 @@ and SS.
   a session of its own.
 - The partition to GDS (r08), DRC, LVS and routing clean, with its timing
   met in both modes at every corner by sign-off.
+- The top's tree and floorplan for routing (r12, be8a61f): local clock
+  gates and late leaves lifted in their trees, a buffer at each SRAM clock
+  pin, trimmed delay chains, the clock mux and regional gates in the
+  band's middle, the shared logic above the band with the gates that feed
+  its registers, and four rows below the partitions for the front-end port
+  buffers. Hold buffers after the tree 536 (2,583 in r09); global routing
+  converges with no overflow.
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift
   simulation through every chain, a four-state reset simulation in Icarus,
