@@ -182,6 +182,18 @@ matched so that the partition clock pins arrive within 25 ps of each other.
 Local enables get gates from synthesis. The test-enable of every gate,
 regional or synthesized, is driven by ``scan_en``.
 
+The tree builder builds each gate's own tree below the gate's place as a
+leaf of its parent tree, so a synthesized gate's registers arrived about
+150 ps after their parent's own registers (run r11). The top's flow
+therefore moves each such gate, and each leaf buffer whose registers are
+more than 30 ps late, up its parent tree by that lateness, never past
+another gate; the regional branches are then brought to one mean arrival
+at their entries with delay chains whose last cell is chosen to come
+nearest the target, and the top's side is delayed at its root to the
+partitions' leaf arrival. Each SRAM clock pin has a buffer beside it:
+hung on the bare wire from its pair's tree root, its 25 fF arrived after
+its input registers (section 5.3).
+
 A partition's enable is high while its group is active, while a load to it is
 in flight, while its ``st_idle`` is low, and while a reset of either of its
 sides is not yet acknowledged. The enable registers reset to open, so that
