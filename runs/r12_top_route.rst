@@ -37,7 +37,9 @@ A fourth probe with SRAM pairs 1 and 2 moved 10 um apart read overflow
                    2 um of a macro, channels 8.064, 8.016, 7.968 um
    Clock tree      17 local gates and 9 late leaves lifted; partition pins
                    252.5 to 255.0 ps at SS; top leaves 1.8 ps from the
-                   partitions' leaves; 536 hold buffers after the tree
+                   partitions' leaves; 536 hold buffers after the tree;
+                   core_clk setup WNS +2.3 ps (SS), hold +6.0 ps (FF) on
+                   placement estimates
    Arrivals        top registers 466.1 to 569.2 ps at SS; partition pins
                    252.4 to 255.7 ps, partition flops about 502 ps on average
                    (placement estimates)
@@ -48,8 +50,9 @@ A fourth probe with SRAM pairs 1 and 2 moved 10 um apart read overflow
                    setup WNS -2,363.7 ps (840 endpoints) before repair,
                    -1,143.2 ps (746) after; hold WNS -408.9 ps before,
                    -360.5 ps after (RSZ-0064)
-   Stopped         in the last incremental reroute, about two hours into
-                   the stage; no detailed routing
+   Stopped         still in the last incremental reroute when the session
+                   ended, close to three hours into the stage; no detailed
+                   routing
 
 A separate global route of the same tree database (eight iterations,
 overflow allowed, no repair) read -153.5 ps of core_clk setup at SS and
@@ -65,10 +68,13 @@ overflow allowed, no repair) read -153.5 ps of core_clk setup at SS and
             u_gate_sram0_drive/Y              1312.4
    slack                                    -153.5
 
-So the repair on global-route parasitics, rather than the route itself,
-cost the top most of its slack: its 755 buffers were legalized up to
-60.8 um from where repair put them, and the reroute that followed was
-slow.
+A third global route of the same database, run to convergence without
+the repair (50 iterations allowed, 4 threads), reached no overflow and
+read -2,690.1 ps of setup and -445.1 ps of hold on its parasitics. So it
+is not the repair but the routes that resolve the congestion that cost the
+top its slack: the eight-iteration route, which leaves overflow, reads
+-153.5 ps, and the converged one, whose nets detour round the crowded
+middle of the band, reads -2.7 ns.
 
 The same separate route, on the tree's database and on a copy whose
 repair after the tree used slew and load margins of 30% instead of 10%:
@@ -81,9 +87,11 @@ repair after the tree used slew and load margins of 30% instead of 10%:
 
 The larger margins leave fewer misses for the repair after global routing
 but read worse timing, so they are not taken as they stand. The next round
-has to keep the repair after global routing from moving cells far, and
-shorten the two nets of the worst path: the SRAM pair gates' outputs,
-which cross the band from its middle, and the decoder's write word.
+has to find which nets the converged route takes round the band's middle
+(the guides of the stage hold them) and give that traffic room before
+global routing, and shorten the two nets of the worst path: the SRAM pair
+gates' outputs, which cross the band from its middle, and the decoder's
+write word.
 
 3 Not done
 ==========

@@ -89,14 +89,14 @@ and SS.
 
 - The top's routing. In r12 global routing converged (no overflow), but
   on its parasitics the top missed setup by 2,363.7 ps at SS before repair
-  and 1,143.2 ps after (746 endpoints, the weight stores' write data and
-  the schedule table among the worst), and hold by 360.5 ps; placement
-  estimates had read +13.7 ps and 0.0 ps at the same point. A separate
-  global route of the same database (eight iterations, no repair) read
-  -153.5 ps of core_clk setup at SS and -8.3 ps of hold at FF, so most of the loss came
-  from the repair on global-route parasitics: 755 buffers for 370 slew
-  misses, legalized up to 60.8 um from their places, and rerouted. The
-  worst path of that separate route is a decoder word fanned out to 49
+  and 1,143.2 ps after (746 endpoints), and hold by 360.5 ps; placement
+  estimates had read +2.3 ps of core_clk setup and +6.0 ps of hold at FF
+  after the tree. A route of
+  the same database with eight iterations and overflow allowed read
+  -153.5 ps of core_clk setup at SS and -8.3 ps of hold at FF; one run to
+  convergence without any repair read -2,690.1 ps and -445.1 ps. So the
+  detours that resolve the congestion, not the repair, cost the slack.
+  The worst path of the short route is a decoder word fanned out to 49
   loads into store 0's write data (an AO21 into 44.8 fF, 356 ps slew),
   captured behind the SRAM pair 0 gate, whose output runs about 100 um
   from the band's middle to its drive buffer (185.7 ps slew). Each
