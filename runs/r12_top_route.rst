@@ -74,7 +74,8 @@ read -2,690.1 ps of setup and -445.1 ps of hold on its parasitics. So it
 is not the repair but the routes that resolve the congestion that cost the
 top its slack: the eight-iteration route, which leaves overflow, reads
 -153.5 ps, and the converged one, whose nets detour round the crowded
-middle of the band, reads -2.7 ns.
+middle of the band, reads -2.7 ns. The converged routes hold 349,012 um
+of wire, against 262,049 um after five iterations in probe C.
 
 The same separate route, on the tree's database and on a copy whose
 repair after the tree used slew and load margins of 30% instead of 10%:

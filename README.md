@@ -95,7 +95,9 @@ and SS.
   the same database with eight iterations and overflow allowed read
   -153.5 ps of core_clk setup at SS and -8.3 ps of hold at FF; one run to
   convergence without any repair read -2,690.1 ps and -445.1 ps. So the
-  detours that resolve the congestion, not the repair, cost the slack.
+  detours that resolve the congestion, not the repair, cost the slack:
+  the converged routes hold 349,012 um of wire against 262,049 um after
+  five iterations.
   The worst path of the short route is a decoder word fanned out to 49
   loads into store 0's write data (an AO21 into 44.8 fF, 356 ps slew),
   captured behind the SRAM pair 0 gate, whose output runs about 100 um
