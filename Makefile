@@ -18,7 +18,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module bf_top \
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps --top-module bf_top \
 	    $(RTL_FILES) tb/models/*.sv
 
 # =============================================================================

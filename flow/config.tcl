@@ -73,6 +73,19 @@ set hold_margin       6
 set layer_adjustment    0.25
 set vertical_layers     {M3 M5}
 set vertical_adjustment 0.15
+# The partition's global route runs to no overflow. The top's overflow lies
+# in a few hot spots where the broadcast leaves the band's middle (usage
+# 13% over the core): routed to convergence, its nets went round the
+# partitions and read 2.7 ns of setup, against 0.15 ns after five
+# iterations (run r12). So the top stops after five iterations and leaves
+# the hot spots to the detailed router.
+if {$level eq "bf_top"} {
+  set grt_args             {-congestion_iterations 5 -allow_congestion}
+  set grt_incremental_args {-congestion_iterations 5 -allow_congestion}
+} else {
+  set grt_args             {-congestion_iterations 50}
+  set grt_incremental_args {}
+}
 # Each threshold flavour has its own implant, so every row gap is filled
 # with the flavour of its neighbours.
 set fill_cells {}

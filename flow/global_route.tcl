@@ -18,7 +18,7 @@ foreach layer $vertical_layers {
   set_global_routing_layer_adjustment $layer $vertical_adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt \
+global_route {*}$grt_args -congestion_report_file $build_dir/5_1_congestion.rpt \
   -verbose
 
 # ============================================================================
@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+global_route -end_incremental {*}$grt_incremental_args -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -40,7 +40,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 hold_cells_barred
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$grt_incremental_args -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 
 # ============================================================================
 # Reports
