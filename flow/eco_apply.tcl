@@ -100,4 +100,5 @@ if {[llength $bare] > 0} {
   check_placement -verbose
 }
 utl::info FLW 25 "ECO: [llength $bare] port buffers added."
-write_db $build_dir/5_3_eco.odb
+# Fill placed here needs its supply pins joined as well.
+save_stage 5_3_eco.odb
