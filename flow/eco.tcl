@@ -5,7 +5,7 @@
 source [file dirname [info script]]/config.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_route.odb
+open_stage 5_3_ports.odb
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -89,10 +89,13 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# Hold misses at either corner, where setup has room to spare
+# Hold misses at either corner, where setup has room to spare. The swaps
+# keep a margin of 1 ps: a path at +0.4 ps here read -0.15 ps in sign-off
+# after the port buffer's routing (partition, shift mode at SS).
+set eco_hold_margin 1.0
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     break
   }

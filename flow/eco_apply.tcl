@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/config.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_ports.odb
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set handle [open $build_dir/5_3_eco.swaps]
@@ -20,85 +20,4 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 22 "ECO: $count threshold swaps applied."
 
-# ============================================================================
-# Port buffers
-# ============================================================================
-
-# Timing repair may take a port's buffer away (UnbufferMove), which leaves
-# the port on a register or gate (the partition's scan_out[3] in run r08).
-# Each signal output whose net holds anything but one buffer (a BUF or HB
-# cell) gets a buffer of its own beside the port, which drives the port
-# alone; the net's other loads stay on the old driver. The new net is
-# routed into the routed database. Inputs are left as they are.
-proc bare_output_ports {} {
-  set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 ||
-        ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      lappend bare $bterm
-    }
-  }
-  return $bare
-}
-
-set bare [bare_output_ports]
-if {[llength $bare] > 0} {
-  read_corner_libs $flow_corners
-  set buffer_master [$db findMaster $port_buffer]
-  remove_fillers
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-  foreach layer $vertical_layers {
-    set_global_routing_layer_adjustment $layer $vertical_adjustment
-  }
-  global_route -start_incremental
-  set touched {}
-  foreach bterm $bare {
-    set old_net [$bterm getNet]
-    set name    [$bterm getName]
-    set clean   [regsub -all {[^A-Za-z0-9_]} $name _]
-    set inst    [odb::dbInst_create $block $buffer_master port_buffer_$clean]
-    set new_net [odb::dbNet_create $block port_net_$clean]
-    $bterm disconnect
-    $bterm connect $new_net
-    [$inst findITerm A] connect $old_net
-    [$inst findITerm Y] connect $new_net
-    set box [$bterm getBBox]
-    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $inst setPlacementStatus PLACED
-    lappend touched $old_net $new_net
-    utl::info FLW 24 "ECO: port buffer [$inst getName] on $name."
-  }
-  global_connect
-  # Only the new buffers move: every other cell is locked while they are
-  # legalized.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string match port_buffer_* [$inst getName]] == 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}$grt_incremental_args
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  detailed_route -output_drc $build_dir/5_3_eco_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-  filler_placement $fill_cells
-  check_placement -verbose
-}
-utl::info FLW 25 "ECO: [llength $bare] port buffers added."
-# Fill placed here needs its supply pins joined as well.
-save_stage 5_3_eco.odb
+write_db $build_dir/5_3_eco.odb

@@ -176,8 +176,11 @@ set pair2_west [expr {[lindex $partition_x 2] + $partition_w / 2 - $store_gap / 
 # band: placed in the band, its schedule table and decoder filled it to 76%
 # beside the broadcast registers (run r11). The clock mux and the regional
 # gates with their enable registers keep the band's middle, beside the
-# partition trunks.
-fence clock_root [list $pair1_east $band_low $pair2_west [expr {$sram_y - $macro_halo}]] \
+# partition trunks, in a 6 um column: they fill 7 um2, and a fence across
+# the band's middle pushed the broadcast logic into two dense wedges at its
+# sides, where global routing overflowed (704 against 145, run r13).
+set band_middle [expr {($pair1_east + $pair2_west) / 2}]
+fence clock_root [list [expr {$band_middle - 3.0}] $band_low [expr {$band_middle + 3.0}] [expr {$sram_y - $macro_halo}]] \
   {u_core_clk_mux* root_clk* u_gate_*}
 fence shared_logic [list $pair1_east [expr {$sram_y - $macro_halo}] $pair2_west $band_high] \
   {u_stream_in.* u_cfg_decoder.* u_schedule.* u_symbol_timer.* u_core_reset_sync.*}

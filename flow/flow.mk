@@ -147,7 +147,9 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb flow/global_route.tcl flow/re
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb flow/detail_route.tcl $(OR_COMMON)
 	$$(call stage,$(1),$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl flow/report.tcl $(4) $(OR_COMMON)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb flow/port_buffers.tcl flow/eco.tcl flow/eco_apply.tcl \
+                          flow/report.tcl $(4) $(OR_COMMON)
+	$$(call stage,$(1),$(OPENROAD) flow/port_buffers.tcl,5_3_ports)
 	$$(call stage,$(1),$(OPENROAD) flow/eco.tcl,5_3_eco)
 	$$(call stage,$(1),$(OPENROAD) flow/eco_apply.tcl,5_3_eco_apply)
 
