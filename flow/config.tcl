@@ -222,6 +222,56 @@ proc save_stage {database} {
 }
 
 # ============================================================================
+# Cell ECOs on the routed database
+# ============================================================================
+
+# Fill comes out and global routing starts over the routed nets before
+# cells are added.
+proc eco_route_start {} {
+  global min_layer max_layer min_clock_layer layer_adjustment vertical_layers vertical_adjustment
+  remove_fillers
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+  foreach layer $vertical_layers {
+    set_global_routing_layer_adjustment $layer $vertical_adjustment
+  }
+  global_route -start_incremental
+}
+
+# Only the new cells move: every other cell is locked while they are
+# legalized. The touched nets lose their wires and are routed again.
+proc eco_route_finish {new_cells nets drc_report} {
+  global max_displacement grt_incremental_args fill_cells min_layer max_layer min_clock_layer
+  set block [ord::get_db_block]
+  global_connect
+  set new_names [dict create]
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}$grt_incremental_args
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  check_placement -verbose
+}
+
+# ============================================================================
 # Messages
 # ============================================================================
 

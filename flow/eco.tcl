@@ -108,6 +108,44 @@ for {set round 0} {$round < 5} {incr round} {
 set setup_paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 10]
 utl::info FLW 21 "ECO: $swaps setup and $hold_swaps hold threshold swaps, [llength $setup_paths] setup misses left."
 
+# Hold cells
+# A hold miss that the swaps leave gets hold cells at its endpoint, each
+# the smallest that covers what is missing (delays at FF, first table
+# point), tried here on the extracted timing. A cell that would break the
+# endpoint's setup is not added.
+set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
+set hold_fixes {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set pin   [get_property $path endpoint]
+  set cells {}
+  for {set count 0} {$count < 4} {incr count} {
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set need [expr {$eco_hold_margin - $hold + 2.0}]
+    if {$need <= 2.0} {
+      break
+    }
+    set cell HB4xp67_ASAP7_75t_R
+    foreach {name delay} $hold_cell_delays {
+      if {$delay >= $need} {
+        set cell $name
+        break
+      }
+    }
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$setup ne "" && $setup < [dict get $hold_cell_delays $cell] + 5.0} {
+      utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
+      break
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin
+    lappend cells $cell
+  }
+  if {[llength $cells] > 0} {
+    lappend hold_fixes [list [get_full_name $pin] $cells]
+  }
+}
+set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10]
+utl::info FLW 27 "ECO: hold cells at [llength $hold_fixes] endpoints, [llength $hold_paths] hold misses left."
+
 report_stage 5_3_eco
 
 # Extraction drops the router's patches from the database in memory, so the
@@ -115,5 +153,11 @@ report_stage 5_3_eco
 set handle [open $build_dir/5_3_eco.swaps w]
 foreach swap $swap_list {
   puts $handle $swap
+}
+close $handle
+
+set handle [open $build_dir/5_3_eco.hold w]
+foreach fix $hold_fixes {
+  puts $handle $fix
 }
 close $handle

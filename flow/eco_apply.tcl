@@ -20,4 +20,36 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 22 "ECO: $count threshold swaps applied."
 
-write_db $build_dir/5_3_eco.odb
+# Hold cells
+set handle    [open $build_dir/5_3_eco.hold]
+set hold_fixes [split [string trim [read $handle]] "\n"]
+close $handle
+if {[llength $hold_fixes] > 0} {
+  read_corner_libs $flow_corners
+  eco_route_start
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set touched {}
+  foreach fix $hold_fixes {
+    lassign $fix pin_name cells
+    set pin [get_pins $pin_name]
+    foreach cell $cells {
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $cell -load_pins $pin
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+  }
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  eco_route_finish $new_cells [lsort -unique $touched] $build_dir/5_3_eco_route_drc.rpt
+  utl::info FLW 28 "ECO: [llength $new_cells] hold cells at [llength $hold_fixes] endpoints."
+}
+
+# Fill placed here needs its supply pins joined as well.
+save_stage 5_3_eco.odb

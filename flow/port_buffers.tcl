@@ -34,14 +34,9 @@ proc bare_output_ports {} {
 set bare [bare_output_ports]
 if {[llength $bare] > 0} {
   set buffer_master [$db findMaster $port_buffer]
-  remove_fillers
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-  foreach layer $vertical_layers {
-    set_global_routing_layer_adjustment $layer $vertical_adjustment
-  }
-  global_route -start_incremental
-  set touched {}
+  eco_route_start
+  set new_cells {}
+  set touched   {}
   foreach bterm $bare {
     set old_net [$bterm getNet]
     set name    [$bterm getName]
@@ -55,33 +50,11 @@ if {[llength $bare] > 0} {
     set box [$bterm getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $inst setPlacementStatus PLACED
+    lappend new_cells $inst
     lappend touched $old_net $new_net
     utl::info FLW 24 "ECO: port buffer [$inst getName] on $name."
   }
-  global_connect
-  # Only the new buffers move: every other cell is locked while they are
-  # legalized.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string match port_buffer_* [$inst getName]] == 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}$grt_incremental_args
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  detailed_route -output_drc $build_dir/5_3_eco_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-  filler_placement $fill_cells
-  check_placement -verbose
+  eco_route_finish $new_cells $touched $build_dir/5_3_ports_route_drc.rpt
 }
 utl::info FLW 25 "ECO: [llength $bare] port buffers added."
 
