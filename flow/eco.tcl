@@ -115,10 +115,15 @@ utl::info FLW 21 "ECO: $swaps setup and $hold_swaps hold threshold swaps, [lleng
 # endpoint's setup is not added.
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 set hold_fixes {}
+# The endpoints are named first: each insertion invalidates the paths.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  set pin   [get_property $path endpoint]
+  lappend hold_pins [get_full_name [get_property $path endpoint]]
+}
+foreach pin_name $hold_pins {
   set cells {}
   for {set count 0} {$count < 4} {incr count} {
+    set pin  [get_pins $pin_name]
     set hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
     set need [expr {$eco_hold_margin - $hold + 2.0}]
     if {$need <= 2.0} {
@@ -136,11 +141,12 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
       utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
       break
     }
-    insert_buffer -buffer_cell $cell -load_pins $pin
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_[llength $hold_fixes]_$count \
+      -net_name eco_hold_net_[llength $hold_fixes]_$count
     lappend cells $cell
   }
   if {[llength $cells] > 0} {
-    lappend hold_fixes [list [get_full_name $pin] $cells]
+    lappend hold_fixes [list $pin_name $cells]
   }
 }
 set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10]

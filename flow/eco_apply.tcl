@@ -32,14 +32,19 @@ if {[llength $hold_fixes] > 0} {
     dict set before [$inst getName] 1
   }
   set touched {}
+  set fix_index 0
   foreach fix $hold_fixes {
     lassign $fix pin_name cells
     set pin [get_pins $pin_name]
+    set count 0
     foreach cell $cells {
       lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      insert_buffer -buffer_cell $cell -load_pins $pin
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_${fix_index}_$count \
+        -net_name eco_hold_net_${fix_index}_$count
       lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      incr count
     }
+    incr fix_index
   }
   set new_cells {}
   foreach inst [$block getInsts] {

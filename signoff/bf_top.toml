@@ -1,8 +1,11 @@
 # =============================================================================
 # bf_top.toml : sign-off configuration of the top level
 # =============================================================================
-include = "signoff/bf_top.limits.toml"
-design  = "designs/bf_top.json"
+include  = "signoff/bf_top.limits.toml"
+design   = "designs/bf_top.json"
+# The top's layout holds the four partitions' GDS, 12 macros in all, and
+# its tools take longer than the stock time-outs allow.
+patience = 3
 
 [files]
 synth = "build/bf_top/1_synth.v"
