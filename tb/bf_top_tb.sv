@@ -1820,6 +1820,40 @@ module bf_top_tb;
       settle(40);
       check_status($sformatf("bit %0d cleared", b));
     end
+
+    silent_underflows();
+  endtask
+
+  // Underflows in active symbols, each followed by a long silence on the
+  // stream. Nothing but the pending event then keeps the partition's clock
+  // running, and each bit must still reach the top within its bound.
+  task automatic silent_underflows();
+    symbol_ids_t ids;
+
+    src.plan_all_active(1, 13);
+    program_and_wait(1);
+
+    // Slot start at symbol 0, after idle symbols if the slot is under way
+    src.stream_at(cyc + 20);
+    while (index_after_queue() >= 0 && index_after_queue() != 13)
+      ids = src.push_symbol(0, 16, 24);
+    ids = src.push_symbol(1, 16, 24);
+
+    for (int n = 0; n < 3; n++) begin
+      int stall = 24 + 5 * n;
+      ids = src.push_symbol_part(0, 16, 0, stall);
+      wait_accepted(ids.last);
+      wait_cycles(2000);
+      if (m.exp_stat[STAT_UNDERFLOW +: 4] != 4'hF)
+        log.error($sformatf("bench: stall %0d did not underflow every group", n));
+      check_status($sformatf("underflow %0d after 2000 silent cycles", n));
+      src.control(0, 0, 1, 16'h00F0);
+      wait_source_empty();
+      src.stream_at(cyc + 2);
+      ids = src.push_symbol_part(0, 16, stall, 40);
+    end
+    finish_stream();
+    check_status("end of silent underflows");
   endtask
 
   // ==========================================================================
