@@ -46,8 +46,8 @@ ci-early: abstract-partition synth-top
 # Layout picture for the README
 # =============================================================================
 .PHONY: layout-image
-layout-image: $(TOP_PLACED) scripts/layout_image.tcl
-	DB=$(TOP_PLACED) IMAGE=runs/bf_top_place.png QT_QPA_PLATFORM=offscreen \
+layout-image: $(TOP_DIR)/6_final.odb scripts/layout_image.tcl
+	DB=$(TOP_DIR)/6_final.odb IMAGE=runs/bf_top_route.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/layout_image.tcl
 
 # =============================================================================

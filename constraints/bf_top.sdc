@@ -40,3 +40,39 @@ set_input_delay {*}$test_outside -min 0    [get_ports {scan_en scan_mode}]
 # scan_mode selects the clock muxes, which the timer checks as clock gates.
 # It is static within each mode, so those gates have no hold check.
 set_false_path -hold -from [get_ports scan_mode]
+
+# ============================================================================
+# Port budgets of the other mode
+# ============================================================================
+
+# Sign-off times the scan ports against core_clk in functional mode, and the
+# stream, status and front-end ports against scan_clk in shift mode. Both
+# are added here, so that repair sees their hold paths too.
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max 380 -add_delay [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 380 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   -add_delay [get_ports {scan_out[*]}]
+
+# Chain 3 of each partition holds its dfe_clk registers, so that chain's
+# scan ports are timed against its group's dfe_clk pin.
+foreach group {0 1 2 3} {
+  set chain [expr {5 + 4 * $group}]
+  set_input_delay  -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_in[$chain]"]
+  set_input_delay  -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_in[$chain]"]
+  set_output_delay -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_out[$chain]"]
+  set_output_delay -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_out[$chain]"]
+}
+
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay  {*}$test_outside -max 2500 -add_delay $stream_inputs
+set_input_delay  {*}$test_outside -min 0    -add_delay $stream_inputs
+set_output_delay {*}$test_outside -max 380  -add_delay [get_ports s_axis_tready]
+set_output_delay {*}$test_outside -min 0    -add_delay [get_ports s_axis_tready]
+set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports {stat_*}]
+set_output_delay {*}$test_outside -min 0    -add_delay [get_ports {stat_*}]
+
+# The front-end outputs count from the dfe_clk pins, which carry scan_clk.
+set front_end_outputs [get_ports {fe*_data[*] fe*_valid}]
+set_output_delay -clock scan_clk -max 2500 -add_delay $front_end_outputs
+set_output_delay -clock scan_clk -min 0    -add_delay $front_end_outputs

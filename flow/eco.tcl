@@ -111,8 +111,9 @@ utl::info FLW 21 "ECO: $swaps setup and $hold_swaps hold threshold swaps, [lleng
 # Hold cells
 # A hold miss that the swaps leave gets hold cells at its endpoint, each
 # the smallest that covers what is missing (delays at FF, first table
-# point), tried here on the extracted timing. A cell that would break the
-# endpoint's setup is not added.
+# point), tried here on the extracted timing. A cell is not added where the
+# endpoint's setup slack lacks three times its delay at FF (about its
+# delay at SS).
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 set hold_fixes {}
 # The endpoints are named first: each insertion invalidates the paths.
@@ -137,7 +138,7 @@ foreach pin_name $hold_pins {
       }
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup ne "" && $setup < [dict get $hold_cell_delays $cell] + 5.0} {
+    if {$setup ne "" && $setup < 3.0 * [dict get $hold_cell_delays $cell] + 5.0} {
       utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
       break
     }

@@ -52,12 +52,16 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
+# The front-end outputs leave registers that the partitions clock from the
+# dfe_clk pins, which carry scan_clk in shift mode, as in the functional
+# mode their budget counts from those pins, not from the core tree.
 [[timing.port]]
 name      = "fe*"
 modes     = ["shift"]
 output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+against   = "pin"
 
 # Scan ports in functional mode, where the chains are capture paths
 [[timing.port]]
@@ -137,6 +141,12 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage[*]_reg"]
 reason = "core reset, asserted asynchronously and released through the top's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["dfe_rst_n*"]
+to     = ["u_part*.dfe_rst_n"]
+reason = "each front end's reset into its partition, asserted asynchronously and released through the partition's front-end reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
