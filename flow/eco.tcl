@@ -40,36 +40,44 @@ set swap_list {}
 # for setup and included for hold, where a slower launch is what helps.
 proc swap_paths {paths table with_flops} {
   global db swap_list
-  set swapped 0
+  # The cells are named first: a swap rebuilds the cell's pins, and the
+  # paths' later points then crash the timer.
+  set candidates {}
   set seen [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
+      set pin  [get_property $point pin]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
       }
       dict set seen [$inst getName] 1
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(ICG|BUF.*_clk)} $master] || [string match clk* [$inst getName]]} {
-        continue
-      }
-      if {!$with_flops && [regexp {^(SDF|DFF)} $master]} {
-        continue
-      }
-      if {[get_property $pin is_clock] && ![regexp {^(SDF|DFF)} $master]} {
-        continue
-      }
-      foreach {from to} $table {
-        if {[string match *$from $master]} {
-          set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
-          if {$target ne "NULL"} {
-            $inst swapMaster $target
-            lappend swap_list [list [$inst getName] [$target getName]]
-            incr swapped
-          }
-          break
+      lappend candidates [list $inst [get_property $pin is_clock]]
+    }
+  }
+
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate inst is_clock
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|BUF.*_clk)} $master] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    if {!$with_flops && [regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    if {$is_clock && ![regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    foreach {from to} $table {
+      if {[string match *$from $master]} {
+        set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
+        if {$target ne "NULL"} {
+          $inst swapMaster $target
+          lappend swap_list [list [$inst getName] [$target getName]]
+          incr swapped
         }
+        break
       }
     }
   }
