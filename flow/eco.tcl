@@ -46,7 +46,11 @@ proc swap_paths {paths table with_flops} {
   set seen [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin  [get_property $point pin]
+      set pin [get_property $point pin]
+      # A port has no cell, and the timer's clock mark of a port crashes.
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
