@@ -48,20 +48,31 @@ set_false_path -hold -from [get_ports scan_mode]
 # Sign-off times the scan ports against core_clk in functional mode, and the
 # stream, status and front-end ports against scan_clk in shift mode. Both
 # are added here, so that repair sees their hold paths too.
-set outside [at_mean_arrival core_clk]
-set_input_delay  {*}$outside -max 380 -add_delay [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   -add_delay [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 380 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   -add_delay [get_ports {scan_out[*]}]
 
 # Chain 3 of each partition holds its dfe_clk registers, so that chain's
-# scan ports are timed against its group's dfe_clk pin.
+# scan ports are timed against its group's dfe_clk pin, and the others
+# against core_clk.
+set dfe_chains {5 9 13 17}
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain ni $dfe_chains} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max 380 -add_delay [get_ports $core_scan_in]
+set_input_delay  {*}$outside -min 0   -add_delay [get_ports $core_scan_in]
+set_output_delay {*}$outside -max 380 -add_delay [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0   -add_delay [get_ports $core_scan_out]
+
 foreach group {0 1 2 3} {
-  set chain [expr {5 + 4 * $group}]
-  set_input_delay  -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_in[$chain]"]
-  set_input_delay  -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_in[$chain]"]
-  set_output_delay -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_out[$chain]"]
-  set_output_delay -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_out[$chain]"]
+  set chain [lindex $dfe_chains $group]
+  set_input_delay  -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay  -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock dfe_clk$group -max 380 -add_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay -clock dfe_clk$group -min 0   -add_delay [get_ports "scan_out\[$chain\]"]
 }
 
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
