@@ -120,6 +120,19 @@ for {set round 0} {$round < 5} {incr round} {
 set setup_paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 10]
 utl::info FLW 21 "ECO: $swaps setup and $hold_swaps hold threshold swaps, [llength $setup_paths] setup misses left."
 
+# The worst slack at a pin over every clock that reaches it: the timer
+# returns one path per group, the functional one first.
+proc worst_slack_at {pin delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Hold cells
 # A hold miss that the swaps leave gets hold cells at its endpoint, each
 # the smallest that covers what is missing (delays at FF, first table
@@ -137,7 +150,7 @@ foreach pin_name $hold_pins {
   set cells {}
   for {set count 0} {$count < 4} {incr count} {
     set pin  [get_pins $pin_name]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set hold [worst_slack_at $pin min]
     set need [expr {$eco_hold_margin - $hold + 2.0}]
     if {$need <= 2.0} {
       break
@@ -149,7 +162,7 @@ foreach pin_name $hold_pins {
         break
       }
     }
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    set setup [worst_slack_at $pin max]
     if {$setup ne "" && $setup < 3.0 * [dict get $hold_cell_delays $cell] + 5.0} {
       utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
       break
