@@ -52,16 +52,12 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# The front-end outputs leave registers that the partitions clock from the
-# dfe_clk pins, which carry scan_clk in shift mode, as in the functional
-# mode their budget counts from those pins, not from the core tree.
 [[timing.port]]
 name      = "fe*"
 modes     = ["shift"]
 output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
-against   = "pin"
 
 # Scan ports in functional mode, where the chains are capture paths
 [[timing.port]]
