@@ -138,8 +138,11 @@ from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage[*]_reg"]
 reason = "core reset, asserted asynchronously and released through the top's reset synchronizer"
 
+# The partition's pin is no flip-flop: the synchronizer behind it is the
+# partition's u_fe_reset_sync, whose reset crossing the partition's own
+# sign-off judges.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["dfe_rst_n*"]
 to     = ["u_part*.dfe_rst_n"]
 reason = "each front end's reset into its partition, asserted asynchronously and released through the partition's front-end reset synchronizer"
