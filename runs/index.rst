@@ -145,6 +145,36 @@ threads.
      - 0
      -
      - 320.544 x 159.840 um, 536 hold buffers after the tree
+   * - r13
+     - top
+     - 31e4283 to 4ef7ddf
+     - GDS, after the ECO
+     - +9.4
+     - 0.0
+     - +2.2 (core_clk), +0.6 (scan_clk)
+     - 145 after five iterations
+     - 0
+     - 320.544 x 159.840 um, 484 hold buffers after the tree
+   * - r14
+     - both
+     - 44645dd
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 10 surviving mutants listed
+   * - r15
+     - both
+     - 44645dd, 1ecff48
+     - sign-off
+     - pass; top +9.4
+     -
+     - partition pass; top listed misses
+     -
+     - clean
+     - partition PASS; top @TOPVERDICT@
 
 2 Records
 =========
@@ -163,3 +193,6 @@ threads.
    r10_partition_signoff
    r11_top_global_route
    r12_top_route
+   r13_top_route
+   r14_mutants
+   r15_signoff

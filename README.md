@@ -8,25 +8,20 @@ front end through an asynchronous FIFO. It is built on ASAP7 at 1.0625 GHz as
 a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 `bf_partition`, placed four times.
 
-![Placed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_place.png)
+![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The placed top of run r04 (commit 3e26d80), 320.5 x 148.5 um; the outline
-is now 320.544 x 159.840 um, with a wider broadcast band (r11) and four
-rows below the partitions for the front-end port buffers (r12).
+The routed top of run r13 (commit 4ef7ddf), 320.544 x 159.840 um.
 
 ## Status
 
-The design is not signed off. The partition is built to GDS and its whole
-sign-off run ends OPEN, with one listed miss (run r10, figures below). The
-top is not yet routed. Its clock tree, floorplan and hold repair were
-reworked in r12 (commit be8a61f): hold buffers after the tree fell from
-2,583 to 536, the partition pins arrive within 3.3 ps of each other, and
-global routing converged to no overflow, where r11 stopped at 17,479. On
-global-route parasitics the top then misses setup by up to 2.36 ns before
-repair (1.14 ns after), and each incremental reroute after repair ran for
-more than 30 minutes; the run did not reach detailed routing in this
-round (runs/r12_top_route.rst). So the top has no GDS and no sign-off run
-in either mode yet. The RTL is frozen (doc/plan.rst, section 11).
+The design is not signed off as a whole. The partition is: its whole
+sign-off run on commit 44645dd ends SIGNOFF PASS with 27 checks passed
+(run r15). The top is routed to GDS (run r13), and its whole sign-off run
+in both modes on commit 1ecff48 ends @TOPVERDICT@ (run r15); each of its
+misses is a row of signoff/pending with its figure. The project's own
+checks ran on both final netlists: the top's core_clk skew over the whole
+domain and flat timing fail, as listed below. The RTL is frozen
+(doc/plan.rst, section 11).
 
 Figures are from the runs named, on the commits given there. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold at FF
@@ -34,30 +29,33 @@ and SS.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | sign-off bench, r10 |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | sign-off bench, r15 |
 | Layer input to FIFO write | at most 20 cycles | 18 cycles, asserted on every sample | bench, RTL assertions |
-| Partition setup and hold, routed, every mode and corner | 0 ps | pass (sign-off slack, 36 of 36 items) | r10 |
-| Partition setup WNS at SS, own extraction | 0 ps | +1.5 ps after 11 threshold swaps (-18.8 ps before) | r08 |
-| Partition hold WNS, own extraction | 0 ps | +3.7 ps at FF, +0.4 ps at SS | r08 |
-| Partition DRC, LVS, routing, IR drop | clean, 1% | clean; 0.28% | r10 |
-| Partition power on the workload | none set | 13.09 mW (clock 3.34 mW) | r10 |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r15, 44645dd |
+| Partition setup and hold, sign-off | 0 ps | setup +1.5 ps (SS), hold +3.7 ps | r15 |
+| Partition DRC, LVS, routing, IR drop | clean, 1% | clean; 0.28% | r15 |
+| Partition power on the workload | none set | 13.09 mW | r15 |
 | Partition utilization at the floorplan | 62% | 62.0%; 67% after clock tree and repair | r08 |
 | Partition outline | from 62% utilization | 73.008 x 93.960 um | r08 |
-| Partition core_clk skew, internal | at most 80 ps (60 planned) | 37.1 ps SS, 22.7 ps FF, 27.2 ps TT | check-clocks, r08 |
-| Partition dfe_clk insertion, skew | at most 350 ps, 80 ps | 289.0 ps, 16.1 ps (SS) | check-clocks, r08 |
-| Flops behind clock gates | at least 85% | partition 99.2%; top 89.3%; whole block 98.3% | check-cells, r08 partition and r09 top after its tree |
-| SLVT share of cells | at most 35% | partition 4.5%, top 1.8%, whole block 4.3% | check-cells, same |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | check-channels, r09 and r11 |
-| Top floorplan and scan rules | pass | pass, dfe_clk pins 0.36 um from their groups' middle, no row within 2 um of a macro | check-floorplan, r12 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | @TOPVERDICT@ | r15, 1ecff48 |
+| Top setup and hold, sign-off | 0 ps | setup +9.4 ps (SS); hold: see the open items | r15 |
+| Top DRC, LVS, routing, IR drop | clean, 2% | @TOPDRC@ | r15 |
+| Top routing | no violations | 0 after 15 passes, 217,928 um; 0 after the ECO | r13 |
+| Top power on the workload | none set | @TOPPOWER@ | r15 |
+| core_clk insertion, whole domain | at most 600 ps | 596.3 ps SS, 333.9 ps FF, 427.2 ps TT | check-clocks, r15 |
+| core_clk skew, whole domain | at most 100 ps | 123.1 ps SS (miss), 75.6 ps FF, 93.1 ps TT | check-clocks, r15 |
+| core_clk skew inside each partition | at most 80 ps | 37.1 ps SS | check-clocks, r15 |
+| Partition core_clk pins | within 25 ps | 7.9 ps SS, 6.7 ps FF, 3.7 ps TT | check-clocks, r15 |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 290.7 ps, 16.1 ps (SS) | check-clocks, r15 |
+| Flops behind clock gates | at least 85% | partition 99.2%; top 89.3%; whole block 98.3% | check-cells, r15 |
+| SLVT share of cells | at most 35% | partition 4.5%, top 2.1%, whole block 4.3% | check-cells, r15 |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | check-channels, r15 |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | scan-shift-sim, r15 |
+| Control outputs known after reset, final netlists | no X | pass at both levels | reset-sim, r15 |
+| Flat timing, both modes, every corner | 0 ps | functional mode passes at SS, FF and TT (setup +1.5 ps, hold +2.2 ps at FF); shift mode fails (setup -152.3 ps at SS, hold -238.5 ps at SS, -175.1 ps at FF) | flat-timing, r15 |
 | Partition size (N_MAC 2) | planned 22,000 cells | 25,583 synthesized | r08 |
-| Top size | planned 9,000 cells | 6,369 synthesized, 10,777 after tree and hold repair | r01, r09 |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | sign-off coverage, 62b170a |
-| Top setup and hold after the tree | 0 ps | setup -21.9 ps, hold -6.5 ps at FF (estimated wires) | r09 |
-| Top hold buffers after the tree | as few as the skew allows | 536 (2,583 in r09) | r12 |
-| Top partition pins, core_clk at SS | within 25 ps | 252.4 to 255.7 ps (22 ps apart in r11) | r12, after the tree, placement estimates |
-| Top global route | no overflow | 0 after 40 iterations (17,479 after 20 in r11) | r12 |
-| Top setup WNS on global-route parasitics | 0 ps | -2,363.7 ps before repair, -1,143.2 ps after; hold -360.5 ps | r12 |
-| Top routing, GDS, sign-off, flat timing, core clock over the whole domain | see the design plan, section 10 | not built | none |
+| Top size | planned 9,000 cells | 6,357 synthesized, 8,574 after routing (taps, fill and decap apart) | r15 |
+| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | sign-off coverage, r15 |
 
 ### Closed
 
@@ -65,69 +63,68 @@ and SS.
   the second review's cases S6 and S7 fixed in the RTL and covered by bench
   runs review2 and restart.
 - Full RTL of both levels, frozen at 62b170a. Bench coverage above 99% at
-  both levels, checked in `make ci`.
+  both levels, checked in `make ci`. The status run also holds underflows
+  followed by long silence, which caught a surviving mutant (r14).
 - The flow of both levels from RTL to GDS, with databases per stage: clock
   trees, chains restitched by clock leaf, repair after the tree with port
-  budgets re-read, global and detailed routing, a threshold-swap ECO on the
-  routed database, extraction, GDS and one timing view per corner, each in
-  a session of its own.
-- The partition to GDS (r08), DRC, LVS and routing clean, with its timing
-  met in both modes at every corner by sign-off.
-- The top's tree and floorplan for routing (r12, be8a61f): local clock
-  gates and late leaves lifted in their trees, a buffer at each SRAM clock
-  pin, trimmed delay chains, the clock mux and regional gates in the
-  band's middle, the shared logic above the band with the gates that feed
-  its registers, and four rows below the partitions for the front-end port
-  buffers. Hold buffers after the tree 536 (2,583 in r09); global routing
-  converges with no overflow.
+  budgets re-read, global and detailed routing, a port-buffer stage and a
+  timing ECO on the routed database (threshold swaps, then hold cells
+  routed in), extraction, GDS and one timing view per corner, each in a
+  session of its own.
+- The partition signed off (r15): SIGNOFF PASS in both modes at every
+  corner, with scan_out[3]'s port buffer restored by the port-buffer stage.
+- The top routed to GDS (r13): a 6 um clock-root fence in the band's
+  middle took global-route overflow from 704 to 145 after five
+  iterations, and the detailed router cleared it in 15 passes.
+- `make lint`: the cell models' timescale is now the default, which leaves
+  6 Verilator warnings (listed below).
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift
   simulation through every chain, a four-state reset simulation in Icarus,
-  clock insertion, skew and pin arrivals, and flat timing.
+  clock insertion, skew and pin arrivals, and flat timing. All ran on the
+  final netlists in r15.
 
 ### Open
 
-- The top's routing. In r12 global routing converged (no overflow), but
-  on its parasitics the top missed setup by 2,363.7 ps at SS before repair
-  and 1,143.2 ps after (746 endpoints), and hold by 360.5 ps; placement
-  estimates had read +2.3 ps of core_clk setup and +6.0 ps of hold at FF
-  after the tree. A route of
-  the same database with eight iterations and overflow allowed read
-  -153.5 ps of core_clk setup at SS and -8.3 ps of hold at FF; one run to
-  convergence without any repair read -2,690.1 ps and -445.1 ps. So the
-  detours that resolve the congestion, not the repair, cost the slack:
-  the converged routes hold 349,012 um of wire against 262,049 um after
-  five iterations.
-  The worst path of the short route is a decoder word fanned out to 49
-  loads into store 0's write data (an AO21 into 44.8 fF, 356 ps slew),
-  captured behind the SRAM pair 0 gate, whose output runs about 100 um
-  from the band's middle to its drive buffer (185.7 ps slew). Each
-  incremental reroute after a repair step ran for more than 30 minutes,
-  and the run did not reach detailed routing in this round. Probes and
-  their figures are in runs/r12_top_route.rst.
-- The top's clock targets over the whole core_clk domain (insertion at
-  most 600 ps, skew at most 100 ps) are measured on placement estimates
-  only. After the tree of r12 the top's registers arrive 466.1 to
-  569.2 ps at SS and the partitions' flops about 502 ps on average (pins
-  252.4 to 255.7 ps, plus the partition's own 246.8 ps), which would be
-  about 103 ps of skew against 100; the final report needs the routed
-  top.
-- The partition's scan_out[3] has no port buffer (signoff/pending): repair
-  removed it in r08. The flow now keeps port buffers, but the partition
-  was not rebuilt with it.
-- Top: routing, GDS, sign-off in both modes, flat timing and the clock
-  report of the whole core_clk domain; `make signoff` has not yet run to
-  the end. The scan shift and four-state reset simulations have run on
-  netlists of the placed databases only, flat timing and the top's clock
-  check on stand-in netlists with estimated parasitics; their fault
-  targets passed on those inputs. Figures from the final netlists are
-  still to come.
+- Top sign-off misses (signoff/pending, r15): slew over 0.32 ns at 82
+  pins at SS, worst on the scan_clk net, which has neither port buffer nor
+  tree from its port to the clock mux and the four partitions; clock-pin
+  slew over 60 ps at 18 of the top's register clock pins (131.8 ps);
+  hold of the front-end outputs in shift mode (260 endpoints, -290 ps at
+  SS), whose budget counts from the mean scan_clk arrival through the core
+  tree while their registers are clocked from the dfe_clk pins; and 14
+  stream inputs in shift mode, up to 1.5 ps short at FF.
+- core_clk skew over the whole domain is 123.1 ps at SS against 100: the
+  SRAM clock pins arrive first (473.3 ps) and store 3's write request last
+  (596.3 ps). Insertion is 596.3 ps against 600.
+- Flat timing (r15): functional mode passes at every corner (setup
+  +1.5 ps at SS, hold +2.2 ps at FF). Shift mode fails: 731 setup misses
+  at SS (worst -152.3 ps, from core_rst_n into u_part3's FIFO) and hold
+  misses at every corner (worst -238.5 ps at SS, -175.1 ps at FF). Nearly
+  all end at D inputs of scan flops, which shift mode does not capture,
+  and at the front-end outputs (the sign-off miss above). 15 end at scan
+  inputs, which it does capture: the first flops of the partitions'
+  chains and of top chain 0 miss hold by up to 76.9 ps at FF. The top's
+  sign-off, which times the partitions through their views, reports none
+  of these 15; the cause is not yet found. The flat script does not yet
+  leave out the D inputs in shift mode, and that needs a proof of its own.
+- `make signoff` has not run as one command from a clean checkout. Its
+  steps ran one by one in r15: each level's sign-off from a checkout of
+  the commit named, and the own checks with `make -k` on the final
+  databases.
+- The top's stages before the ECO ran with the SDC of 2680dc9, before the
+  port budgets of the other mode were added (r13); `make` from a clean
+  checkout runs every stage with them.
+- Ten mutants survive the bench (r14): none changes a port of bf_top
+  within the specification; the clock-gate ones need a bench of the
+  partition on its own.
+- `make lint` reports 6 Verilator warnings, all in the frozen RTL: the
+  16-cycle `$past` (two), the partition's unused scan inputs (two), a
+  hidden name in bf_cmac and the partition's core reset used both
+  synchronously and asynchronously.
 - In shift mode OpenSTA passes no clock edge through a clock gate whose SE
   is held high. The flat timing script holds SE at 0 there and drops the
   gates' enable checks, which leaves 20 endpoints that it counts apart.
-- `make lint` reports 25 Verilator warnings (timescale of the cell models,
-  the 16-cycle `$past`, unused scan inputs of the partition, a hidden name
-  and an asynchronous reset net), unchanged since before the freeze.
 
 ## Tools
 
