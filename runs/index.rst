@@ -167,14 +167,14 @@ threads.
      - 10 surviving mutants listed
    * - r15
      - both
-     - 44645dd, 1ecff48
+     - 44645dd, ff91079
      - sign-off
      - pass; top +9.4
      -
      - partition pass; top listed misses
      -
      - clean
-     - partition PASS; top @TOPVERDICT@
+     - partition PASS; top OPEN
 
 2 Records
 =========

@@ -17,7 +17,8 @@ The routed top of run r13 (commit 4ef7ddf), 320.544 x 159.840 um.
 The design is not signed off as a whole. The partition is: its whole
 sign-off run on commit 44645dd ends SIGNOFF PASS with 27 checks passed
 (run r15). The top is routed to GDS (run r13), and its whole sign-off run
-in both modes on commit 1ecff48 ends @TOPVERDICT@ (run r15); each of its
+in both modes on commit ff91079 ends SIGNOFF OPEN (run r15): 25 checks
+pass, and ir, slack, clocks and electrical are open; each of its
 misses is a row of signoff/pending with its figure. The project's own
 checks ran on both final netlists: the top's core_clk skew over the whole
 domain and flat timing fail, as listed below. The RTL is frozen
@@ -29,7 +30,7 @@ and SS.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | sign-off bench, r15 |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | sign-off bench, r15 (runs/signoff.csv) |
 | Layer input to FIFO write | at most 20 cycles | 18 cycles, asserted on every sample | bench, RTL assertions |
 | Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r15, 44645dd |
 | Partition setup and hold, sign-off | 0 ps | setup +1.5 ps (SS), hold +3.7 ps | r15 |
@@ -37,11 +38,11 @@ and SS.
 | Partition power on the workload | none set | 13.09 mW | r15 |
 | Partition utilization at the floorplan | 62% | 62.0%; 67% after clock tree and repair | r08 |
 | Partition outline | from 62% utilization | 73.008 x 93.960 um | r08 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | @TOPVERDICT@ | r15, 1ecff48 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, open: ir, slack, clocks, electrical | r15, ff91079 |
 | Top setup and hold, sign-off | 0 ps | setup +9.4 ps (SS); hold: see the open items | r15 |
-| Top DRC, LVS, routing, IR drop | clean, 2% | @TOPDRC@ | r15 |
+| Top DRC, LVS, routing, IR drop | clean, 2% | DRC clean (106 of 528 windows), LVS and routing pass; IR drop 2.51% VDD, 2.12% VSS (miss) | r15 |
 | Top routing | no violations | 0 after 15 passes, 217,928 um; 0 after the ECO | r13 |
-| Top power on the workload | none set | @TOPPOWER@ | r15 |
+| Top power on the workload | none set | 79.37 mW, each partition at the 13.09 mW of its own run | r15 |
 | core_clk insertion, whole domain | at most 600 ps | 596.3 ps SS, 333.9 ps FF, 427.2 ps TT | check-clocks, r15 |
 | core_clk skew, whole domain | at most 100 ps | 123.1 ps SS (miss), 75.6 ps FF, 93.1 ps TT | check-clocks, r15 |
 | core_clk skew inside each partition | at most 80 ps | 37.1 ps SS | check-clocks, r15 |
