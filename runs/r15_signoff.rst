@@ -35,7 +35,8 @@ the build folder of r13, and judged every check in both modes.
 
    Setup slack      +1.5 ps (func, SS)
    Hold slack       +3.7 ps (every mode and corner)
-   DRC, LVS         clean on 36 of 80 windows; traced to the cells' pins
+   DRC, LVS         pass on 36 of 80 windows (13,218 markers in 13 rules
+                    not judged); metal and vias traced to the cells' pins
    Power            13.09 mW on the workload
    Mutants          27 of 30 and 18 of 20 caught (survivors in r14)
 
@@ -77,7 +78,8 @@ drop exceeds its share. runs/signoff.csv holds the final run's figures.
                     functional item passes
    Power            79.37 mW on the workload, each partition at 13.09 mW
    IR drop          2.51% VDD, 2.12% VSS (limit 2%)
-   DRC              clean on 106 of 528 windows
+   DRC              pass on 106 of 528 windows (59,592 markers in 19
+                    rules not judged)
    Wire             217,995 um
 
 Open, each a row of signoff/pending:

@@ -34,13 +34,13 @@ and SS.
 | Layer input to FIFO write | at most 20 cycles | 18 cycles, asserted on every sample | bench, RTL assertions |
 | Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r15, 44645dd |
 | Partition setup and hold, sign-off | 0 ps | setup +1.5 ps (SS), hold +3.7 ps | r15 |
-| Partition DRC, LVS, routing, IR drop | clean, 1% | clean; 0.28% | r15 |
+| Partition DRC, LVS, routing, IR drop | clean, 1% | DRC passes on 36 of 80 windows (13,218 markers in 13 rules that sign-off does not judge), LVS and routing pass; 0.28% | r15 |
 | Partition power on the workload | none set | 13.09 mW | r15 |
 | Partition utilization at the floorplan | 62% | 62.0%; 67% after clock tree and repair | r08 |
 | Partition outline | from 62% utilization | 73.008 x 93.960 um | r08 |
 | Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, open: ir, slack, clocks, electrical | r15, ff91079 |
 | Top setup and hold, sign-off | 0 ps | setup +9.4 ps (SS); hold: see the open items | r15 |
-| Top DRC, LVS, routing, IR drop | clean, 2% | DRC clean (106 of 528 windows), LVS and routing pass; IR drop 2.51% VDD, 2.12% VSS (miss) | r15 |
+| Top DRC, LVS, routing, IR drop | clean, 2% | DRC passes on 106 of 528 windows (59,592 markers in 19 rules that sign-off does not judge), LVS and routing pass; IR drop 2.51% VDD, 2.12% VSS (miss) | r15 |
 | Top routing | no violations | 0 after 15 passes, 217,928 um; 0 after the ECO | r13 |
 | Top power on the workload | none set | 79.37 mW, each partition at the 13.09 mW of its own run | r15 |
 | core_clk insertion, whole domain | at most 600 ps | 596.3 ps SS, 333.9 ps FF, 427.2 ps TT | check-clocks, r15 |
