@@ -11,27 +11,28 @@ commit 31e4283's scripts in a scratch folder and were copied into the
 build folder; the ECO, the final stage and the GDS ran there with ``make
 gds-top`` on commit 4ef7ddf, whose SDC adds the port budgets of the other
 mode (r15). The stages before the ECO did not run with those budgets: they
-were marked up to date, and the ECO repaired the hold misses they bring. Synthesis of the top was not repeated: run again with the
-partition's final views, it wrote the same netlist byte for byte. The
+were marked up to date, and the ECO repaired the hold misses they bring.
+Synthesis of the top was not repeated: run again with the partition's
+final views, it wrote the same netlist byte for byte. The
 stages from the floorplan to detailed routing read the partition's views
 of its first port-buffer ECO, whose pins are the same and whose arcs differ
 by the partition's later threshold swaps; the ECO, the final stage and
 sign-off read its final views.
 
-Two global-route settings were tried on the tree of r12 before it:
+Two probes came before it:
 
-- probe A, the floorplan of r12 with five congestion iterations and
-  overflow allowed: overflow 704, wire 261,806 um; after repair on its
-  parasitics core_clk setup -5.1 ps and hold -0.6 ps (FF), 42 slew misses.
-  Detailed routing then fell slowly (7,406, 3,557, 3,287, 2,585, 2,280,
-  1,978 violations in its first six iterations, about 7 minutes each) and
-  was stopped;
-- probe B, the same with a 6 um clock-root fence in the band's middle
-  instead of one across its whole middle: overflow 145, wire 229,749 um.
-  Its layout picture had shown the broadcast logic packed into two wedges
-  beside the wide, nearly empty fence (7 um2 of cells in 336 um2), where
-  the overflow lay. Probe B at 4 threads and this run at 8 gave the same
-  figures up to global routing.
+- probe A, the tree database of r12 routed with five congestion
+  iterations and overflow allowed: overflow 704, wire 261,806 um; after
+  repair on its parasitics core_clk setup -5.1 ps and hold -0.6 ps (FF),
+  42 slew misses. Detailed routing then fell slowly (7,406, 3,557, 3,287,
+  2,585, 2,280, 1,978 violations in its first six iterations, about 7
+  minutes each) and was stopped;
+- probe B, the flow from the floorplan with a 6 um clock-root fence in the
+  band's middle instead of one across its whole middle, routed as A:
+  overflow 145, wire 229,749 um. Its layout picture had shown the
+  broadcast logic packed into two wedges beside the wide, nearly empty
+  fence (7 um2 of cells in 336 um2), where the overflow lay. Probe B at 4
+  threads and this run at 8 gave the same figures up to global routing.
 
 2 Result
 ========
