@@ -333,7 +333,9 @@ port buffers below the partitions 320.544 x 159.840 um (run r12).
    * - Between band and row
      - The 128-bit broadcast, running east and west and dropping into each
        partition's north edge across the partition trunks; in its middle
-       the clock mux and the regional gates with their enable registers
+       a 6 um column with the clock mux and the regional gates with their
+       enable registers, so that the broadcast logic can spread beside it
+       (run r13)
    * - Below the row
      - Four rows for the front-end port buffers, each under the partition
        pin it buffers
