@@ -53,17 +53,25 @@ layout-image: $(TOP_DIR)/6_final.odb scripts/layout_image.tcl
 # =============================================================================
 # Sign-off of both levels and the project's own checks
 # =============================================================================
-SIGNOFF_STEPS := signoff-partition signoff-top check-cells check-cells-fault check-channels \
-                 check-channels-fault check-clocks check-clocks-fault flat-timing flat-timing-fault \
-                 scan-shift-sim scan-shift-fault reset-sim reset-sim-fault
+CHECK_STEPS := check-cells check-cells-fault check-channels check-channels-fault check-clocks \
+               check-clocks-fault flat-timing flat-timing-fault scan-shift-sim scan-shift-fault \
+               reset-sim reset-sim-fault
+
+# Threads of the partition's sign-off, which runs beside the top's build.
+SIGNOFF_PART_THREADS ?= 4
 
 .PHONY: signoff signoff-partition signoff-top
 
+# The partition's sign-off starts once the partition is built and runs
+# beside the top's build and sign-off. The own checks follow one by one.
 # Every step runs whatever an earlier one gave, and the target fails if any
 # step failed.
-signoff: gds-partition abstract-partition gds-top
+signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	echo "signoff: signoff-partition signoff-top"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-partition signoff-top \
+	  || failed="$$failed signoff-partition/signoff-top"; \
+	for step in $(CHECK_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -71,7 +79,7 @@ signoff: gds-partition abstract-partition gds-top
 	echo "signoff: every step passed"
 
 signoff-partition: gds-partition abstract-partition
-	signoff run signoff/bf_partition.toml --out $(BUILD)/signoff/bf_partition -j $(THREADS)
+	signoff run signoff/bf_partition.toml --out $(BUILD)/signoff/bf_partition -j $(SIGNOFF_PART_THREADS)
 
 signoff-top: gds-top
 	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top -j $(THREADS)
