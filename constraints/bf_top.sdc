@@ -12,19 +12,51 @@ source $constraints_dir/bf_top_clocks.sdc
 # scan_clk, 100 MHz
 # ============================================================================
 
-# The partitions' views clock their front-end registers from the dfe_clk
-# pin, behind which each partition's mux passes scan_clk in shift mode.
-create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3}]
+# scan_clk port, the tester's shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 120 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
-# The functional clocks and scan_clk meet only at clock muxes and on the
-# dfe_clk ports, one mode at a time.
-set_clock_groups -logically_exclusive -group {core_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3} -group {scan_clk}
+# The partitions' views clock their front-end registers from the dfe_clk
+# pin, while in shift mode each partition's mux passes its scan_clk pin. Each
+# dfe_clk port therefore also carries a copy of scan_clk, delayed below to
+# its arrival at that pin.
+foreach group {0 1 2 3} {
+  # scan_clk as partition g's front-end registers see it in shift mode
+  create_clock -name scan_clk_fe$group -period 10000 -add [get_ports dfe_clk$group]
+  set_clock_uncertainty -setup 120 [get_clocks scan_clk_fe$group]
+  set_clock_uncertainty -hold  10  [get_clocks scan_clk_fe$group]
+}
+
+# The functional clocks and the scan clocks meet only at clock muxes and on
+# the dfe_clk ports, one mode at a time.
+set_clock_groups -logically_exclusive -group {core_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3} \
+  -group {scan_clk scan_clk_fe0 scan_clk_fe1 scan_clk_fe2 scan_clk_fe3}
 
 source $constraints_dir/bf_top_base.sdc
 source $constraints_dir/bf_top_io.sdc
 source $constraints_dir/bf_top_scan.sdc
+
+# ============================================================================
+# Front-end registers in shift mode
+# ============================================================================
+
+# The source latency of scan_clk_fe<g> is the arrival of scan_clk at
+# u_part<g>/scan_clk, less the port's own delay to u_part<g>/dfe_clk, for
+# each edge, early and late. Before the tree none is set.
+source $constraints_dir/../scripts/clock_pin_arrival.tcl
+foreach group {0 1 2 3} {
+  foreach edge {rise fall} {
+    foreach side {min max} timing {-early -late} {
+      set scan_arrival [clock_pin_arrival scan_clk u_part$group/scan_clk $edge $side]
+      set port_arrival [clock_pin_arrival scan_clk_fe$group u_part$group/dfe_clk $edge $side]
+      if {$scan_arrival ne "" && $port_arrival ne ""} {
+        set latency [expr {$scan_arrival - $port_arrival}]
+        set_clock_latency -source -$edge $timing $latency [get_clocks scan_clk_fe$group]
+      }
+    }
+  }
+}
 
 # ============================================================================
 # Test controls
@@ -83,7 +115,8 @@ set_output_delay {*}$test_outside -min 0    -add_delay [get_ports s_axis_tready]
 set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports {stat_*}]
 set_output_delay {*}$test_outside -min 0    -add_delay [get_ports {stat_*}]
 
-# The front-end outputs count from the dfe_clk pins, which carry scan_clk.
+# The front-end outputs launch on scan_clk_fe0 to scan_clk_fe3 and are
+# strobed on scan_clk like the other shift ports.
 set front_end_outputs [get_ports {fe*_data[*] fe*_valid}]
-set_output_delay -clock scan_clk -max 2500 -add_delay $front_end_outputs
-set_output_delay -clock scan_clk -min 0    -add_delay $front_end_outputs
+set_output_delay {*}$test_outside -max 2500 -add_delay $front_end_outputs
+set_output_delay {*}$test_outside -min 0    -add_delay $front_end_outputs

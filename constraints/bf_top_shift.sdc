@@ -8,12 +8,22 @@ set constraints_dir [file dirname [info script]]
 # scan_clk, 100 MHz
 # ============================================================================
 
-# The partitions' views clock their front-end registers from the dfe_clk
-# pin, behind which each partition's mux passes scan_clk in this mode. The
-# dfe_clk ports reach nothing else, so scan_clk is defined on them too.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3}]
+# scan_clk port, the tester's shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 120 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+
+# The partitions' views are written in functional mode and clock their
+# front-end registers from the dfe_clk pin. In this mode each partition's
+# mux passes its scan_clk pin instead, so each dfe_clk port, which reaches
+# nothing else, carries a copy of scan_clk that is delayed below to its
+# arrival at that pin.
+foreach group {0 1 2 3} {
+  # scan_clk as partition g's front-end registers see it
+  create_clock -name scan_clk_fe$group -period 10000 [get_ports dfe_clk$group]
+  set_clock_uncertainty -setup 120 [get_clocks scan_clk_fe$group]
+  set_clock_uncertainty -hold  10  [get_clocks scan_clk_fe$group]
+}
 
 # ============================================================================
 # Mode
@@ -26,6 +36,28 @@ set_case_analysis 1 [get_ports scan_en]
 
 source $constraints_dir/bf_top_base.sdc
 source $constraints_dir/bf_top_scan.sdc
+
+# ============================================================================
+# Front-end registers
+# ============================================================================
+
+# The source latency of scan_clk_fe<g> is the arrival of scan_clk at
+# u_part<g>/scan_clk, less the port's own delay to u_part<g>/dfe_clk, for
+# each edge, early and late. Before the tree, and in the flat netlist,
+# where the ports reach no register, none is set.
+source $constraints_dir/../scripts/clock_pin_arrival.tcl
+foreach group {0 1 2 3} {
+  foreach edge {rise fall} {
+    foreach side {min max} timing {-early -late} {
+      set scan_arrival [clock_pin_arrival scan_clk u_part$group/scan_clk $edge $side]
+      set port_arrival [clock_pin_arrival scan_clk_fe$group u_part$group/dfe_clk $edge $side]
+      if {$scan_arrival ne "" && $port_arrival ne ""} {
+        set latency [expr {$scan_arrival - $port_arrival}]
+        set_clock_latency -source -$edge $timing $latency [get_clocks scan_clk_fe$group]
+      }
+    }
+  }
+}
 
 # ============================================================================
 # Functional ports

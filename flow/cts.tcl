@@ -11,9 +11,10 @@ estimate_parasitics -placement
 # Clock trees
 # ============================================================================
 
-# scan_clk shares clock ports with the functional clocks, which stops the
-# tree builder. It is dropped here and comes back with the constraints below.
-delete_clock [get_clocks scan_clk]
+# The shift clocks share clock pins and ports with the functional clocks,
+# which stops the tree builder. They are dropped here and come back with the
+# constraints after the tree.
+delete_clock [get_clocks -quiet {scan_clk scan_clk_fe*}]
 repair_clock_inverters
 if {$level eq "bf_top"} {
   source $flow_dir/clock_top.tcl

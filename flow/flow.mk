@@ -23,7 +23,7 @@ OR_COMMON   := $(FLOW_COMMON) flow/config.tcl
 PART_RTL := $(shell grep -v '^\#' flow/bf_partition.f)
 TOP_RTL  := $(shell grep -v '^\#' flow/bf_top.f)
 PART_SDC := $(wildcard constraints/bf_partition*.sdc)
-TOP_SDC  := $(wildcard constraints/bf_top*.sdc)
+TOP_SDC  := $(wildcard constraints/bf_top*.sdc) scripts/clock_pin_arrival.tcl
 
 PART_SYNTH_V := $(PART_DIR)/1_synth.v
 PART_FP_DB   := $(PART_DIR)/2_floorplan.odb

@@ -20,13 +20,49 @@ read_flat [list $corner]
 # Constraints of one mode
 # ============================================================================
 
-# The partitions' crossings are bounded inside the partition's own
-# constraints, which the top's do not hold, so the flat design adds them.
 stop_on_unmatched
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, where its sign-off sees each partition as a macro. Here the
+# partitions' registers would join that mean and move the reference of
+# every port, so their clock inputs are cut while the constraints are read.
+set partition_clock_pins {}
+foreach group {0 1 2 3} {
+  foreach port {core_clk dfe_clk scan_clk} {
+    foreach pin [get_pins -of_objects [get_nets u_part$group/$port]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend partition_clock_pins $pin
+      }
+    }
+  }
+}
+set_disable_timing $partition_clock_pins
+
+# The partitions' crossings are bounded inside the partition's own
+# constraints, which the top's do not hold, so the flat design adds them.
 read_sdc $root_dir/constraints/bf_top_$mode.sdc
 if {$mode eq "func"} {
   read_sdc $root_dir/constraints/bf_flat_crossings.sdc
+}
+unset_disable_timing $partition_clock_pins
+
+# Every port budget counts from a register of the top
+set references {}
+set inside     {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  lappend references "$clock at $pin"
+  if {[string match "u_part*/*" $pin]} {
+    lappend inside "$clock at $pin"
+  }
+}
+if {![llength $references]} {
+  verdict references_$tag 0 "no port budget counts from a register"
+} elseif {[llength $inside]} {
+  verdict references_$tag 0 "port budgets count from partition registers: [join $inside {, }]"
+} else {
+  verdict references_$tag 1 "port budgets count from [join $references {, }]"
 }
 
 # OpenSTA passes no clock edge through a gate whose SE is held at 1, which

@@ -23,6 +23,14 @@ sdc  = ["constraints/bf_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bf_top_shift.sdc"]
 
+# scan_clk on the dfe_clk ports in shift mode, as the partitions' front-end
+# registers see it behind their scan_clk pins (constraints/bf_top_shift.sdc)
+[[timing.clock]]
+name           = "scan_clk_fe*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.120]
+
 # =============================================================================
 # Port budgets outside the specification's modes
 # =============================================================================
