@@ -11,6 +11,52 @@
 set block [ord::get_db_block]
 
 # ============================================================================
+# Fences
+# ============================================================================
+
+# Clock cells join no fence, so legalizing moved the tree builder's leaf
+# buffers of the fenced decoder and stores out of their fences, up to 40 um
+# from their registers: one decoder leaf read 132 ps of slew at TT after
+# routing (run r13). Every cell that the clock steps put inside a fence's
+# box joins that fence before each legalization.
+foreach inst [$block getInsts] {
+  set placed_cells([$inst getName]) 1
+}
+
+proc fence_clock_cells {} {
+  global placed_cells
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[info exists placed_cells([$inst getName])] || [$inst getGroup] ne "NULL" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence group x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  utl::info FLW 50 "$joined clock cells joined their fences."
+}
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
@@ -125,6 +171,7 @@ foreach gate {u_gate_sram0 u_gate_sram1 u_gate_sram2 u_gate_sram3 u_gate_cfg} {
     -buffer_name ${gate}_drive -net_name ${gate}_drive
 }
 repair_clock_nets
+fence_clock_cells
 detailed_placement -max_displacement $max_displacement
 
 # Each SRAM's clock joins its pair's regional tree at its root, right after
@@ -151,7 +198,23 @@ foreach sram $srams {
 # The SRAM's clock pin sits at the north end of its west or east edge, some
 # 40 um from its tree's root, and loads it with 25 fF: on the bare wire it
 # arrived 74 ps after the root at FF, later than its input registers (run
-# r11). A buffer at the pin takes that load off the wire.
+# r11). A buffer at the pin takes that load off the wire. The pin faces the
+# store's fence across the 2 um macro halo, so the buffer joins that fence:
+# left outside, it was legalized beyond the SRAM, 20 to 35 um from the pin,
+# with 78 ps of slew at the pin (run r13).
+proc join_store_fence {sram inst_name} {
+  set block [ord::get_db_block]
+  regexp {^u_store([0-3])\.} [$sram getName] -> pair
+  set group [$block findGroup store$pair]
+  if {$group eq "NULL"} {
+    utl::error FLW 51 "No fence store$pair for [$sram getName]."
+  }
+  set inst [$block findInst $inst_name]
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+
 foreach sram $srams {
   set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] ok x y
@@ -159,6 +222,7 @@ foreach sram $srams {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clk_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _] \
     -net_name clk_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]
+  join_store_fence $sram [driver_of [$sram getName]/clk]
 }
 
 # ============================================================================
@@ -408,13 +472,57 @@ proc lift_local_gates {} {
 set lifted [lift_local_gates]
 utl::info FLW 26 "$lifted local clock gates lifted."
 
+# A leaf driver's input moves up its tree to the net whose arrival comes
+# nearest its own less the excess, never past a clock gate or the mux.
+proc lift_leaf {leaf excess} {
+  set input [clock_input [[ord::get_db_block] findInst $leaf]]
+  if {$input eq ""} {
+    return 0
+  }
+  set at_input [pin_arrival $leaf/[[$input getMTerm] getName]]
+  set desired  [expr {$at_input - $excess}]
+  set best_net [$input getNet]
+  set best_err $excess
+  set iterm $input
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} {
+      break
+    }
+    set output ""
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set output $candidate
+      }
+    }
+    set arrival [pin_arrival [$driver getName]/[[$output getMTerm] getName]]
+    set error [expr {abs($arrival - $desired)}]
+    if {$error < $best_err} {
+      set best_err $error
+      set best_net [$output getNet]
+    }
+    if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]]} {
+      break
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      break
+    }
+  }
+  if {$best_net eq [$input getNet]} {
+    return 0
+  }
+  $input disconnect
+  $input connect $best_net
+  return 1
+}
+
 # The tree builder's wire buffers on long leaves left some leaves 80 to
 # 100 ps after the rest of their tree (run r12: the stores' far registers).
 # Each leaf buffer whose registers are late by more than the leaf tolerance
 # is taken up its tree in the same way, never past a clock gate.
 proc lift_late_leaves {} {
   global leaf_tolerance
-  set block [ord::get_db_block]
   set leaf_sinks [dict create]
   set tree_sinks [dict create]
   foreach pin [top_registers] {
@@ -444,48 +552,9 @@ proc lift_late_leaves {} {
     if {$excess < $leaf_tolerance} {
       continue
     }
-    set leaf_inst [$block findInst $leaf]
-    set input [clock_input $leaf_inst]
-    if {$input eq ""} {
-      continue
-    }
-    set at_input [pin_arrival $leaf/[[$input getMTerm] getName]]
-    set desired  [expr {$at_input - $excess}]
-    set best_net [$input getNet]
-    set best_err $excess
-    set iterm $input
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [clock_driver $iterm]
-      if {$driver eq ""} {
-        break
-      }
-      set output ""
-      foreach candidate [$driver getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set output $candidate
-        }
-      }
-      set arrival [pin_arrival [$driver getName]/[[$output getMTerm] getName]]
-      set error [expr {abs($arrival - $desired)}]
-      if {$error < $best_err} {
-        set best_err $error
-        set best_net [$output getNet]
-      }
-      if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]]} {
-        break
-      }
-      set iterm [clock_input $driver]
-      if {$iterm eq ""} {
-        break
-      }
-    }
-    if {$best_net ne [$input getNet]} {
-      set from [[$input getNet] getName]
-      $input disconnect
-      $input connect $best_net
+    if {[lift_leaf $leaf $excess]} {
       incr lifted
-      utl::info FLW 28 [format "Leaf %s (%d registers, %.1f ps late in %s) moved from %s to %s." \
-        $leaf [llength $pins] $excess $key $from [$best_net getName]]
+      utl::info FLW 28 [format "Leaf %s (%d registers, %.1f ps late in %s) moved." $leaf [llength $pins] $excess $key]
     }
   }
   estimate_parasitics -placement
@@ -595,5 +664,198 @@ if {[top_mean_arrival] < $partition_leaf - $delay_tolerance} {
 utl::info FLW 12 [format "Leaves: %d delay buffers, top leaves %.1f ps from the partitions' leaves." \
   $delay_count [leaf_gap]]
 utl::info FLW 13 "Partition pins at [join [lmap arrival [partition_arrivals] {format %.1f $arrival}] {, }] ps."
-detailed_placement -max_displacement $max_displacement
+
+# ============================================================================
+# Leaves to the top's mean
+# ============================================================================
+
+# The branches are balanced by their means and the lifts by each tree's own
+# mean, which left the top's leaves over 95 ps at SS (433 to 528 ps), wider
+# than the partitions' flops. Each leaf driver whose registers lie on
+# average more than the trim tolerance from the top's mean is now lifted if
+# late, or delayed at its input if early and driving registers alone.
+proc leaf_groups {} {
+  set leaves [dict create]
+  foreach pin [top_registers] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {[is_clock_gate [$iterm getInst]]} {
+      continue
+    }
+    set driver [clock_driver $iterm]
+    if {$driver ne ""} {
+      dict lappend leaves [$driver getName] $pin
+    }
+  }
+  return $leaves
+}
+
+proc drives_only {leaf pins} {
+  set inst   [[ord::get_db_block] findInst $leaf]
+  set output [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]
+  return [expr {[llength [load_insts [[$inst findITerm $output] getNet]]] == [llength $pins]}]
+}
+
+set top_target [top_mean_arrival]
+set lifted  0
+set delayed 0
+dict for {leaf pins} [leaf_groups] {
+  set offset [expr {[mean_arrival $pins] - $top_target}]
+  if {$offset > $leaf_trim_tolerance} {
+    if {[lift_leaf $leaf $offset]} {
+      incr lifted
+      estimate_parasitics -placement
+      utl::info FLW 52 [format "Leaf %s: %d registers %.1f ps late, lifted, now %.1f ps." \
+        $leaf [llength $pins] $offset [expr {[mean_arrival $pins] - $top_target}]]
+    }
+  } elseif {$offset < -$leaf_trim_tolerance && [drives_only $leaf $pins]} {
+    set input [clock_input [$block findInst $leaf]]
+    set count [delay_to $leaf/[[$input getMTerm] getName] [list mean_arrival $pins] $top_target \
+      $clock_match_buffer clk_trim_[regsub -all {[^A-Za-z0-9]} $leaf _]]
+    incr delayed
+    utl::info FLW 53 [format "Leaf %s: %d registers %.1f ps early, %d delay buffers, now %.1f ps." \
+      $leaf [llength $pins] [expr {-$offset}] $count [expr {[mean_arrival $pins] - $top_target}]]
+  }
+}
+utl::info FLW 58 [format "Top leaves at %.1f ps: %d lifted, %d delayed, mean now %.1f ps." \
+  $top_target $lifted $delayed [top_mean_arrival]]
+
+# ============================================================================
+# SRAM lead
+# ============================================================================
+
+# Each SRAM clock pin is brought to the mean arrival of its input registers
+# less the lead, which covers the SRAM's hold need at every corner.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sram_input_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          continue
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+          if {![is_clock_gate $driver]} {
+            lappend registers [$driver getName]/CLK
+          }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+foreach sram $srams {
+  set name      [$sram getName]
+  set registers [sram_input_registers $sram]
+  if {[llength $registers] == 0} {
+    utl::error FLW 54 "No input registers found for $name."
+  }
+  set target [expr {[mean_arrival $registers] - $sram_clock_lead}]
+  set before [pin_arrival $name/clk]
+  set count  [delay_to $name/clk [list pin_arrival $name/clk] $target $clock_match_buffer \
+    clk_lead_[regsub -all {[^A-Za-z0-9]} $name _]]
+  set pin $name/clk
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [driver_of $pin]
+    join_store_fence $sram $buffer
+    set pin $buffer/A
+  }
+  utl::info FLW 55 [format "%s: %d input registers at %.1f ps, clock pin %.1f ps, %d delay buffers, now %.1f ps." \
+    $name [llength $registers] [mean_arrival $registers] $before $count [pin_arrival $name/clk]]
+}
 unset_case_analysis [get_ports {scan_mode scan_en}]
+
+# ============================================================================
+# scan_clk
+# ============================================================================
+
+# The scan_clk port drives the clock mux and the four partitions' scan_clk
+# pins, whose mux clocks the partition's front-end registers in shift mode.
+# A buffer at the port starts a repeated branch to each of them, and each
+# partition's branch is then delayed to that partition's core_clk pin,
+# which in shift mode takes scan_clk through the mux and the whole trunk.
+set scan_net   [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  lappend scan_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set port_box [[$block findBTerm scan_clk] getBBox]
+set port_x   [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y   [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+insert_buffer -load_pins [get_pins $scan_loads] -buffer_cell $clock_root_buffer \
+  -location [list $port_x $port_y] -buffer_name scan_clk_port -net_name scan_clk_port
+
+# Repeaters run down from the port to a row beside the pin, then along it.
+proc scan_branch {load_pin from_x from_y} {
+  global trunk_repeater_distance clock_delay_buffer scan_branch_offset
+  lassign [[sta::sta_to_db_pin [get_pins $load_pin]] getAvgXY] ok x y
+  set to_x [ord::dbu_to_microns $x]
+  set to_y [ord::dbu_to_microns $y]
+  set turn_y [expr {$to_y + $scan_branch_offset}]
+  set points {}
+  set steps [expr {int(abs($from_y - $turn_y) / $trunk_repeater_distance)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list $from_x [expr {$from_y - $step * ($from_y - $turn_y) / ($steps + 1.0)}]]
+  }
+  lappend points [list $from_x $turn_y]
+  set steps [expr {int(abs($from_x - $to_x) / $trunk_repeater_distance)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list [expr {$from_x - $step * ($from_x - $to_x) / ($steps + 1.0)}] $turn_y]
+  }
+  set prefix scan_clk_[regsub -all {[^A-Za-z0-9]} $load_pin _]
+  set index 0
+  foreach point $points {
+    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $clock_delay_buffer -location $point \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+    incr index
+  }
+  return $index
+}
+
+foreach load $scan_loads {
+  set count [scan_branch $load $port_x $port_y]
+  utl::info FLW 56 "scan_clk branch to $load: $count repeaters."
+}
+
+# Shift mode. The regional gates pass no rising edge in the timer with
+# scan_en held at 1, so scan_en is left free; a gate's delay does not depend
+# on its enable.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+estimate_parasitics -placement
+foreach part {0 1 2 3} {
+  set target [pin_arrival u_part$part/core_clk]
+  set before [pin_arrival u_part$part/scan_clk]
+  set count  [delay_to u_part$part/scan_clk [list pin_arrival u_part$part/scan_clk] $target \
+    $clock_match_buffer scan_clk_part${part}_delay]
+  utl::info FLW 57 [format "Partition %d in shift mode: core_clk pin %.1f ps, scan_clk pin %.1f ps, %d delay buffers, now %.1f ps." \
+    $part $target $before $count [pin_arrival u_part$part/scan_clk]]
+}
+unset_case_analysis [get_ports scan_mode]
+delete_clock [get_clocks scan_clk]
+
+fence_clock_cells
+detailed_placement -max_displacement $max_displacement

@@ -63,6 +63,11 @@ set clock_mux_cell     AO21x2_ASAP7_75t_L
 set leaf_tolerance     30.0
 set trunk_repeater_distance 40
 set hold_margin       6
+# Top only: SRAM clock lead over its input registers and the leaf trim
+# (ps), and the row of the scan_clk branches above the partition pins (um)
+set sram_clock_lead     40.0
+set leaf_trim_tolerance 12.0
+set scan_branch_offset  6.0
 
 # ============================================================================
 # Routing
