@@ -308,3 +308,13 @@ proc hold_cells_barred {} {
     set_dont_use $hold_cells
   }
 }
+
+# ============================================================================
+# Slew repair at the top
+# ============================================================================
+
+# The broadcast and the scan links at the top run over long wires, whose
+# extracted load came out about a third above the global-route estimate
+# (run r13). Repair before routing therefore aims 30% under the limit at
+# the top, against 10% in the partition.
+set top_slew_margin 30

@@ -20,7 +20,11 @@ estimate_parasitics -placement
 # Setup and hold repair
 # ============================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin 10
+if {$level eq "bf_top"} {
+  set slew_margin $top_slew_margin
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -repair_tns 100
 # At the top, hold repair can run out of buffers where the tree leaves too
 # much skew between branches. What it leaves is reported and repaired again

@@ -64,6 +64,9 @@ proc swap_paths {paths table with_flops} {
   foreach candidate $candidates {
     lassign $candidate inst is_clock
     set master [[$inst getMaster] getName]
+    if {$table eq $::slower && [dict exists $::slew_fixed [$inst getName]]} {
+      continue
+    }
     if {[regexp {^(ICG|BUF.*_clk)} $master] || [string match clk* [$inst getName]]} {
       continue
     }
@@ -87,6 +90,68 @@ proc swap_paths {paths table with_flops} {
   }
   return $swapped
 }
+
+# ============================================================================
+# Slew repair by threshold flavour
+# ============================================================================
+
+# The extracted load of a long net came out up to a third above the
+# global-route estimate, so a few nets pass the slew limit only here. Each
+# driver of such a net moves one flavour faster, as far as SLVT, and the
+# hold swaps below leave it alone.
+proc slew_drivers {} {
+  global build_dir
+  set report $build_dir/5_3_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {$inst ne "NULL"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+set slew_fixed [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach inst [slew_drivers] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|BUF.*_clk)} $master] || [string match clk* $name]} {
+      continue
+    }
+    foreach {from to} $faster {
+      if {[string match *$from $master]} {
+        set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
+        if {$target ne "NULL" && $target ne [$inst getMaster]} {
+          $inst swapMaster $target
+          lappend swap_list [list $name [$target getName]]
+          dict set slew_fixed $name 1
+          incr swapped
+        }
+        break
+      }
+    }
+  }
+  if {$swapped == 0} {
+    break
+  }
+}
+utl::info FLW 31 "ECO: [dict size $slew_fixed] slew drivers swapped faster, [sta::max_slew_violation_count] slew misses left."
 
 set swaps 0
 for {set round 0} {$round < 20} {incr round} {
@@ -142,14 +207,45 @@ proc worst_slack_at {pin delay} {
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 set hold_fixes {}
 # The endpoints are named first: each insertion invalidates the paths.
+# An output port's hold cell goes ahead of its port buffer.
+proc hold_load_pin {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    return $name
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inputs {}
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] == 1} {
+      set input [lindex $inputs 0]
+      return [[$input getInst] getName]/[[$input getMTerm] getName]
+    }
+  }
+  utl::warn FLW 30 "ECO: no hold cell at port $name, which has no buffer ahead of it."
+  return ""
+}
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  lappend hold_pins [get_full_name [get_property $path endpoint]]
+  set pin_name [get_full_name [get_property $path endpoint]]
+  set load     [hold_load_pin $pin_name]
+  if {$load ne ""} {
+    lappend hold_pins [list $pin_name $load]
+  }
 }
-foreach pin_name $hold_pins {
+foreach {pin_name load} [concat {*}$hold_pins] {
   set cells {}
   for {set count 0} {$count < 4} {incr count} {
-    set pin  [get_pins $pin_name]
+    set pin [get_ports -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_pins $pin_name]
+    }
     set hold [worst_slack_at $pin min]
     set need [expr {$eco_hold_margin - $hold + 2.0}]
     if {$need <= 2.0} {
@@ -167,12 +263,12 @@ foreach pin_name $hold_pins {
       utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
       break
     }
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_[llength $hold_fixes]_$count \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name eco_hold_[llength $hold_fixes]_$count \
       -net_name eco_hold_net_[llength $hold_fixes]_$count
     lappend cells $cell
   }
   if {[llength $cells] > 0} {
-    lappend hold_fixes [list $pin_name $cells]
+    lappend hold_fixes [list $load $cells]
   }
 }
 set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10]

@@ -26,13 +26,22 @@ global_route {*}$grt_args -congestion_report_file $build_dir/5_1_congestion.rpt 
 # ============================================================================
 
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin 10
+if {$level eq "bf_top"} {
+  set slew_margin $top_slew_margin
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental {*}$grt_incremental_args -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# Setup repair moves and resizes cells after the slew repair, so the
+# top's slews are repaired again before the hold cells go in.
+if {$level eq "bf_top"} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+}
 hold_cells_free
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   utl::warn FLW 23 "Hold repair stopped: $message"

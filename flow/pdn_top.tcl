@@ -22,14 +22,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 straps feed the top's own rows. M7 straps cross the whole
 # core, partitions included, and carry the M8 and M9 mesh down. The via
 # pitches keep the V6 and V8 arrays at the deck's cut spacing.
+# M8 and M9 run just under their 2 um width limit every 10 um, since the
+# thin M9 held most of the drop at the partitions when it was 1.6 um wide
+# every 20 um. Each bump point then lies on an M9 strap of its net, and
+# the M8 offset puts a V8 array of that net under it: a bump 4 um from its
+# nearest V8 read 0.6% more drop.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.9   -spacing 1.0   -pitch 10.0 -offset 6.39
+add_pdn_stripe -grid core -layer M9 -width 1.9   -spacing 1.3   -pitch 10.0 -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

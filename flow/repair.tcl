@@ -11,7 +11,11 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout
 # ============================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin 10
+if {$level eq "bf_top"} {
+  set slew_margin $top_slew_margin
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # ============================================================================
 # Setup at SS
