@@ -169,7 +169,12 @@ for {set round 0} {$round < 20} {incr round} {
 # Hold misses at either corner, where setup has room to spare. The swaps
 # keep a margin of 1 ps: a path at +0.4 ps here read -0.15 ps in sign-off
 # after the port buffer's routing (partition, shift mode at SS).
+# At the top, sign-off read 14 stream inputs 2.1 ps below this extraction
+# (r15), so the margin there is 4 ps.
 set eco_hold_margin 1.0
+if {$level eq "bf_top"} {
+  set eco_hold_margin 4.0
+}
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1]
