@@ -158,7 +158,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb flow/final.tcl flow/report.
 
 # The technology file lists its LEFs relative to the DEF's folder, or the
 # stream loses its vias.
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(2) --reference-dir $(BUILD)/$(1)
 	$$(call stage,$(1),env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
