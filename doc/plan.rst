@@ -194,6 +194,23 @@ partitions' leaf arrival. Each SRAM clock pin has a buffer beside it:
 hung on the bare wire from its pair's tree root, its 25 fF arrived after
 its input registers (section 5.3).
 
+Legalization had pushed leaf buffers of the fenced decoder and stores out
+of their fences, which left leaf wires up to 40 um long and clock-pin
+slews up to 131.8 ps at TT (run r15). Every tree cell that lands inside a
+fence now joins that fence before legalization. After the branches are
+balanced, a last pass lifts leaves that are late against the top's mean
+and delays early leaves that drive only registers, and each SRAM clock pin
+is delayed to the mean arrival of its input registers less 40 ps
+(section 5.3).
+
+``scan_clk`` enters through a buffer at its port and reaches the scan
+mux through repeaters. Inside each partition the ``scan_clk`` pin feeds
+only the front-end clock mux, while the core side takes ``scan_clk``
+through the top's mux and its partition trunk, and the partition's own
+shift mode takes both pins as arriving together. Each partition's
+``scan_clk`` pin therefore has a branch of its own, delayed to the
+shift-mode arrival of that partition's ``core_clk`` pin.
+
 A partition's enable is high while its group is active, while a load to it is
 in flight, while its ``st_idle`` is low, and while a reset of either of its
 sides is not yet acknowledged. The enable registers reset to open, so that
@@ -281,6 +298,15 @@ and one on its front-end side; the top has two. The flops of the reset
 synchronizers have an asynchronous reset and no scan twin, so they stay out
 of the chains.
 
+The partition's timing views are written in functional mode, so at the top
+they clock the front-end registers from the ``dfe_clk`` pin. In shift mode
+those registers take ``scan_clk`` from the partition's ``scan_clk`` pin
+instead. The top's shift constraints therefore put a copy of ``scan_clk``
+on each ``dfe_clk<g>`` port, ``scan_clk_fe0`` to ``scan_clk_fe3``, whose
+source latency is the arrival of ``scan_clk`` at that partition's
+``scan_clk`` pin less the port's own delay to its ``dfe_clk`` pin. The
+front-end outputs keep their shift budget against ``scan_clk``.
+
 Every path between ``core_clk`` and a dfe clock is bounded, never cut by clock
 groups: the Gray pointers, the FIFO storage to the read-side register and
 every synchronizer input carry ``set_max_delay -ignore_clock_latency`` of one
@@ -351,6 +377,14 @@ partitions' M6 pins and to the SRAMs' M4 rails through the lower straps. The
 static drop limit of 3% per rail is shared out as 1% for the partition and 2%
 for the top, because the drops of the two levels add. Each SRAM is counted at
 3 mW while accessed.
+
+The top's M7 straps are 0.544 um wide every 10.8 um and cross the
+partitions, joined to their M6 pins. With M8 and M9 1.6 um wide every
+20 um the top read 2.51% on VDD (run r15), most of it in the thin M9. M8
+and M9 are now 1.9 um wide every 10 um, just under their width limit,
+with each bump point on an M9 strap of its own net and a V8 array of that
+net under it; an estimate of that grid with the partitions at their own
+power read 0.97% on both rails (r17).
 
 10 Targets
 ==========

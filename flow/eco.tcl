@@ -99,22 +99,30 @@ proc swap_paths {paths table with_flops} {
 # global-route estimate, so a few nets pass the slew limit only here. Each
 # driver of such a net moves one flavour faster, as far as SLVT, and the
 # hold swaps below leave it alone.
-proc slew_drivers {} {
+
+# The pins over the slew limit at any corner
+proc slew_pins {} {
   global build_dir
   set report $build_dir/5_3_eco_slew.rpt
   report_check_types -max_slew -violators > $report
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
-  set drivers [dict create]
+  set pins {}
   foreach line $lines {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
+  }
+  return $pins
+}
+
+proc slew_drivers {} {
+  set drivers [dict create]
+  foreach pin [slew_pins] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {$inst ne "NULL"} {
@@ -152,6 +160,40 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 utl::info FLW 31 "ECO: [dict size $slew_fixed] slew drivers swapped faster, [sta::max_slew_violation_count] slew misses left."
+
+# A net whose far loads stay over the limit is slow in its wire rather than
+# its driver, so those loads get a buffer of their own at their centre.
+# It is routed in with the hold cells.
+set slew_buffer BUFx4_ASAP7_75t_R
+set slew_splits {}
+set split_loads [dict create]
+foreach pin [slew_pins] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict lappend split_loads [$net getName] [get_full_name $pin]
+}
+dict for {net_name pins} $split_loads {
+  set pins [lsort -unique $pins]
+  set sum_x 0
+  set sum_y 0
+  foreach name $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
+  set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
+  set index [llength $slew_splits]
+  insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  lappend slew_splits [list $pins $slew_buffer $x $y]
+}
+utl::info FLW 32 "ECO: [llength $slew_splits] nets split for slew."
 
 set swaps 0
 for {set round 0} {$round < 20} {incr round} {
@@ -286,6 +328,12 @@ report_stage 5_3_eco
 set handle [open $build_dir/5_3_eco.swaps w]
 foreach swap $swap_list {
   puts $handle $swap
+}
+close $handle
+
+set handle [open $build_dir/5_3_eco.split w]
+foreach split $slew_splits {
+  puts $handle $split
 }
 close $handle
 

@@ -20,11 +20,14 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 22 "ECO: $count threshold swaps applied."
 
-# Hold cells
+# Slew buffers and hold cells
+set handle    [open $build_dir/5_3_eco.split]
+set slew_splits [split [string trim [read $handle]] "\n"]
+close $handle
 set handle    [open $build_dir/5_3_eco.hold]
 set hold_fixes [split [string trim [read $handle]] "\n"]
 close $handle
-if {[llength $hold_fixes] > 0} {
+if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
   read_corner_libs $flow_corners
   eco_route_start
   set before [dict create]
@@ -32,6 +35,15 @@ if {[llength $hold_fixes] > 0} {
     dict set before [$inst getName] 1
   }
   set touched {}
+  set index 0
+  foreach split $slew_splits {
+    lassign $split pins cell x y
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    incr index
+  }
   set fix_index 0
   foreach fix $hold_fixes {
     lassign $fix pin_name cells
@@ -53,7 +65,7 @@ if {[llength $hold_fixes] > 0} {
     }
   }
   eco_route_finish $new_cells [lsort -unique $touched] $build_dir/5_3_eco_route_drc.rpt
-  utl::info FLW 28 "ECO: [llength $new_cells] hold cells at [llength $hold_fixes] endpoints."
+  utl::info FLW 28 "ECO: [llength $new_cells] new cells, [llength $slew_splits] slew buffers and hold cells at [llength $hold_fixes] endpoints."
 }
 
 # Fill placed here needs its supply pins joined as well.
