@@ -36,8 +36,8 @@ set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set db [ord::get_db]
 set swap_list {}
 
-# One flavour step for every data cell on the given paths; flops are kept
-# for setup and included for hold, where a slower launch is what helps.
+# One flavour step for every cell on the given paths, flops included only
+# when asked: for hold a slower launch is what helps.
 proc swap_paths {paths table with_flops} {
   global db swap_list
   # The cells are named first: a swap rebuilds the cell's pins, and the
@@ -64,7 +64,7 @@ proc swap_paths {paths table with_flops} {
   foreach candidate $candidates {
     lassign $candidate inst is_clock
     set master [[$inst getMaster] getName]
-    if {$table eq $::slower && [dict exists $::slew_fixed [$inst getName]]} {
+    if {$table eq $::slower && [dict exists $::held_fast [$inst getName]]} {
       continue
     }
     if {[regexp {^(ICG|BUF.*_clk)} $master] || [string match clk* [$inst getName]]} {
@@ -133,7 +133,7 @@ proc slew_drivers {} {
   return [dict values $drivers]
 }
 
-set slew_fixed [dict create]
+set held_fast [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set swapped 0
   foreach inst [slew_drivers] {
@@ -148,7 +148,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {$target ne "NULL" && $target ne [$inst getMaster]} {
           $inst swapMaster $target
           lappend swap_list [list $name [$target getName]]
-          dict set slew_fixed $name 1
+          dict set held_fast $name 1
           incr swapped
         }
         break
@@ -159,7 +159,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-utl::info FLW 31 "ECO: [dict size $slew_fixed] slew drivers swapped faster, [sta::max_slew_violation_count] slew misses left."
+utl::info FLW 31 "ECO: [dict size $held_fast] slew drivers swapped faster, [sta::max_slew_violation_count] slew misses left."
 
 # A net whose far loads stay over the limit is slow in its wire rather than
 # its driver, so those loads get a buffer of their own at their centre.
@@ -206,6 +206,90 @@ for {set round 0} {$round < 20} {incr round} {
   if {$swapped == 0} {
     break
   }
+}
+
+# Where data cells alone leave a miss, the flops of those paths move too,
+# and the hold swaps below leave them alone.
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set first [llength $swap_list]
+  set swapped [swap_paths $paths $faster 1]
+  foreach swap [lrange $swap_list $first end] {
+    dict set held_fast [lindex $swap 0] 1
+  }
+  incr swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# A flop that still launches a failing path over a long wire gets a strong
+# buffer beside it for all its loads, routed in with the slew buffers.
+set launch_buffer BUFx4f_ASAP7_75t_SL
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[string first / [get_full_name $start]] < 0} {
+    continue
+  }
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} {
+    continue
+  }
+  foreach output [get_pins -of_objects [get_cells -of_objects $start] -filter "direction==output"] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set pins [lmap load $loads {get_full_name $load}]
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] ok x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set index [llength $slew_splits]
+    insert_buffer -buffer_cell $launch_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend slew_splits [list $pins $launch_buffer $x $y]
+    utl::info FLW 33 "ECO: [$flop getName] drives its [llength $pins] loads through a $launch_buffer."
+  }
+}
+
+# A flop that still captures a failing path, and whose own paths have room,
+# takes its clock through a delay buffer of its own at its clock pin.
+set skew_buffer BUFx2_ASAP7_75t_R
+set skew_delay  25.0
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[string first / [get_full_name $end]] < 0} {
+    continue
+  }
+  set flop [get_cells -of_objects $end]
+  if {![regexp {^(SDF|DFF)} [get_property $flop ref_name]]} {
+    continue
+  }
+  set room ""
+  foreach output [get_pins -of_objects $flop -filter "direction==output"] {
+    foreach later [find_timing_paths -path_delay max -scenes ss -from $output -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $later slack]
+      if {$room eq "" || $slack < $room} {
+        set room $slack
+      }
+    }
+  }
+  if {$room eq "" || $room < 3.0 * $skew_delay} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
+  set name [get_full_name $clock_pin]
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set index [llength $slew_splits]
+  insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location [list $x $y] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  lappend slew_splits [list [list $name] $skew_buffer $x $y]
+  utl::info FLW 34 "ECO: $name clocked through a $skew_buffer, its own paths [format %.1f $room] ps from setup."
 }
 
 # Hold misses at either corner, where setup has room to spare. The swaps
