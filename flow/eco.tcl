@@ -255,6 +255,22 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
   }
 }
 
+# The worst slack at a pin over every clock that reaches it: the timer
+# returns one path per group, the functional one first.
+proc worst_slack_at {pin delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
+set hold_fixes {}
+
 # A flop that still captures a failing path, and whose own paths have room,
 # takes its clock through a delay buffer of its own at its clock pin.
 set skew_buffer BUFx2_ASAP7_75t_R
@@ -280,6 +296,30 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
   if {$room eq "" || $room < 3.0 * $skew_delay} {
     continue
   }
+  # Each data input whose hold slack the delay would use up gets a hold
+  # cell first.
+  set guards {}
+  foreach input [get_pins -of_objects $flop -filter "direction==input"] {
+    if {[get_property $input is_clock]} {
+      continue
+    }
+    set hold [worst_slack_at $input min]
+    if {$hold eq ""} {
+      continue
+    }
+    set need [expr {$skew_delay + 4.0 - $hold}]
+    if {$need <= 0} {
+      continue
+    }
+    set cell HB4xp67_ASAP7_75t_R
+    foreach {name delay} $hold_cell_delays {
+      if {$delay >= $need} {
+        set cell $name
+        break
+      }
+    }
+    lappend guards [list [get_full_name $input] $cell]
+  }
   set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
   set name [get_full_name $clock_pin]
   lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
@@ -289,6 +329,12 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
   insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location [list $x $y] \
     -buffer_name eco_slew_$index -net_name eco_slew_net_$index
   lappend slew_splits [list [list $name] $skew_buffer $x $y]
+  foreach guard $guards {
+    lassign $guard input cell
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -buffer_name eco_hold_[llength $hold_fixes]_0 \
+      -net_name eco_hold_net_[llength $hold_fixes]_0
+    lappend hold_fixes [list $input [list $cell]]
+  }
   utl::info FLW 34 "ECO: $name clocked through a $skew_buffer, its own paths [format %.1f $room] ps from setup."
 }
 
@@ -316,27 +362,12 @@ for {set round 0} {$round < 5} {incr round} {
 set setup_paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 10]
 utl::info FLW 21 "ECO: $swaps setup and $hold_swaps hold threshold swaps, [llength $setup_paths] setup misses left."
 
-# The worst slack at a pin over every clock that reaches it: the timer
-# returns one path per group, the functional one first.
-proc worst_slack_at {pin delay} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # Hold cells
 # A hold miss that the swaps leave gets hold cells at its endpoint, each
 # the smallest that covers what is missing (delays at FF, first table
 # point), tried here on the extracted timing. A cell is not added where the
 # endpoint's setup slack lacks three times its delay at FF (about its
 # delay at SS).
-set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
-set hold_fixes {}
 # The endpoints are named first: each insertion invalidates the paths.
 # An output port's hold cell goes ahead of its port buffer.
 proc hold_load_pin {name} {
