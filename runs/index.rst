@@ -175,6 +175,26 @@ threads.
      -
      - clean
      - partition PASS; top OPEN
+   * - r16
+     - both
+     - 6ba6a41
+     - make signoff from a clean clone; stopped in the top's ECO
+     - partition +3.0
+     -
+     - partition +2.1
+     -
+     -
+     - partition sign-off FAIL (slew at FF)
+   * - r17
+     - both
+     - 18c4b69 to ea43b6b
+     - partition ECO; top from synthesis to GDS; sign-off
+     - partition +2.9; top +19.3
+     - 0.0
+     - partition +3.8; top +2.6
+     - 256
+     - 0
+     - see the record
 
 2 Records
 =========
@@ -196,3 +216,5 @@ threads.
    r13_top_route
    r14_mutants
    r15_signoff
+   r16_make_signoff
+   r17_rebuild
