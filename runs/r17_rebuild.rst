@@ -105,3 +105,54 @@ ECO, whose views differ from these by under 0.01 ps, had read -14.2 ps
 and overflow 117 at the same stage; it was stopped for the partition's
 slew ECO. The difference is one decoder path, which the final ECO
 mended.
+
+A sign-off run on the layout of the second ECO (commit e4cd3f6), stopped
+once its timing checks had reported, read hold -0.07 ps at FF at
+u_store3.a_wd_q[46]_reg/SI, whose clock the ECO had delayed, and -2.2 ps
+at FF at 5 stream inputs in shift mode. The third ECO puts a hold cell at
+that scan input with the delay buffer. A run of the same checks on its
+layout (commit ea43b6b, stopped for the pending row) found the stream
+inputs passing, and the row was closed.
+
+4 Sign-off and own checks
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+   * - partition, 6 jobs
+     - ea43b6b
+     - SIGNOFF PASS, 26 checks passed
+   * - top, 8 jobs, begun 12 minutes before the partition's run ended
+     - c976dd5
+     - SIGNOFF FAIL, 28 checks passed; levels failed ("no run of its own
+       has judged this GDS"); a levels-only run after the partition's run
+       passed
+
+The top's run read the partition's report as it began, so it also took
+the partitions' power from their Liberty alone: 27.07 mW, IR drop 0.59%
+on VDD and 0.58% on VSS. Its other figures: setup +19.3 ps (SS), hold
++2.6 ps (func, FF) and +1.0 ps (shift, FF), electrical and clocks pass
+(slew, port buffers, clock-pin slew), DRC passes on 106 of 528 windows
+(76,246 markers in 17 rules that sign-off does not judge).
+
+Own checks on the final netlists (``make -k`` of the check targets):
+
+.. code-block:: text
+
+   check-cells       partition 99.2% gated, 4.5% SLVT; top 89.3% gated,
+                     2.4% SLVT; whole block 98.3% gated
+   check-channels    8.064, 8.016, 7.968 um
+   check-clocks      core_clk insertion 506.7 ps, skew 97.1 ps (SS),
+                     59.1 (FF), 70.1 (TT); partition pins 2.7 ps apart;
+                     dfe_clk 296.0 ps, 19.5 ps
+   scan-shift-sim    18 chains at the top and 4 in the partition pass
+   reset-sim         pass at both levels
+   flat-timing       functional mode passes at SS, FF and TT (setup
+                     +2.9 ps, hold +2.6 ps at FF); shift mode fails:
+                     setup -118.3 ps at SS (849 endpoints, core_rst_n),
+                     hold -64.1 ps at SS, -29.6 ps at FF, -33.7 ps at TT
+   fault targets     every one failed its damaged input, as it must

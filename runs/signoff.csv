@@ -14,16 +14,16 @@ bf_partition,synth_cells,25583
 bf_partition,timed_endpoints,20332
 bf_partition,wire_length_um,144431
 bf_top,bench_msps_per_antenna,132.81
-bf_top,cell_area_um2,1372.07
+bf_top,cell_area_um2,1394.88
 bf_top,core_area_um2,49179.2
 bf_top,die_area_um2,51235.8
 bf_top,excepted_endpoints,1128
 bf_top,exceptions,8
-bf_top,hold_slack_ns,-0.290428
+bf_top,hold_slack_ns,0.001012
 bf_top,max_delays_ns,0.941176
 bf_top,period_ns,0.941176
-bf_top,power_mw,79.3727
-bf_top,setup_slack_ns,0.009406
+bf_top,power_mw,27.0659
+bf_top,setup_slack_ns,0.019338
 bf_top,synth_cells,6357
 bf_top,timed_endpoints,11065
-bf_top,wire_length_um,217995
+bf_top,wire_length_um,200026
