@@ -194,7 +194,7 @@ threads.
      - partition +3.8; top +2.6
      - 256
      - 0
-     - see the record
+     - partition PASS; top PASS
 
 2 Records
 =========

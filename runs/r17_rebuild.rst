@@ -131,13 +131,18 @@ inputs passing, and the row was closed.
      - SIGNOFF FAIL, 28 checks passed; levels failed ("no run of its own
        has judged this GDS"); a levels-only run after the partition's run
        passed
+   * - top, 12 jobs, after the partition's run, with ``--record``
+     - c976dd5
+     - SIGNOFF PASS, 29 checks passed
 
-The top's run read the partition's report as it began, so it also took
-the partitions' power from their Liberty alone: 27.07 mW, IR drop 0.59%
-on VDD and 0.58% on VSS. Its other figures: setup +19.3 ps (SS), hold
-+2.6 ps (func, FF) and +1.0 ps (shift, FF), electrical and clocks pass
-(slew, port buffers, clock-pin slew), DRC passes on 106 of 528 windows
-(76,246 markers in 17 rules that sign-off does not judge).
+The first top run read the partition's report as it began, so it also
+took the partitions' power from their Liberty alone (27.07 mW, IR drop
+0.59%). The second counts each partition at the 13.09 mW of its own run:
+79.41 mW, IR drop 0.97% on VDD and VSS against 2%, worst at u_part1 and
+u_part2. Setup +19.3 ps (SS), hold +2.6 ps (func, FF) and +1.0 ps (shift,
+FF); electrical and clocks pass (slew, port buffers, clock-pin slew); DRC
+passes on 106 of 528 windows (76,246 markers in 17 rules that sign-off
+does not judge).
 
 Own checks on the final netlists (``make -k`` of the check targets):
 

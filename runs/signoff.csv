@@ -22,7 +22,7 @@ bf_top,exceptions,8
 bf_top,hold_slack_ns,0.001012
 bf_top,max_delays_ns,0.941176
 bf_top,period_ns,0.941176
-bf_top,power_mw,27.0659
+bf_top,power_mw,79.4115
 bf_top,setup_slack_ns,0.019338
 bf_top,synth_cells,6357
 bf_top,timed_endpoints,11065

@@ -14,17 +14,15 @@ The routed top of run r17 (commit 2e53342), 320.544 x 159.840 um.
 
 ## Status
 
-The partition is signed off: its whole sign-off run on commit ea43b6b
-ends SIGNOFF PASS with 26 checks passed (run r17). The top's whole run in
-both modes on commit c976dd5 passed 28 checks and failed levels only,
-because it began before the partition's run on the same GDS had ended; for
-the same reason it counted the partitions' power and IR drop from their
-Liberty alone (run r17).
-signoff/pending is empty: the six misses of r15 (slew, the scan_clk port
-buffer, front-end output hold in shift mode, clock-pin slew, IR drop,
-stream-input hold) all pass on r17's layout. The project's own checks ran
-on both final netlists (r17): every one passes except flat timing in shift
-mode, listed below. The RTL is frozen (doc/plan.rst, section 11).
+Both levels are signed off. The partition's whole sign-off run on commit
+ea43b6b ends SIGNOFF PASS with 26 checks passed, and the top's whole run in
+both modes on commit c976dd5 ends SIGNOFF PASS with 29 checks passed, its
+partitions judged by their own run (run r17). signoff/pending is empty:
+the six misses of r15 (slew, the scan_clk port buffer, front-end output
+hold in shift mode, clock-pin slew, IR drop, stream-input hold) all pass
+on r17's layout. The project's own checks ran on both final netlists
+(r17): every one passes except flat timing in shift mode, listed below.
+The RTL is frozen (doc/plan.rst, section 11).
 
 Figures are from the runs named, on the commits given there. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold at FF
@@ -40,11 +38,11 @@ and SS.
 | Partition power on the workload | none set | 13.09 mW | r17 |
 | Partition utilization at the floorplan | 62% | 62.0%; 67% after clock tree and repair | r08 |
 | Partition outline | from 62% utilization | 73.008 x 93.960 um | r08 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: levels, since the run began before the partition's run on the same GDS had ended (a levels-only run afterwards passes) | r17, c976dd5 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r17, c976dd5 |
 | Top setup and hold, sign-off | 0 ps | setup +19.3 ps (SS); hold +2.6 ps (FF, func), +1.0 ps (FF, shift), +5.6 ps (SS) | r17 |
-| Top IR drop | 2% | 0.59% VDD, 0.58% VSS, with the partitions at their Liberty power only, for the reason above | r17 |
+| Top IR drop, DRC, LVS | 2%, clean | 0.97% VDD, 0.97% VSS, each partition at the 13.09 mW of its own run; DRC passes on 106 of 528 windows (76,246 markers in 17 rules that sign-off does not judge), LVS passes | r17 |
 | Top routing | no violations | 0 after 14 passes, 199,960 um; 0 after the ECO | r17 |
-| Top power on the workload | none set | 27.07 mW, partitions at their Liberty power only | r17 |
+| Top power on the workload | none set | 79.41 mW, each partition at 13.09 mW | r17 |
 | core_clk insertion, whole domain | at most 600 ps | 506.7 ps SS, 284.0 ps FF, 360.9 ps TT | check-clocks, r17 |
 | core_clk skew, whole domain | at most 100 ps | 97.1 ps SS, 59.1 ps FF, 70.1 ps TT | check-clocks, r17 |
 | core_clk skew inside each partition | at most 80 ps | 37.2 ps SS | check-clocks, r17 |
