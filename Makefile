@@ -63,15 +63,16 @@ SIGNOFF_PART_THREADS ?= 4
 .PHONY: signoff signoff-partition signoff-top
 
 # The partition's sign-off starts once the partition is built and runs
-# beside the top's build and sign-off. The own checks follow one by one.
+# beside the top's build. The top's sign-off starts after both, because it
+# reads the partition's finished run. The own checks follow one by one.
 # Every step runs whatever an earlier one gave, and the target fails if any
 # step failed.
 signoff:
 	@failed=""; \
-	echo "signoff: signoff-partition signoff-top"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-partition signoff-top \
-	  || failed="$$failed signoff-partition/signoff-top"; \
-	for step in $(CHECK_STEPS); do \
+	echo "signoff: signoff-partition gds-top"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-partition gds-top \
+	  || failed="$$failed signoff-partition/gds-top"; \
+	for step in signoff-top $(CHECK_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
