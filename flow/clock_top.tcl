@@ -70,6 +70,22 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Partition scan_clk pins
+# ============================================================================
+
+# Each partition's scan_clk pin shares its gate's net with the core_clk pin.
+# It is taken off while the trees and trunks are built, and joins the net
+# that reaches the core_clk pin at the end.
+set partition_scan_pins {}
+foreach part {0 1 2 3} {
+  set scan_pin [[$block findInst u_part$part] findITerm scan_clk]
+  if {[$scan_pin getNet] ne "NULL"} {
+    $scan_pin disconnect
+    lappend partition_scan_pins $part
+  }
+}
+
+# ============================================================================
 # Clock mux
 # ============================================================================
 
@@ -791,11 +807,8 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 # scan_clk
 # ============================================================================
 
-# The scan_clk port drives the clock mux and the four partitions' scan_clk
-# pins, whose mux clocks the partition's front-end registers in shift mode.
-# A buffer at the port starts a repeated branch to each of them, and each
-# partition's branch is then delayed to that partition's core_clk pin,
-# which in shift mode takes scan_clk through the mux and the whole trunk.
+# The scan_clk port drives only the clock mux, through a buffer at the port
+# and a repeated branch.
 set scan_net   [[$block findBTerm scan_clk] getNet]
 set scan_loads {}
 foreach iterm [$scan_net getITerms] {
@@ -807,55 +820,18 @@ set port_y   [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) /
 insert_buffer -load_pins [get_pins $scan_loads] -buffer_cell $clock_root_buffer \
   -location [list $port_x $port_y] -buffer_name scan_clk_port -net_name scan_clk_port
 
-# Repeaters run down from the port to a row beside the pin, then along it.
-proc scan_branch {load_pin from_x from_y} {
-  global trunk_repeater_distance clock_delay_buffer scan_branch_offset
-  lassign [[sta::sta_to_db_pin [get_pins $load_pin]] getAvgXY] ok x y
-  set to_x [ord::dbu_to_microns $x]
-  set to_y [ord::dbu_to_microns $y]
-  set turn_y [expr {$to_y + $scan_branch_offset}]
-  set points {}
-  set steps [expr {int(abs($from_y - $turn_y) / $trunk_repeater_distance)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    lappend points [list $from_x [expr {$from_y - $step * ($from_y - $turn_y) / ($steps + 1.0)}]]
-  }
-  lappend points [list $from_x $turn_y]
-  set steps [expr {int(abs($from_x - $to_x) / $trunk_repeater_distance)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    lappend points [list [expr {$from_x - $step * ($from_x - $to_x) / ($steps + 1.0)}] $turn_y]
-  }
-  set prefix scan_clk_[regsub -all {[^A-Za-z0-9]} $load_pin _]
-  set index 0
-  foreach point $points {
-    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $clock_delay_buffer -location $point \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
-    incr index
-  }
-  return $index
-}
-
 foreach load $scan_loads {
-  set count [scan_branch $load $port_x $port_y]
+  set count [repeater_branch $load $port_x $port_y $clock_delay_buffer $branch_offset \
+    scan_clk_[regsub -all {[^A-Za-z0-9]} $load _]]
   utl::info FLW 56 "scan_clk branch to $load: $count repeaters."
 }
 
-# Shift mode. The regional gates pass no rising edge in the timer with
-# scan_en held at 1, so scan_en is left free; a gate's delay does not depend
-# on its enable.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_clk]
-set_case_analysis 1 [get_ports scan_mode]
-estimate_parasitics -placement
-foreach part {0 1 2 3} {
-  set target [pin_arrival u_part$part/core_clk]
-  set before [pin_arrival u_part$part/scan_clk]
-  set count  [delay_to u_part$part/scan_clk [list pin_arrival u_part$part/scan_clk] $target \
-    $clock_match_buffer scan_clk_part${part}_delay]
-  utl::info FLW 57 [format "Partition %d in shift mode: core_clk pin %.1f ps, scan_clk pin %.1f ps, %d delay buffers, now %.1f ps." \
-    $part $target $before $count [pin_arrival u_part$part/scan_clk]]
+# Each partition's scan_clk pin joins the net of its core_clk pin
+foreach part $partition_scan_pins {
+  set core_net [[[$block findInst u_part$part] findITerm core_clk] getNet]
+  [[$block findInst u_part$part] findITerm scan_clk] connect $core_net
+  utl::info FLW 57 "Partition $part: scan_clk pin joins [$core_net getName]."
 }
-unset_case_analysis [get_ports scan_mode]
-delete_clock [get_clocks scan_clk]
 
 fence_clock_cells
 detailed_placement -max_displacement $max_displacement

@@ -451,6 +451,12 @@ module bf_top (
   // The flow inserts the top's own chains 0 and 1 later
   assign scan_out[1:0] = 2'b00;
 
+  // Each partition's front-end mux takes scan_clk from the partition's own
+  // gated clock, so that in scan mode both sides of the partition share the
+  // top's clock path up to its pins. From separate branches, the front-end
+  // registers missed hold against the core side by up to 64 ps in the flat
+  // timing of both levels (run r17).
+
   bf_partition u_part0 (
     .core_clk      (part_clk[0]),
     .core_rst_n    (rst_n),
@@ -471,7 +477,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n0),
     .fe_data       (fe0_data),
     .fe_valid      (fe0_valid),
-    .scan_clk      (scan_clk),
+    .scan_clk      (part_clk[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[5:2]),
@@ -498,7 +504,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n1),
     .fe_data       (fe1_data),
     .fe_valid      (fe1_valid),
-    .scan_clk      (scan_clk),
+    .scan_clk      (part_clk[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[9:6]),
@@ -525,7 +531,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n2),
     .fe_data       (fe2_data),
     .fe_valid      (fe2_valid),
-    .scan_clk      (scan_clk),
+    .scan_clk      (part_clk[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[13:10]),
@@ -552,7 +558,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n3),
     .fe_data       (fe3_data),
     .fe_valid      (fe3_valid),
-    .scan_clk      (scan_clk),
+    .scan_clk      (part_clk[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[17:14]),
