@@ -26,8 +26,11 @@ set_load 10 [get_ports {fe_data[*] fe_valid}]
 # ============================================================================
 
 # core_rst_n is asserted asynchronously and released through the reset
-# synchronizer. One core period bounds its skew to every flop behind it.
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+# synchronizer. In shift mode it passes both levels' synchronizers, and one
+# core period bounds the whole path to every flop behind them. The top's
+# branch to this pin takes up to 381 ps of that period, and the partition
+# keeps the other 560 ps.
+set_max_delay 560 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n: the synchronizer absorbs any hold window
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -64,10 +64,10 @@ set leaf_tolerance     30.0
 set trunk_repeater_distance 40
 set hold_margin       6
 # Top only: SRAM clock lead over its input registers and the leaf trim
-# (ps), and the row of the scan_clk branches above the partition pins (um)
+# (ps), and the row of the repeated branches above their pins (um)
 set sram_clock_lead     40.0
 set leaf_trim_tolerance 12.0
-set scan_branch_offset  6.0
+set branch_offset       6.0
 
 # ============================================================================
 # Routing
@@ -203,6 +203,34 @@ proc open_stage {database} {
   read_db $build_dir/$database
   read_constraints
   set_dont_use $dont_use_cells
+}
+
+# A chain of repeaters from a point to a load pin, running down to a row
+# offset above the pin, then along it, one repeater at least every trunk
+# repeater distance. Returns the number of repeaters.
+proc repeater_branch {load_pin from_x from_y cell offset prefix} {
+  global trunk_repeater_distance
+  lassign [[sta::sta_to_db_pin [get_pins $load_pin]] getAvgXY] ok x y
+  set to_x   [ord::dbu_to_microns $x]
+  set to_y   [ord::dbu_to_microns $y]
+  set turn_y [expr {$to_y + $offset}]
+  set points {}
+  set steps [expr {int(abs($from_y - $turn_y) / $trunk_repeater_distance)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list $from_x [expr {$from_y - $step * ($from_y - $turn_y) / ($steps + 1.0)}]]
+  }
+  lappend points [list $from_x $turn_y]
+  set steps [expr {int(abs($from_x - $to_x) / $trunk_repeater_distance)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list [expr {$from_x - $step * ($from_x - $to_x) / ($steps + 1.0)}] $turn_y]
+  }
+  set index 0
+  foreach point $points {
+    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell -location $point \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+    incr index
+  }
+  return $index
 }
 
 # Cells added by a stage, such as buffers, get their supply pins joined
