@@ -208,8 +208,12 @@ mux through repeaters. Inside each partition the ``scan_clk`` pin feeds
 only the front-end clock mux, while the core side takes ``scan_clk``
 through the top's mux and its partition trunk, and the partition's own
 shift mode takes both pins as arriving together. Each partition's
-``scan_clk`` pin therefore has a branch of its own, delayed to the
-shift-mode arrival of that partition's ``core_clk`` pin.
+``scan_clk`` pin is therefore driven from the partition's gated clock, on
+the same net as its ``core_clk`` pin. In functional mode the front-end mux
+ignores it. Fed from separate branches, matched at the tree stage, the
+pins drifted apart after routing, and the top's derates on the two paths
+added to that: the front-end registers missed hold against the core side
+by up to 64.1 ps at SS in the flat timing of run r17.
 
 A partition's enable is high while its group is active, while a load to it is
 in flight, while its ``st_idle`` is low, and while a reset of either of its
@@ -263,6 +267,28 @@ asynchronously and releasing after two edges. All other flops use the
 synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. In scan mode each synchronizer passes its input straight
 through.
+
+In shift mode ``core_rst_n`` therefore runs through both levels'
+synchronizers to the partitions' registers, and that path keeps the
+reset's bound of one core period (941 ps) in all. The period is shared
+out as below. Each level's constraints hold its own part, and the flat
+timing of both levels reads the sum. In run r17, with the whole period at
+each level, the top's part took 405 ps on the shared reset tree and the
+whole path 1032 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the reset path in shift mode
+     - Budget
+     - Held by
+   * - ``core_rst_n`` port to each partition's ``core_rst_n`` pin
+     - 381 ps
+     - a repeated branch of strong buffers to each pin, from the reset's
+       driver; flat timing
+   * - Partition ``core_rst_n`` pin to its registers, setup included
+     - 560 ps
+     - the partition's ``set_max_delay`` on ``core_rst_n``
 
 The minimum lengths in the interface specification are derived as follows.
 
