@@ -208,12 +208,14 @@ mux through repeaters. Inside each partition the ``scan_clk`` pin feeds
 only the front-end clock mux, while the core side takes ``scan_clk``
 through the top's mux and its partition trunk, and the partition's own
 shift mode takes both pins as arriving together. Each partition's
-``scan_clk`` pin is therefore driven from the partition's gated clock, on
-the same net as its ``core_clk`` pin. In functional mode the front-end mux
-ignores it. Fed from separate branches, matched at the tree stage, the
-pins drifted apart after routing, and the top's derates on the two paths
-added to that: the front-end registers missed hold against the core side
-by up to 64.1 ps at SS in the flat timing of run r17.
+``scan_clk`` pin is therefore driven from the partition's gated clock
+through a gate that holds it low in functional mode. The gate stands at the
+``core_clk`` pin and joins the trunk net ahead of that pin that brings the
+two pins nearest together, early rather than late. Fed from separate
+branches, matched at the tree stage, the pins drifted apart after routing,
+and the top's derates on the two paths added to that: the front-end
+registers missed hold against the core side by up to 64.1 ps at SS in the
+flat timing of run r17.
 
 A partition's enable is high while its group is active, while a load to it is
 in flight, while its ``st_idle`` is low, and while a reset of either of its

@@ -73,16 +73,32 @@ foreach inst [$block getInsts] {
 # Partition scan_clk pins
 # ============================================================================
 
-# Each partition's scan_clk pin shares its gate's net with the core_clk pin.
-# It is taken off while the trees and trunks are built, and joins the net
-# that reaches the core_clk pin at the end.
-set partition_scan_pins {}
+# Each partition's scan_clk pin is driven by a gate that passes the
+# partition's gated clock in scan mode. The gate is taken off that clock
+# while the trees and trunks are built, and joins it again at the end beside
+# the last buffer ahead of the core_clk pin, so that both pins arrive
+# together.
+set scan_pin_gates {}
 foreach part {0 1 2 3} {
-  set scan_pin [[$block findInst u_part$part] findITerm scan_clk]
-  if {[$scan_pin getNet] ne "NULL"} {
-    $scan_pin disconnect
-    lappend partition_scan_pins $part
+  set gate_net  [[[$block findInst u_gate_part$part.u_icg] findITerm GCLK] getNet]
+  set scan_gate ""
+  foreach iterm [[[[$block findInst u_part$part] findITerm scan_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set scan_gate [$iterm getInst]
+    }
   }
+  if {$scan_gate eq ""} {
+    utl::error FLW 63 "No driver on u_part$part/scan_clk."
+  }
+  foreach iterm [$scan_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $gate_net} {
+      $iterm disconnect
+      lappend scan_pin_gates [list $part $scan_gate [[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $scan_pin_gates] != 4} {
+  utl::error FLW 62 "Found [llength $scan_pin_gates] partition scan_clk gates on the partition clocks, 4 expected."
 }
 
 # ============================================================================
@@ -826,11 +842,57 @@ foreach load $scan_loads {
   utl::info FLW 56 "scan_clk branch to $load: $count repeaters."
 }
 
-# Each partition's scan_clk pin joins the net of its core_clk pin
-foreach part $partition_scan_pins {
-  set core_net [[[$block findInst u_part$part] findITerm core_clk] getNet]
-  [[$block findInst u_part$part] findITerm scan_clk] connect $core_net
-  utl::info FLW 57 "Partition $part: scan_clk pin joins [$core_net getName]."
+# Each partition's scan_clk gate is placed at the core_clk pin and joins
+# the trunk net, of those ahead of that pin, that brings the scan_clk pin
+# nearest the core_clk pin's arrival, early rather than late. On the last
+# buffer's input net, the gate's pin missed by -8 to +31 ps at placement
+# (probe of this stage), since the last buffer can stand well before the
+# pin. Arrivals are read with scan_mode free, so that core_clk passes the
+# gate.
+estimate_parasitics -placement
+foreach entry $scan_pin_gates {
+  lassign $entry part scan_gate input
+  $scan_gate swapMaster [[ord::get_db] findMaster $scan_pin_gate_cell]
+  set core_pin [[$block findInst u_part$part] findITerm core_clk]
+  lassign [$core_pin getAvgXY] ok x y
+  $scan_gate setLocation $x $y
+  set gate_input [$scan_gate findITerm $input]
+
+  set net [$core_pin getNet]
+  set candidates [list $net]
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend candidates $net
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 64 "No buffer ahead of u_part$part/core_clk for its scan_clk gate."
+  }
+
+  set best_net   ""
+  set best_score 1e9
+  foreach net $candidates {
+    if {[$gate_input getNet] ne "NULL"} {
+      $gate_input disconnect
+    }
+    $gate_input connect $net
+    estimate_parasitics -placement
+    set gap [expr {[pin_arrival u_part$part/scan_clk] - [pin_arrival u_part$part/core_clk]}]
+    set score [expr {$gap > 0 ? 2.0 * $gap : -$gap}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best_net   $net
+      set best_gap   $gap
+    }
+  }
+  $gate_input disconnect
+  $gate_input connect $best_net
+  estimate_parasitics -placement
+  utl::info FLW 57 [format "Partition %d: scan_clk gate on %s, scan_clk pin %.1f ps from the core_clk pin." \
+    $part [$best_net getName] $best_gap]
 }
 
 fence_clock_cells

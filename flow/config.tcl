@@ -68,6 +68,7 @@ set hold_margin       6
 set sram_clock_lead     40.0
 set leaf_trim_tolerance 12.0
 set branch_offset       6.0
+set scan_pin_gate_cell  AND2x4_ASAP7_75t_L
 
 # ============================================================================
 # Routing

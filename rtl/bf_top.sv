@@ -455,7 +455,36 @@ module bf_top (
   // gated clock, so that in scan mode both sides of the partition share the
   // top's clock path up to its pins. From separate branches, the front-end
   // registers missed hold against the core side by up to 64 ps in the flat
-  // timing of both levels (run r17).
+  // timing of both levels (run r17). In functional mode the pin is held low.
+  logic [3:0] part_scan_clk;
+
+  bf_clock_mux u_scan_clk_mux_part0 (
+    .clk0    (1'b0),
+    .clk1    (part_clk[0]),
+    .select  (scan_mode),
+    .clk_out (part_scan_clk[0])
+  );
+
+  bf_clock_mux u_scan_clk_mux_part1 (
+    .clk0    (1'b0),
+    .clk1    (part_clk[1]),
+    .select  (scan_mode),
+    .clk_out (part_scan_clk[1])
+  );
+
+  bf_clock_mux u_scan_clk_mux_part2 (
+    .clk0    (1'b0),
+    .clk1    (part_clk[2]),
+    .select  (scan_mode),
+    .clk_out (part_scan_clk[2])
+  );
+
+  bf_clock_mux u_scan_clk_mux_part3 (
+    .clk0    (1'b0),
+    .clk1    (part_clk[3]),
+    .select  (scan_mode),
+    .clk_out (part_scan_clk[3])
+  );
 
   bf_partition u_part0 (
     .core_clk      (part_clk[0]),
@@ -477,7 +506,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n0),
     .fe_data       (fe0_data),
     .fe_valid      (fe0_valid),
-    .scan_clk      (part_clk[0]),
+    .scan_clk      (part_scan_clk[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[5:2]),
@@ -504,7 +533,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n1),
     .fe_data       (fe1_data),
     .fe_valid      (fe1_valid),
-    .scan_clk      (part_clk[1]),
+    .scan_clk      (part_scan_clk[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[9:6]),
@@ -531,7 +560,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n2),
     .fe_data       (fe2_data),
     .fe_valid      (fe2_valid),
-    .scan_clk      (part_clk[2]),
+    .scan_clk      (part_scan_clk[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[13:10]),
@@ -558,7 +587,7 @@ module bf_top (
     .dfe_rst_n     (dfe_rst_n3),
     .fe_data       (fe3_data),
     .fe_valid      (fe3_valid),
-    .scan_clk      (part_clk[3]),
+    .scan_clk      (part_scan_clk[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[17:14]),
