@@ -75,9 +75,8 @@ foreach inst [$block getInsts] {
 
 # Each partition's scan_clk pin is driven by a gate that passes the
 # partition's gated clock in scan mode. The gate is taken off that clock
-# while the trees and trunks are built, and joins it again at the end beside
-# the last buffer ahead of the core_clk pin, so that both pins arrive
-# together.
+# while the trees and trunks are built, and joins its trunk again at the
+# end, so that both pins arrive together.
 set scan_pin_gates {}
 foreach part {0 1 2 3} {
   set gate_net  [[[$block findInst u_gate_part$part.u_icg] findITerm GCLK] getNet]
@@ -867,9 +866,6 @@ foreach entry $scan_pin_gates {
     }
     set net [[$driver findITerm A] getNet]
     lappend candidates $net
-  }
-  if {![llength $candidates]} {
-    utl::error FLW 64 "No buffer ahead of u_part$part/core_clk for its scan_clk gate."
   }
 
   set best_net   ""

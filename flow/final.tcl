@@ -9,6 +9,29 @@ open_stage 5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Net names
+# ============================================================================
+
+# A Verilog netlist holds nets and instances in one namespace, and
+# insert_buffer can give a buffer and its output net the same name (the
+# reset branches' reset_part0_02198 stopped sign-off's netlist reader).
+# Such a net takes a suffix.
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set index 0
+    while {[$block findNet ${name}_net$index] ne "NULL" || [$block findInst ${name}_net$index] ne "NULL"} {
+      incr index
+    }
+    $net rename ${name}_net$index
+    incr renamed
+  }
+}
+utl::info FLW 65 "$renamed nets renamed apart from instances of the same name."
+
+# ============================================================================
 # Hand-off files
 # ============================================================================
 
