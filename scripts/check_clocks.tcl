@@ -43,6 +43,10 @@ if {$level eq "bf_partition"} {
   stop_on_unmatched
   set ::clock_tree_built 1
   read_sdc $root_dir/constraints/bf_top.sdc
+  # The figures are functional mode's. With scan_mode free, core_clk would
+  # also reach the front-end registers through each partition's scan_clk
+  # gate, which passes only in scan mode.
+  set_case_analysis 0 [get_ports scan_mode]
   set_propagated_clock [all_clocks]
   set judged_clocks {core_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3}
 }
