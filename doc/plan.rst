@@ -452,7 +452,11 @@ figures against them.
 The RTL is frozen at commit 62b170a. Its last changes were the FIFO's
 drain through a short stop and the start threshold of 8 entries (second
 review, S6 and S7), each from a failing bench run. Later RTL changes need a
-reason from a report, a review or a failing test. The bench covers 99.1% of
+reason from a report, a review or a failing test. Since the freeze the top
+drives each partition's ``scan_clk`` pin from the partition's gated clock
+through a gate that holds it low in functional mode (section 5.2), from
+the flat timing of run r17 in shift mode and the partition's power check
+of run r18. The bench covers 99.1% of
 the partition's lines and 99.2% of its branches, and 99.5% and 99.6% of the
 top's, by the sign-off coverage check.
 

@@ -195,6 +195,16 @@ threads.
      - 256
      - 0
      - partition PASS; top PASS
+   * - r18
+     - both
+     - 5af2da7, 2853b8b
+     - make signoff from a clean clone; top's final stage and sign-off finished by hand
+     - partition +7.5; top +7.3
+     - 0.0
+     - partition +3.8; top +4.4
+     - partition 0; top 119
+     - 0
+     - partition PASS; top PASS
 
 2 Records
 =========
@@ -218,3 +228,4 @@ threads.
    r15_signoff
    r16_make_signoff
    r17_rebuild
+   r18_make_signoff
