@@ -417,6 +417,7 @@ proc gates_above {iterm} {
 }
 
 proc lift_local_gates {} {
+  global top_root
   set block [ord::get_db_block]
   set gate_sinks   [dict create]
   set direct_sinks [dict create]
@@ -451,7 +452,10 @@ proc lift_local_gates {} {
     set at_gate [pin_arrival $gate/CLK]
     set desired [expr {$at_gate - $excess}]
     # Candidate nets: each buffer output up the parent tree, as far as the
-    # tree's root or a gate.
+    # tree's root, a gate or the top's root buffer. The top's side is
+    # delayed later at that buffer's input, which a gate lifted above it
+    # misses: the hold_data gate went onto the root net and clocked its
+    # registers at 278.2 ps against 430 to 532 ps (run r18).
     set best_net  [$clock_pin getNet]
     set best_err  [expr {abs($at_gate - $desired)}]
     set iterm $clock_pin
@@ -472,7 +476,8 @@ proc lift_local_gates {} {
         set best_err $error
         set best_net [$output getNet]
       }
-      if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]]} {
+      if {[is_clock_gate $driver] || [string match u_core_clk_mux* [$driver getName]] ||
+          [$driver getName] eq $top_root} {
         break
       }
       set iterm [clock_input $driver]

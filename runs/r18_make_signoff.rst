@@ -137,3 +137,33 @@ the hold_data gate past the top's root buffer onto the root net. The
 top's side is delayed later at that buffer's input, so those registers
 miss the delay chain and arrive at 278.2 ps, against 430 to 532 ps for
 the rest of the domain. Sign-off's setup and hold pass on this layout.
+
+5 After the run
+===============
+
+The lift of local gates now stops at the top's root buffer (commit after
+892c799). Probe F ran only the tree stage of the top with it, on the
+placement of probe E (commit 5af2da7's scripts otherwise), and read the
+top's sinks with placement parasitics in functional mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Top sinks, earliest to latest
+     - Below 400 ps
+     - Partition core_clk pins
+   * - r18's build
+     - 244.9 to 527.2 ps
+     - 54
+     - 243.1 to 266.7 ps
+   * - probe F
+     - 428.9 to 515.6 ps
+     - 0
+     - 236.7 to 264.2 ps
+
+The hold_data gate stopped on the top's root net (clk_top2521), and the
+branch balance then gave it 5 delay buffers. Routing, the ECO and
+check-clocks have not been run with this change; the partition pins'
+spread of 27.5 ps at this stage is above the 25 ps limit, against 23.6 ps
+in r18's build at the same stage and 19.7 ps after its routing.

@@ -112,9 +112,10 @@ and SS.
   net itself, ahead of the delay chain that later holds the top's side
   back to the partitions' leaves, so those registers are clocked at
   278.2 ps. In r17 the same gate was 140.5 ps late and stopped at the
-  top's own root net. The lift must stop below the top's root buffer;
-  that change has not been made or run. Sign-off's timing passes on this
-  layout, with hold cells on the paths into those registers.
+  top's own root net. The lift now stops at the top's root buffer, which
+  at the tree stage (r18, probe F) put every top sink between 428.9 and
+  515.6 ps; routing, the ECO and check-clocks have not been run with it.
+  Sign-off's timing passes on r18's layout.
 - Flat timing in shift mode (r18). Setup -42.6 ps at SS on 463 endpoints,
   all from core_rst_n: the partition's part (540 ps) is within its
   560 ps, and the top's part to the partition pins (443 ps) is over its
