@@ -141,8 +141,8 @@ the rest of the domain. Sign-off's setup and hold pass on this layout.
 5 After the run
 ===============
 
-The lift of local gates now stops at the top's root buffer (commit after
-892c799). Probe F ran only the tree stage of the top with it, on the
+The lift of local gates now stops at the top's root buffer (commit
+e28a2bb). Probe F ran only the tree stage of the top with it, on the
 placement of probe E (commit 5af2da7's scripts otherwise), and read the
 top's sinks with placement parasitics in functional mode at SS:
 
