@@ -59,6 +59,9 @@ CHECK_STEPS := check-cells check-cells-fault check-channels check-channels-fault
 
 # Threads of the partition's sign-off, which runs beside the top's build.
 SIGNOFF_PART_THREADS ?= 4
+# Extra flags of both sign-off runs: --record renews runs/signoff.csv from
+# this build's figures, and --release applies the release bars.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-partition signoff-top
 
@@ -80,7 +83,7 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-partition: gds-partition abstract-partition
-	signoff run signoff/bf_partition.toml --out $(BUILD)/signoff/bf_partition -j $(SIGNOFF_PART_THREADS)
+	signoff run signoff/bf_partition.toml --out $(BUILD)/signoff/bf_partition -j $(SIGNOFF_PART_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top
-	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top -j $(THREADS)
+	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top -j $(THREADS) $(SIGNOFF_FLAGS)

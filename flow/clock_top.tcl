@@ -302,11 +302,18 @@ proc top_mean_arrival {} {
   return [mean_arrival [top_registers]]
 }
 
-# The partitions' internal latency at SS, from their final clock report
+proc pin_spread {} {
+  set arrivals [partition_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# The partitions' internal latency at SS, mean and range, from their final
+# clock report
 set latency_file $partition_dir/6_final.latency
 set handle [open $latency_file]
-set partition_latency [dict get [read $handle] ss]
+set partition_report [read $handle]
 close $handle
+set partition_latency [dict get $partition_report ss]
 
 # A chain of delay buffers at one load pin, until the arrival that measure
 # gives reaches the target. Where a buffer overshoots, the one of the trim
@@ -731,29 +738,35 @@ proc drives_only {leaf pins} {
   return [expr {[llength [load_insts [[$inst findITerm $output] getNet]]] == [llength $pins]}]
 }
 
-set top_target [top_mean_arrival]
-set lifted  0
-set delayed 0
-dict for {leaf pins} [leaf_groups] {
-  set offset [expr {[mean_arrival $pins] - $top_target}]
-  if {$offset > $leaf_trim_tolerance} {
-    if {[lift_leaf $leaf $offset]} {
-      incr lifted
-      estimate_parasitics -placement
-      utl::info FLW 52 [format "Leaf %s: %d registers %.1f ps late, lifted, now %.1f ps." \
-        $leaf [llength $pins] $offset [expr {[mean_arrival $pins] - $top_target}]]
+proc trim_top_leaves {top_target} {
+  global leaf_trim_tolerance clock_match_buffer
+  set block   [ord::get_db_block]
+  set lifted  0
+  set delayed 0
+  dict for {leaf pins} [leaf_groups] {
+    set offset [expr {[mean_arrival $pins] - $top_target}]
+    if {$offset > $leaf_trim_tolerance} {
+      if {[lift_leaf $leaf $offset]} {
+        incr lifted
+        estimate_parasitics -placement
+        utl::info FLW 52 [format "Leaf %s: %d registers %.1f ps late, lifted, now %.1f ps." \
+          $leaf [llength $pins] $offset [expr {[mean_arrival $pins] - $top_target}]]
+      }
+    } elseif {$offset < -$leaf_trim_tolerance && [drives_only $leaf $pins]} {
+      set input [clock_input [$block findInst $leaf]]
+      set count [delay_to $leaf/[[$input getMTerm] getName] [list mean_arrival $pins] $top_target \
+        $clock_match_buffer clk_trim_[regsub -all {[^A-Za-z0-9]} $leaf _]]
+      incr delayed
+      utl::info FLW 53 [format "Leaf %s: %d registers %.1f ps early, %d delay buffers, now %.1f ps." \
+        $leaf [llength $pins] [expr {-$offset}] $count [expr {[mean_arrival $pins] - $top_target}]]
     }
-  } elseif {$offset < -$leaf_trim_tolerance && [drives_only $leaf $pins]} {
-    set input [clock_input [$block findInst $leaf]]
-    set count [delay_to $leaf/[[$input getMTerm] getName] [list mean_arrival $pins] $top_target \
-      $clock_match_buffer clk_trim_[regsub -all {[^A-Za-z0-9]} $leaf _]]
-    incr delayed
-    utl::info FLW 53 [format "Leaf %s: %d registers %.1f ps early, %d delay buffers, now %.1f ps." \
-      $leaf [llength $pins] [expr {-$offset}] $count [expr {[mean_arrival $pins] - $top_target}]]
   }
+  utl::info FLW 58 [format "Top leaves at %.1f ps: %d lifted, %d delayed, mean now %.1f ps." \
+    $top_target $lifted $delayed [top_mean_arrival]]
 }
-utl::info FLW 58 [format "Top leaves at %.1f ps: %d lifted, %d delayed, mean now %.1f ps." \
-  $top_target $lifted $delayed [top_mean_arrival]]
+
+set top_target [top_mean_arrival]
+trim_top_leaves $top_target
 
 # ============================================================================
 # SRAM lead
@@ -873,6 +886,10 @@ foreach entry $scan_pin_gates {
     lappend candidates $net
   }
 
+  # A net far up the trunk also takes the gate's wire, which held the
+  # core_clk pins of partitions 0 and 3 back by 23 ps (probe of this
+  # stage), so the score counts any growth of the core_clk pins' spread.
+  set spread_before [pin_spread]
   set best_net   ""
   set best_score 1e9
   foreach net $candidates {
@@ -882,7 +899,7 @@ foreach entry $scan_pin_gates {
     $gate_input connect $net
     estimate_parasitics -placement
     set gap [expr {[pin_arrival u_part$part/scan_clk] - [pin_arrival u_part$part/core_clk]}]
-    set score [expr {$gap > 0 ? 2.0 * $gap : -$gap}]
+    set score [expr {($gap > 0 ? 2.0 * $gap : -$gap) + 2.0 * max(0.0, [pin_spread] - $spread_before)}]
     if {$score < $best_score} {
       set best_score $score
       set best_net   $net
@@ -896,5 +913,35 @@ foreach entry $scan_pin_gates {
     $part [$best_net getName] $best_gap]
 }
 
+# ============================================================================
+# Last trim and skew budget
+# ============================================================================
+
+# The SRAM leads and the scan_clk gates move the top's mean and some
+# leaves, so the leaves are trimmed once more against the first target, in
+# functional mode again.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+trim_top_leaves $top_target
+
 fence_clock_cells
 detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# Each term of the domain's skew budget at SS (plan, section 5.3), as this
+# stage estimates it with the late derate
+set top_arrivals  [lmap pin [top_registers] {pin_arrival $pin}]
+set sram_arrivals [lmap sram $srams {pin_arrival [$sram getName]/clk}]
+set pin_arrivals  [partition_arrivals]
+set inside_early  [dict get $partition_report ss_min]
+set inside_late   [dict get $partition_report ss_max]
+set top_early     [tcl::mathfunc::min {*}$top_arrivals]
+set top_late      [tcl::mathfunc::max {*}$top_arrivals]
+set sram_early    [tcl::mathfunc::min {*}$sram_arrivals]
+set earliest [tcl::mathfunc::min $top_early $sram_early [expr {[tcl::mathfunc::min {*}$pin_arrivals] + $inside_early}]]
+set latest   [tcl::mathfunc::max $top_late [expr {[tcl::mathfunc::max {*}$pin_arrivals] + $inside_late}]]
+utl::info FLW 68 [format "Skew terms: inside a partition %.1f ps (budget 40), partition pins %.1f ps (15),\
+ top leaves %.1f to %.1f ps, %.1f ps (25), SRAM clock pins %.1f ps ahead of the top's mean (40), domain %.1f ps (100)." \
+  [expr {$inside_late - $inside_early}] [pin_spread] $top_early $top_late [expr {$top_late - $top_early}] \
+  [expr {[top_mean_arrival] - [mean_arrival [lmap sram $srams {string cat [$sram getName] /clk}]]}] \
+  [expr {$latest - $earliest}]]

@@ -42,8 +42,11 @@ if {$level eq "bf_partition"} {
   set max_displacement {1500 400}
 }
 
-# The partition is sized for 62% utilization at the floorplan.
+# The partition is sized for 62% utilization at the floorplan. Both
+# outlines are frozen with the RTL (width and height in um).
 set target_utilization 0.62
+set partition_outline  {73.008 93.960}
+set top_outline        {320.544 159.840}
 
 # ============================================================================
 # Clock trees and hold

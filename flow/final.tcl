@@ -61,15 +61,16 @@ report_stage 6_final
 report_clock_skew -setup > $build_dir/6_final.skew.rpt
 report_clock_skew -hold >> $build_dir/6_final.skew.rpt
 
-# The partition's mean register clock latency at SS, which the top's tree
-# adds to its partition pins
+# The partition's register clock latency at SS, mean and range, which the
+# top's tree adds to its partition pins
 if {$level eq "bf_partition"} {
+  set arrivals [lmap pin [all_registers -clock core_clk -clock_pins] {get_property $pin arrival_max_rise}]
   set total 0.0
-  set pins [all_registers -clock core_clk -clock_pins]
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
   }
   set handle [open $build_dir/6_final.latency w]
-  puts $handle [format "ss %.1f" [expr {$total / [llength $pins]}]]
+  puts $handle [format "ss %.1f ss_min %.1f ss_max %.1f" [expr {$total / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   close $handle
 }

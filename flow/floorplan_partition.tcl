@@ -45,55 +45,22 @@ foreach inst [$block getInsts] {
 # Outline
 # ============================================================================
 
-# The planned outline is 64 x 83 um, so the core keeps that aspect ratio.
-# Taps and end caps count in the utilization, so the core is sized twice:
-# once from the logic, and again with the taps that the first outline got.
+# The outline was frozen with the RTL, sized then for 62% utilization at
+# the floorplan. It stays fixed, so that a later netlist change moves the
+# utilization rather than the outline.
 set utilization  $target_utilization
-set aspect       [expr {83.0 / 64.0}]
 set core_margin  1.08
 set site_width   0.054
 set row_height   0.270
 set tap_distance 25
 
-proc core_box {area} {
-  global utilization aspect core_margin site_width row_height
-  set width  [expr {sqrt($area / $utilization / $aspect)}]
-  set width  [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
-  set height [expr {$area / $utilization / $width}]
-  set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-  set die_w  [expr {$width + 2 * $core_margin}]
-  set die_h  [expr {$height + 2 * $core_margin}]
-  return [list [list 0 0 $die_w $die_h] \
-               [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]]
-}
-
-proc tap_area {} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-      set area [expr {$area + [master_area [$inst getMaster]]}]
-    }
-  }
-  return $area
-}
-
-set logic_area [expr {$cell_area + $scan_area}]
-lassign [core_box $logic_area] die_box core_box
-initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
-
-set first_tap_area [tap_area]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_cell} {
-    odb::dbInst_destroy $inst
-  }
-}
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
-}
-
-lassign [core_box [expr {$logic_area + $first_tap_area}]] die_box core_box
-initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
+lassign $partition_outline die_w die_h
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]] \
+  -site $site_name
+set core_area [expr {($die_w - 2 * $core_margin) * ($die_h - 2 * $core_margin)}]
+utl::info FLW 66 [format "Outline %.3f x %.3f um, logic with scan flops %.1f%% of the core before taps." \
+  $die_w $die_h [expr {100 * ($cell_area + $scan_area) / $core_area}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 

@@ -57,8 +57,12 @@ set core_w [snap [expr {4 * $partition_w + 3 * $channel}] [expr {4 * $site_width
 set front_end_rows  4
 set front_end_strip [expr {($front_end_rows + 8) * $row_height}]
 set core_h [snap [expr {$front_end_strip + $partition_h + $broadcast_band + $sram_h}] [expr {2 * $row_height}]]
-set die_w  [expr {$core_w + 2 * $core_margin}]
-set die_h  [expr {$core_h + 2 * $core_margin}]
+# Frozen outline, which the stack above must fit
+lassign $top_outline die_w die_h
+if {$core_w + 2 * $core_margin > $die_w + 1e-6 || $core_h + 2 * $core_margin > $die_h + 1e-6} {
+  utl::error FLW 67 [format "The floorplan needs %.3f x %.3f um, over the frozen outline %.3f x %.3f um." \
+    [expr {$core_w + 2 * $core_margin}] [expr {$core_h + 2 * $core_margin}] $die_w $die_h]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]] \
@@ -161,6 +165,47 @@ proc fence {name box patterns} {
         $group addInst $driver
         incr count
       }
+    }
+  }
+
+  # Gates fed only from the fence join it, level by level. Left outside,
+  # the schedule table's read multiplexer and the decoder's output logic,
+  # about 700 gates, packed along the fence's south edge at 70 to 78% and
+  # overflowed global routing there (46 of 46, probe of this stage).
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" ||
+          [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+      }
+      set inputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr inputs
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [$driver getGroup] ne $group} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && $inputs} {
+        $group addInst $inst
+        incr count
+        incr joined
+      }
+    }
+    if {!$joined} {
+      break
     }
   }
   utl::info FLW 21 "Region $name holds $count cells."

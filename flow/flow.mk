@@ -39,6 +39,28 @@ TOP_FP_DB   := $(TOP_DIR)/2_floorplan.odb
 TOP_GP_DB   := $(TOP_DIR)/3_1_place_gp.odb
 TOP_PLACED  := $(TOP_DIR)/3_place.odb
 
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A checkout gives every file a new date, so a stage depends on a stamp of
+# its committed inputs' checksums instead. The stamp is rewritten only when
+# a checksum changes, which lets a build folder kept from an earlier
+# checkout resume from the stage whose inputs changed.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+# $(call inputs,NAME,FILES): the stamp of FILES, as a prerequisite
+define stamp_rule
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+inputs = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).sum
+
 # $(call stage,LEVEL,TOOL COMMAND,LOG): run one stage with its log and run time
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -60,35 +82,38 @@ floorplan-partition: $(PART_FP_DB)
 place-partition: $(PART_PLACED)
 abstract-partition: $(PART_VIEWS)
 
-$(PART_SYNTH_V): flow/synth.tcl flow/bf_partition.f $(PART_RTL) $(FLOW_COMMON)
+$(PART_SYNTH_V): $(call inputs,bf_partition.1_synth,flow/synth.tcl flow/bf_partition.f $(PART_RTL) $(FLOW_COMMON))
 	$(call stage,bf_partition,env RTL_LIST=flow/bf_partition.f $(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(PART_DIR)/2_1_floorplan.odb: $(PART_SYNTH_V) flow/floorplan_partition.tcl flow/pins_partition.tcl \
-                              flow/scan_swap.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_DIR)/2_1_floorplan.odb: $(PART_SYNTH_V) $(call inputs,bf_partition.2_1_floorplan,flow/floorplan_partition.tcl \
+                                flow/pins_partition.tcl flow/scan_swap.tcl $(PART_SDC) $(OR_COMMON))
 	$(call stage,bf_partition,$(OPENROAD) flow/floorplan_partition.tcl,2_1_floorplan)
 
-$(PART_FP_DB): $(PART_DIR)/2_1_floorplan.odb flow/pdn_partition.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_FP_DB): $(PART_DIR)/2_1_floorplan.odb $(call inputs,bf_partition.2_2_pdn,flow/pdn_partition.tcl $(PART_SDC) $(OR_COMMON))
 	$(call stage,bf_partition,$(OPENROAD) flow/pdn_partition.tcl,2_2_pdn)
 
-$(PART_GP_DB): $(PART_FP_DB) flow/global_place.tcl flow/pins_partition.tcl flow/scan_stitch.tcl \
-               flow/report.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_GP_DB): $(PART_FP_DB) $(call inputs,bf_partition.3_1_place_gp,flow/global_place.tcl flow/pins_partition.tcl \
+                 flow/scan_stitch.tcl flow/report.tcl $(PART_SDC) $(OR_COMMON))
 	$(call stage,bf_partition,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
 
-$(PART_DIR)/3_2_place_repair.odb: $(PART_GP_DB) flow/repair.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_DIR)/3_2_place_repair.odb: $(PART_GP_DB) $(call inputs,bf_partition.3_2_place_repair,flow/repair.tcl $(PART_SDC) $(OR_COMMON))
 	$(call stage,bf_partition,$(OPENROAD) flow/repair.tcl,3_2_place_repair)
 
-$(PART_PLACED): $(PART_DIR)/3_2_place_repair.odb flow/detail_place.tcl flow/report.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_PLACED): $(PART_DIR)/3_2_place_repair.odb $(call inputs,bf_partition.3_3_place_detail,flow/detail_place.tcl \
+                 flow/report.tcl $(PART_SDC) $(OR_COMMON))
 	$(call stage,bf_partition,$(OPENROAD) flow/detail_place.tcl,3_3_place_detail)
 
 # The views come from the routed partition. The landing checks, which stop
 # at placement, write them from the placed one (PART_VIEW_DB=3_place).
 PART_VIEW_DB ?= 6_final
 
-$(PART_DIR)/views/bf_partition.lef: $(PART_DIR)/$(PART_VIEW_DB).odb flow/abstract.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_DIR)/views/bf_partition.lef: $(PART_DIR)/$(PART_VIEW_DB).odb \
+                                     $(call inputs,bf_partition.4_abstract_lef,flow/abstract.tcl $(PART_SDC) $(OR_COMMON))
 	@mkdir -p $(PART_DIR)/views
 	$(call stage,bf_partition,env VIEW=lef VIEW_DB=$(PART_VIEW_DB) $(OPENROAD) flow/abstract.tcl,4_abstract_lef)
 
-$(PART_DIR)/views/bf_partition_%.lib: $(PART_DIR)/$(PART_VIEW_DB).odb flow/abstract.tcl $(PART_SDC) $(OR_COMMON)
+$(PART_DIR)/views/bf_partition_%.lib: $(PART_DIR)/$(PART_VIEW_DB).odb \
+                                       $(call inputs,bf_partition.4_abstract_lib,flow/abstract.tcl $(PART_SDC) $(OR_COMMON))
 	@mkdir -p $(PART_DIR)/views
 	$(call stage,bf_partition,env VIEW=$* VIEW_DB=$(PART_VIEW_DB) $(OPENROAD) flow/abstract.tcl,4_abstract_$*)
 
@@ -102,24 +127,26 @@ synth-top: $(TOP_SYNTH_V)
 floorplan-top: $(TOP_FP_DB)
 place-top: $(TOP_PLACED)
 
-$(TOP_SYNTH_V): flow/synth.tcl flow/bf_top.f $(TOP_RTL) $(PART_DIR)/views/bf_partition_ss.lib $(FLOW_COMMON)
+$(TOP_SYNTH_V): $(PART_DIR)/views/bf_partition_ss.lib \
+                 $(call inputs,bf_top.1_synth,flow/synth.tcl flow/bf_top.f $(TOP_RTL) $(FLOW_COMMON))
 	$(call stage,bf_top,env RTL_LIST=flow/bf_top.f $(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH_V) $(PART_VIEWS) flow/floorplan_top.tcl flow/pins_top.tcl \
-                             flow/scan_swap.tcl $(TOP_SDC) $(OR_COMMON)
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH_V) $(PART_VIEWS) $(call inputs,bf_top.2_1_floorplan,flow/floorplan_top.tcl \
+                               flow/pins_top.tcl flow/scan_swap.tcl $(TOP_SDC) $(OR_COMMON))
 	$(call stage,bf_top,$(OPENROAD) flow/floorplan_top.tcl,2_1_floorplan)
 
-$(TOP_FP_DB): $(TOP_DIR)/2_1_floorplan.odb flow/pdn_top.tcl $(TOP_SDC) $(OR_COMMON)
+$(TOP_FP_DB): $(TOP_DIR)/2_1_floorplan.odb $(call inputs,bf_top.2_2_pdn,flow/pdn_top.tcl $(TOP_SDC) $(OR_COMMON))
 	$(call stage,bf_top,$(OPENROAD) flow/pdn_top.tcl,2_2_pdn)
 
-$(TOP_GP_DB): $(TOP_FP_DB) flow/global_place.tcl flow/pins_top.tcl flow/scan_stitch.tcl \
-              flow/report.tcl $(TOP_SDC) $(OR_COMMON)
+$(TOP_GP_DB): $(TOP_FP_DB) $(call inputs,bf_top.3_1_place_gp,flow/global_place.tcl flow/pins_top.tcl \
+                flow/scan_stitch.tcl flow/report.tcl $(TOP_SDC) $(OR_COMMON))
 	$(call stage,bf_top,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
 
-$(TOP_DIR)/3_2_place_repair.odb: $(TOP_GP_DB) flow/repair.tcl $(TOP_SDC) $(OR_COMMON)
+$(TOP_DIR)/3_2_place_repair.odb: $(TOP_GP_DB) $(call inputs,bf_top.3_2_place_repair,flow/repair.tcl $(TOP_SDC) $(OR_COMMON))
 	$(call stage,bf_top,$(OPENROAD) flow/repair.tcl,3_2_place_repair)
 
-$(TOP_PLACED): $(TOP_DIR)/3_2_place_repair.odb flow/detail_place.tcl flow/report.tcl $(TOP_SDC) $(OR_COMMON)
+$(TOP_PLACED): $(TOP_DIR)/3_2_place_repair.odb $(call inputs,bf_top.3_3_place_detail,flow/detail_place.tcl \
+                flow/report.tcl $(TOP_SDC) $(OR_COMMON))
 	$(call stage,bf_top,$(OPENROAD) flow/detail_place.tcl,3_3_place_detail)
 
 # =============================================================================
@@ -134,31 +161,31 @@ PYTHON_EXE   ?= python3
 
 # $(call back_end,LEVEL,EXTRA LEFS,EXTRA GDS,SDC FILES,TREE INPUTS): stages after placement
 define back_end
-$(BUILD)/$(1)/4_1_cts.odb: $(BUILD)/$(1)/3_place.odb flow/cts.tcl flow/clock_top.tcl flow/scan_stitch.tcl \
-                          $(5) $(4) $(OR_COMMON)
+$(BUILD)/$(1)/4_1_cts.odb: $(BUILD)/$(1)/3_place.odb $(5) $$(call inputs,$(1).4_1_cts,flow/cts.tcl flow/clock_top.tcl \
+                            flow/scan_stitch.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/cts.tcl,4_1_cts)
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl $(4) $(OR_COMMON)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_1_cts.odb $$(call inputs,$(1).4_2_cts_repair,flow/cts_repair.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/cts_repair.tcl,4_2_cts_repair)
 
-$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb flow/global_route.tcl flow/report.tcl $(4) $(OR_COMMON)
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $$(call inputs,$(1).5_1_grt,flow/global_route.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb flow/detail_route.tcl $(OR_COMMON)
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $$(call inputs,$(1).5_2_route,flow/detail_route.tcl $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb flow/port_buffers.tcl flow/eco.tcl flow/eco_apply.tcl \
-                          flow/report.tcl $(4) $(OR_COMMON)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $$(call inputs,$(1).5_3_eco,flow/port_buffers.tcl flow/eco.tcl \
+                            flow/eco_apply.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/port_buffers.tcl,5_3_ports)
 	$$(call stage,$(1),$(OPENROAD) flow/eco.tcl,5_3_eco)
 	$$(call stage,$(1),$(OPENROAD) flow/eco_apply.tcl,5_3_eco_apply)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb flow/final.tcl flow/report.tcl $(4) $(OR_COMMON)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb $$(call inputs,$(1).6_final,flow/final.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/final.tcl,6_final)
 
 # The technology file lists its LEFs relative to the DEF's folder, or the
 # stream loses its vias.
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3) $$(call inputs,$(1).6_gds,flow/flow.mk)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(2) --reference-dir $(BUILD)/$(1)
 	$$(call stage,$(1),env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
