@@ -25,17 +25,8 @@ set_load 10 [get_ports {fe_data[*] fe_valid}]
 # Asynchronous resets
 # ============================================================================
 
-# core_rst_n is asserted asynchronously and released through the reset
-# synchronizer. In shift mode it passes both levels' synchronizers, and one
-# core period bounds the whole path to every flop behind them. The top's
-# branch to this pin takes up to 381 ps of that period, and the partition
-# keeps the other 560 ps.
-set_max_delay 560 -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n: the synchronizer absorbs any hold window
-set_false_path -hold -from [get_ports core_rst_n]
-
 # dfe_rst_n is asserted asynchronously and released through the front-end
-# reset synchronizer, with the same bound as core_rst_n.
+# reset synchronizer, bounded by one core period.
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports dfe_rst_n]
 # dfe_rst_n: the synchronizer absorbs any hold window
 set_false_path -hold -from [get_ports dfe_rst_n]

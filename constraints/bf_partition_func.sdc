@@ -24,6 +24,18 @@ source $constraints_dir/bf_partition_base.sdc
 source $constraints_dir/bf_partition_io.sdc
 
 # ============================================================================
+# Core reset
+# ============================================================================
+
+# core_rst_n is asserted asynchronously and released through the reset
+# synchronizer. It comes from the top's synchronizer, whose branch to this
+# pin takes up to 381 ps of one core period, so the partition keeps the
+# other 560 ps.
+set_max_delay 560 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n: the synchronizer absorbs any hold window
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ============================================================================
 # Scan ports
 # ============================================================================
 

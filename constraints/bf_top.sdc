@@ -38,6 +38,17 @@ source $constraints_dir/bf_top_io.sdc
 source $constraints_dir/bf_top_scan.sdc
 
 # ============================================================================
+# Core reset
+# ============================================================================
+
+# core_rst_n is asserted asynchronously and released through the reset
+# synchronizer. One core period bounds its skew to both stages, and here
+# also the shift mode's paths through the bypass, which need far less.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n: the synchronizer absorbs any hold window
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ============================================================================
 # Front-end registers in shift mode
 # ============================================================================
 
@@ -110,7 +121,7 @@ foreach group {0 1 2 3} {
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$test_outside -max 2500 -add_delay $stream_inputs
 set_input_delay  {*}$test_outside -min 0    -add_delay $stream_inputs
-set_output_delay {*}$test_outside -max 380  -add_delay [get_ports s_axis_tready]
+set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports s_axis_tready]
 set_output_delay {*}$test_outside -min 0    -add_delay [get_ports s_axis_tready]
 set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports {stat_*}]
 set_output_delay {*}$test_outside -min 0    -add_delay [get_ports {stat_*}]

@@ -25,15 +25,9 @@ set_load 10 [get_ports {fe*_data[*] fe*_valid}]
 # Asynchronous resets
 # ============================================================================
 
-# core_rst_n is asserted asynchronously and released through the reset
-# synchronizer. One core period bounds its skew to every flop behind it.
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n: the synchronizer absorbs any hold window
-set_false_path -hold -from [get_ports core_rst_n]
-
 # dfe_rst_n0 to dfe_rst_n3 enter the core domain through a two-stage
 # synchronizer and their partitions through the front-end reset
-# synchronizers, bounded like core_rst_n.
+# synchronizers, bounded by one core period.
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports {dfe_rst_n*}]
 # dfe_rst_n0 to dfe_rst_n3: the synchronizers absorb any hold window
 set_false_path -hold -from [get_ports {dfe_rst_n*}]

@@ -19,6 +19,16 @@ source $constraints_dir/bf_top_base.sdc
 source $constraints_dir/bf_top_io.sdc
 
 # ============================================================================
+# Core reset
+# ============================================================================
+
+# core_rst_n is asserted asynchronously and released through the reset
+# synchronizer. One core period bounds its skew to both stages.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n: the synchronizer absorbs any hold window
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ============================================================================
 # Scan ports
 # ============================================================================
 

@@ -66,18 +66,21 @@ foreach group {0 1 2 3} {
 # While the chains shift, the functional ports are driven and strobed on
 # scan_clk like the scan ports, with the same budget.
 set functional_inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set functional_outputs [get_ports {stat_* fe*_data[*] fe*_valid}]
+set functional_outputs [get_ports {s_axis_tready stat_* fe*_data[*] fe*_valid}]
 set_input_delay  {*}$scan_outside -max 2500 $functional_inputs
 set_input_delay  {*}$scan_outside -min 0    $functional_inputs
 set_output_delay {*}$scan_outside -max 2500 $functional_outputs
 set_output_delay {*}$scan_outside -min 0    $functional_outputs
 
 # ============================================================================
-# Stream handshake
+# Reset
 # ============================================================================
 
-# core_rst_n drops s_axis_tready asynchronously, through the reset bypass in
-# shift mode too, and that path keeps the reset's bound of one core period.
-# The tester therefore strobes s_axis_tready with its functional budget.
-set_output_delay {*}$scan_outside -max 380 [get_ports s_axis_tready]
-set_output_delay {*}$scan_outside -min 0   [get_ports s_axis_tready]
+# The tester drives core_rst_n like the other inputs. Through the bypass it
+# reaches the flops' synchronous reset logic, which scan_en cuts off from
+# their D pins while the chains shift, and s_axis_tready.
+set_input_delay {*}$scan_outside -max 2500 [get_ports core_rst_n]
+set_input_delay {*}$scan_outside -min 0    [get_ports core_rst_n]
+# The bypass leaves the synchronizer's stages unread in this mode, and they
+# are in no chain, so their removal check from core_rst_n is false.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync.stage*_reg}]

@@ -211,11 +211,20 @@ shift mode takes both pins as arriving together. Each partition's
 ``scan_clk`` pin is therefore driven from the partition's gated clock
 through a gate that holds it low in functional mode. The gate stands at the
 ``core_clk`` pin and joins the trunk net ahead of that pin that brings the
-two pins nearest together, early rather than late. Fed from separate
-branches, matched at the tree stage, the pins drifted apart after routing,
-and the top's derates on the two paths added to that: the front-end
-registers missed hold against the core side by up to 64.1 ps at SS in the
-flat timing of run r17.
+two pins nearest together, early rather than late, without holding the
+``core_clk`` pin back. Fed from separate branches, matched at the tree
+stage, the pins drifted apart after routing, and the top's derates on the
+two paths added to that: the front-end registers missed hold against the
+core side by up to 64.1 ps at SS in the flat timing of run r17.
+
+The two pins still differ after routing. In run r18 the ``scan_clk`` pin
+arrived between 11.7 ps before and 9.8 ps after the ``core_clk`` pin at SS
+and FF, and the late derate on the unshared part of the two paths added up
+to 16.4 ps more (partition 0 at FF). The partition's own shift mode
+therefore gives its paths between the two sides 25 ps of hold uncertainty
+on top of the 10 ps of the clock, so that its repair covers a window of
+25 ps either way. Inside the partition, ``scan_clk`` is named
+``scan_clk_fe`` on the ``scan_clk`` pin for this.
 
 A partition's enable is high while its group is active, while a load to it is
 in flight, while its ``st_idle`` is low, and while a reset of either of its
@@ -243,13 +252,41 @@ The first budget of insertion delay to the partition leaves is below.
    * - Total
      - 530 ps, 70 ps under the limit
 
-The top's leaves are delayed to the same arrival. The partition is built to
-60 ps of internal skew, so that 60 ps inside plus 25 ps between partition pins
-leaves 15 ps of the 100 ps domain skew for the top's leaves and SRAM pins.
-Each SRAM clock pin is placed at the early edge of that window and its input
-registers at the late edge, about 40 ps apart, so that the clock leads the
-data and the SRAM's 50 ps hold need is met by the tree rather than by about
-five buffers on each of about 460 inputs.
+The top's leaves are delayed to the same arrival. The domain's skew at SS
+is shared out as in the table below, around the mean arrival of the
+partitions' registers. The partition pins and the inside of each partition
+add up to the partitions' window, the top's registers lie in the middle
+of it, and each SRAM clock pin is placed 40 ps ahead of its input
+registers, so that the clock leads the data and the SRAM's 50 ps hold need
+is met by the tree rather than by about five buffers on each of about 460
+inputs. The earliest sink is then an SRAM clock pin, 52.5 ps before the
+mean at most, and the latest a partition register, 27.5 ps after it, which
+leaves 20 ps of the 100 ps for the change from the tree stage to the routed
+layout. The tree step reports each term (FLW-0068) with placement
+parasitics and the late derate, which puts its figures about 5% above those
+of the routed check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at SS
+     - Budget
+     - Limit
+   * - Registers inside one partition, earliest to latest
+     - 40 ps
+     - 80 ps
+   * - The four partition ``core_clk`` pins, earliest to latest
+     - 15 ps
+     - 25 ps
+   * - The top's registers, earliest to latest
+     - 25 ps
+     -
+   * - Lead of each SRAM clock pin on its input registers
+     - 40 ps
+     -
+   * - Domain, earliest sink to latest (SRAM pin to partition register)
+     - 80 ps
+     - 100 ps
 
 5.4 Gate enable timing
 ----------------------
@@ -270,27 +307,49 @@ synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. In scan mode each synchronizer passes its input straight
 through.
 
-In shift mode ``core_rst_n`` therefore runs through both levels'
-synchronizers to the partitions' registers, and that path keeps the
-reset's bound of one core period (941 ps) in all. The period is shared
-out as below. Each level's constraints hold its own part, and the flat
-timing of both levels reads the sum. In run r17, with the whole period at
-each level, the top's part took 405 ps on the shared reset tree and the
-whole path 1032 ps at SS.
+In functional mode ``core_rst_n`` reaches only the top's synchronizer,
+and each partition's ``core_rst_n`` pin is driven from the top's second
+stage. One core period (941 ps) bounds the reset to the stages it
+releases. The partition keeps 560 ps of it from its pin to its own stages,
+and the top's repeated branch of strong buffers from its synchronizer's
+output to each partition pin takes up to 381 ps.
+
+In shift mode each synchronizer passes ``core_rst_n`` straight through,
+so the tester's pin reaches the synchronous reset logic of every flop in
+both levels, the synchronizers' own stages and ``s_axis_tready``. While
+the chains shift, ``scan_en`` holds every scan flop's scan input selected,
+so the reset logic in front of the D pins captures nothing, and the
+synchronizers' stages are bypassed and reach no output. The tester drives
+``core_rst_n`` like the stream inputs, on ``scan_clk`` and at most 2.5 ns
+after its edge. Both levels therefore
+time it in shift mode as an input of ``scan_clk`` with that budget (3.0 ns
+at the partition pin, as for the partition's other inputs), against the
+10 ns period, and ``s_axis_tready`` has the shift outputs' 2.5 ns. The
+bound of one core period, which runs r17 and r18 carried over from
+functional mode, missed by 118.3 ps and then 42.6 ps at SS in flat timing
+on paths that cannot fail while the chains shift. The flow's own
+constraints time both modes together and keep the bound of 941 ps at the
+top and 560 ps in the partition on every path of ``core_rst_n``, which is
+stricter than either mode needs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the reset path in shift mode
-     - Budget
-     - Held by
-   * - ``core_rst_n`` port to each partition's ``core_rst_n`` pin
-     - 381 ps
-     - a repeated branch of strong buffers to each pin, from the reset's
-       driver; flat timing
-   * - Partition ``core_rst_n`` pin to its registers, setup included
+   * - Path of ``core_rst_n``
+     - Functional mode
+     - Shift mode
+   * - Port to the top's synchronizer stages
+     - 941 ps
+     - ``scan_clk`` input, 2.5 ns budget
+   * - Top's second stage to each partition pin
+     - up to 381 ps (repeated branch)
+     - not a path (bypass)
+   * - Partition pin to its synchronizer stages
      - 560 ps
-     - the partition's ``set_max_delay`` on ``core_rst_n``
+     - ``scan_clk`` input, 3.0 ns budget
+   * - Port through both bypasses to every flop and ``s_axis_tready``
+     - not a path (case analysis)
+     - ``scan_clk`` input, 2.5 ns budget
 
 The minimum lengths in the interface specification are derived as follows.
 

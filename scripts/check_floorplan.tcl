@@ -328,7 +328,7 @@ foreach {clock chains} $scan_chains {
       }
       lappend flops $inst
       foreach domain [dict get $register_clocks [$inst getName]] {
-        if {$domain ne "scan_clk"} {
+        if {![string match scan_clk* $domain]} {
           lappend domains $domain
         }
       }

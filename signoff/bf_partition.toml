@@ -20,6 +20,14 @@ sdc  = ["constraints/bf_partition_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bf_partition_shift.sdc"]
 
+# scan_clk on the scan_clk port in shift mode, as the front-end registers
+# see it (constraints/bf_partition_shift.sdc)
+[[timing.clock]]
+name           = "scan_clk_fe"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.120]
+
 # =============================================================================
 # Port budgets of the partition, derived in its SDC
 # =============================================================================
@@ -57,6 +65,14 @@ output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 against   = "pin"
+
+# The core reset in shift mode, from the tester through the top's bypass
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
 
 # Clocks, resets and static scan controls from the top
 [[timing.port]]
@@ -129,8 +145,11 @@ from   = ["stop_reg", "u_fifo.read_binary[4]_reg", "u_fifo.read_gray[*]_reg", "u
           "u_fifo.u_underflow_sync.d_reg", "u_fifo.u_write_pointer_sync.d[*]_reg"]
 reason = "FIFO pointers in Gray code (the top bit is shared with the binary count), the stop, idle and underflow flags and the write pointer's launch register, each into a two-stage bf_sync of the other side"
 
+# In shift mode the tester drives core_rst_n on scan_clk like any input,
+# and the synchronizer's bypass passes it.
 [[crossing]]
 scheme = "reset"
+modes  = ["func"]
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage[*]_reg"]
 reason = "core reset, asserted asynchronously and released through the partition's reset synchronizer"

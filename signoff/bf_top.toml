@@ -35,15 +35,14 @@ uncertainty_ns = [0.010, 0.120]
 # Port budgets outside the specification's modes
 # =============================================================================
 
-# Functional ports in shift mode, timed against scan_clk by the tester. The
-# stream handshake keeps its functional budget, since core_rst_n reaches it
-# through the reset bypass within one core period.
+# Functional ports and the core reset in shift mode, timed against
+# scan_clk by the tester
 [[timing.port]]
-name      = "s_axis_tready"
-modes     = ["shift"]
-output_ns = [0.0, 0.38]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
+name     = "core_rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 2.5]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
 
 [[timing.port]]
 name      = "s_axis_*"
@@ -140,8 +139,11 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 # =============================================================================
 # Clock-domain crossings and asynchronous inputs
 # =============================================================================
+# In shift mode the tester drives core_rst_n on scan_clk like any input,
+# and the synchronizer's bypass passes it.
 [[crossing]]
 scheme = "reset"
+modes  = ["func"]
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage[*]_reg"]
 reason = "core reset, asserted asynchronously and released through the top's reset synchronizer"
