@@ -26,105 +26,152 @@ reference for the testbench and the reference model.
 =================
 
 The ports of ``bf_top`` are listed below by interface. All core-side ports are
-synchronous to ``core_clk``; each front-end group is synchronous to its own
-``dfe_clk<g>``.
+synchronous to ``core_clk``, and each front-end group is synchronous to its
+own ``dfe_clk<g>``. The reset column gives the value that an output takes
+while the reset of its side is applied, from the edges given in section 10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 16 48
+   :widths: 20 7 6 13 11 43
 
    * - Port
+     - Width
      - Dir
      - Clock
+     - Reset
      - Function
    * - ``core_clk``
+     - 1
      - in
+     -
      -
      - Core clock, 1.0625 GHz (period 0.941176 ns)
    * - ``core_rst_n``
+     - 1
      - in
      - async
+     -
      - Core reset, active low, asserted asynchronously
-   * - ``s_axis_tdata[127:0]``
+   * - ``s_axis_tdata``
+     - 128
      - in
      - core_clk
+     -
      - Sample of four layers, or a configuration beat
-   * - ``s_axis_tuser[3:0]``
+   * - ``s_axis_tuser``
+     - 4
      - in
      - core_clk
+     -
      - Beat markers (section 3.2)
    * - ``s_axis_tlast``
+     - 1
      - in
      - core_clk
+     -
      - Last beat of a configuration packet
    * - ``s_axis_tvalid``
+     - 1
      - in
      - core_clk
+     -
      - Beat valid
    * - ``s_axis_tready``
+     - 1
      - out
      - core_clk
+     - 0
      - Beat accepted when high together with ``s_axis_tvalid``
-   * - ``stat_overflow[3:0]``
+   * - ``stat_overflow``
+     - 4
      - out
      - core_clk
+     - 0
      - Sticky, per group: a sample was dropped at a full FIFO
-   * - ``stat_underflow[3:0]``
+   * - ``stat_underflow``
+     - 4
      - out
      - core_clk
+     - 0
      - Sticky, per group: the FIFO ran empty while running
-   * - ``stat_ramp_cut[3:0]``
+   * - ``stat_ramp_cut``
+     - 4
      - out
      - core_clk
+     - 0
      - Sticky, per group: a ramp was cut short by the end of the prefix
    * - ``stat_bad_packet``
+     - 1
      - out
      - core_clk
+     - 0
      - Sticky: a malformed configuration packet was dropped
    * - ``stat_slot_error``
+     - 1
      - out
      - core_clk
+     - 0
      - Sticky: slot timing error (section 6.3)
    * - ``dfe_clk<g>``
+     - 1
      - in
+     -
      -
      - Front-end clock of group g, 245.76 MHz, asynchronous to core_clk
    * - ``dfe_rst_n<g>``
+     - 1
      - in
      - async
+     -
      - Front-end reset of group g, active low, asserted asynchronously
-   * - ``fe<g>_data[63:0]``
+   * - ``fe<g>_data``
+     - 64
      - out
      - dfe_clk<g>
+     - held
      - Output beat: two antennas of group g
    * - ``fe<g>_valid``
+     - 1
      - out
      - dfe_clk<g>
+     - 0
      - Output beat valid
    * - ``scan_clk``
+     - 1
      - in
+     -
      -
      - Scan shift clock, 100 MHz
    * - ``scan_en``
+     - 1
      - in
      - static
+     -
      - Scan shift enable; opens every clock gate
    * - ``scan_mode``
+     - 1
      - in
      - static
+     -
      - Selects ``scan_clk`` at every clock mux and bypasses reset synchronizers
-   * - ``scan_in[17:0]``
+   * - ``scan_in``
+     - 18
      - in
      - scan_clk
-     - Scan chain inputs
-   * - ``scan_out[17:0]``
+     -
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - 18
      - out
      - scan_clk
-     - Scan chain outputs
+     - none
+     - Scan chain outputs, one per chain
 
 In functional mode ``scan_mode`` and ``scan_en`` are held at 0. The group index
 ``g`` runs from 0 to 3, so the front-end ports are ``dfe_clk0`` to
-``dfe_clk3``, ``fe0_data`` to ``fe3_data`` and so on.
+``dfe_clk3``, ``fe0_data`` to ``fe3_data`` and so on. ``fe<g>_data`` has no
+reset. It holds its last beat through every reset, and it is unknown after
+power-up until the first beat.
 
 3 Layer stream
 ==============
@@ -141,16 +188,18 @@ high, with the beat unchanged, until the beat is accepted.
 first that applies winning:
 
 #. Low while ``core_rst_n`` is low (the fall is asynchronous) and for the
-   synchronizer's release time afterwards. It is high again no later than the
-   fourth rising edge of ``core_clk`` after ``core_rst_n`` rises.
-#. Low for the 7 cycles after each accepted sample beat, so that sample beats
-   are accepted at most once every 8 cycles.
+   synchronizer's release time afterwards. It rises at the third rising edge
+   of ``core_clk`` after ``core_rst_n`` rises, so the first beat after a
+   reset can be accepted at the fourth.
+#. Low for the 7 cycles after each accepted sample beat, so that no beat of
+   either kind is accepted at the 7 edges that follow it and sample beats are
+   accepted at most once every 8 cycles.
 #. Low while the configuration decoder cannot take a further beat
    (section 5.5).
 #. High otherwise.
 
-Configuration beats do not start the 8-cycle window, so they use the cycles
-between samples.
+Configuration beats do not start the 8-cycle window. They use the cycles
+between samples and can be accepted at consecutive edges.
 
 3.2 Beat format
 ---------------
@@ -340,16 +389,93 @@ After reset every schedule entry is inactive with beam 0.
 4.4 Malformed packets
 ---------------------
 
-A packet is malformed, dropped whole and flagged on ``stat_bad_packet`` when
-any of these holds:
+A packet is malformed, dropped whole and flagged once on ``stat_bad_packet``
+when any of the faults below holds. The beat at which the fault shows is given
+in parentheses, and section 9 times the flag from that beat.
 
-- its type is not 1, 2 or 3;
-- ``s_axis_tlast`` comes before the packet's last beat, or is missing on it
-  (the decoder then drops beats up to and including the next TLAST);
-- a schedule write names a symbol above 13;
-- a control write with bit 8 set gives a ``ramp_step`` of 0 or above 22.
+- Its type is not 1, 2 or 3 (the header).
+- ``s_axis_tlast`` comes before the packet's last beat (the beat that carries
+  it), or is missing on the last beat (the header of a schedule or control
+  write, the fourth payload beat of a weight-set write).
+- A schedule write names a symbol above 13 (the header).
+- A control write with bit 8 set gives a ``ramp_step`` of 0 or above 22 (the
+  header). Its clear is not made either.
 
-A core reset drops any packet in progress without a flag.
+After a fault on a beat without TLAST the decoder drops the following beats
+up to and including the next TLAST, with no further flag. A core reset drops
+any packet in progress without a flag.
+
+4.5 Registers
+-------------
+
+The state that configuration packets write is listed below. All of it is in
+the ``core_clk`` domain. None of it can be read back, apart from the status
+bits, which are the ``stat_*`` outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 24 14 30
+
+   * - Register
+     - Width
+     - Access
+     - Reset
+     - Meaning
+   * - Weight set ``(g, b)``, ``g`` 0 to 3, ``b`` 0 to 63
+     - 16 x 24 bits
+     - Written whole by a weight-set write
+     - None, kept through every reset
+     - Weights of beam ``b`` of group ``g``, stored as in section 5.1
+   * - Schedule entry ``(s, g)``, ``s`` 0 to 13
+     - 7 bits, active and beam[5:0]
+     - Written by a schedule write, for the four groups of symbol ``s``
+       together
+     - Inactive, beam 0
+     - Beam and activity of group ``g`` in symbol ``s`` (section 5.6)
+   * - ``ramp_step``
+     - 5 bits
+     - Written by a control write with bit 8 set
+     - 18
+     - Samples per ramp step, 1 to 22 (section 7.2)
+   * - Status bits
+     - 14 bits
+     - Read on the ``stat_*`` ports. Set by events and cleared by a control
+       write with bit 9 set, one mask bit for each status bit
+     - 0
+     - Sticky event flags (section 9)
+
+Bit 9 and the clear mask of a control write act once and are not kept. The
+partitions keep their own weight sets (section 7.1) and the symbol timer its
+slot state (section 6.1). The block writes both itself.
+
+4.6 Configuration against samples
+---------------------------------
+
+Configuration beats and sample beats are taken in the order of their
+accepting edges. A configuration write is seen by every sample beat accepted
+after the write's last beat, and by none accepted before it. The samples that
+read each kind of write are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Write
+     - Read by
+     - Details
+   * - Weight-set write
+     - The load started by the first body-start sample of a symbol
+     - Section 5.4
+   * - Schedule write
+     - The same load, for entry ``(s + 1) mod 14``
+     - Section 5.6
+   * - Control write of ``ramp_step``
+     - The ramp started by a symbol-start sample
+     - Section 7.2
+
+Status clears are timed by edge instead (section 9). A configuration beat
+never changes the data or the markers of a sample, and under the rules of
+section 3.3 it delays a sample by at most one cycle.
 
 5 Weight table and loads
 ========================
@@ -374,19 +500,35 @@ group. For each group that is active there, it reads the eight words of the
 scheduled beam from that group's SRAM pair and sends them to the partition as
 its new set. A group that is inactive there gets no load.
 
+The words go to the partition as eight load beats on consecutive cycles
+(section 11). With ``B`` the accepting edge of the body-start sample, the last
+beat is driven from edge ``B + 14``, or up to 3 edges later when a burst on
+the same SRAM pair goes first (section 5.4).
+
 5.3 Writes
 ----------
 
-A well-formed weight-set write is written as one burst of four cycles, each
-cycle writing one word to SRAM A and one to SRAM B of the group.
+A well-formed weight-set write is written as one burst of four cycles. Word
+``q`` of the burst, for ``q`` from 0 to 3 in order, writes pair ``q`` to SRAM A
+and pair ``q + 4`` to SRAM B of the group, both at address ``{beam, q}``.
 
 5.4 Load against write on one SRAM pair
 ---------------------------------------
 
-A load and a burst on the same SRAM pair never interleave, so a loaded set is
-entirely the old or entirely the new contents of its beam. The outcome follows
-port order: a load reads the written set if and only if the write packet's
-last beat was accepted before the body-start sample that started the load.
+Loads and bursts on one SRAM pair run whole, one after the other, so a load
+never interleaves with a burst and a loaded set is entirely the old or
+entirely the new contents of its beam. Which one follows port order
+(section 4.6). A load reads the set of a weight-set write to its beam if and
+only if the packet's last beat was accepted before the body-start sample that
+started the load. This holds when the last beat is accepted at the edge just
+before that sample, and when the decoder holds the last beat (section 5.5). A
+burst that goes first delays the load by up to 3 cycles, and a burst behind a
+load waits for it to end. A write to another beam changes only this timing.
+
+A weight-set write changes the weight table alone and reaches a partition
+only through a later load (section 7.1). A write to the beam that a group is
+ramping to or transmitting therefore has no effect until the next load of that
+beam.
 
 5.5 Decoder flow control
 ------------------------
@@ -403,9 +545,15 @@ configuration traffic without samples can stall.
 5.6 Schedule write against a load
 ---------------------------------
 
-A schedule write accepted before the body-start sample that reads its entry
-is used by that load. One accepted after it is used by the next load that
-reads the entry.
+A schedule entry is read only by the loads, entry ``(s + 1) mod 14`` at the
+first body-start sample of symbol ``s`` (section 5.2). A schedule write
+accepted before that sample is used by that load, also when it is accepted at
+the edge just before it. One accepted after it is used by the next load that
+reads the entry, in the next slot.
+
+A write to the entry of the symbol in progress therefore changes neither the
+group's activity nor its beam in that symbol, because the load in the symbol
+before has fixed both.
 
 6 Slot and symbol timing
 ========================
@@ -441,10 +589,15 @@ edge.
    * - Further body starts in the same symbol
      - Ignored by the timer and passed to the partitions as plain samples.
 
-A load counts as completed only if it ends before the next symbol start. After
-reset, or after a timing error, every group therefore stays inactive until the
-first slot start and then until the first symbol whose load completed after
-it. With a normal stream the groups are first active in symbol 1 of that slot.
+A load counts as completed only if its last beat is driven from the accepting
+edge of the next symbol start or earlier (section 5.2). A first body start at
+least 17 cycles ahead of the next symbol start therefore always completes its
+load, and rule 3 of section 3.3 gives at least 32. A load that ends later
+still reaches the partition (section 7.4), but its group is inactive in that
+symbol. After reset, or after a timing error, every group therefore stays
+inactive until the first slot start and then until the first symbol whose
+load completed after it. With a normal stream the groups are first active in
+symbol 1 of that slot.
 
 6.3 Timing errors
 -----------------
@@ -470,7 +623,8 @@ A slot start while timing is invalid is never an error.
 Each partition holds three weight sets for its four antennas: old, new and
 working. The products always use the working set. A load writes the new set.
 When the first word of a load arrives, the new set is first copied to the old
-set. After reset all three sets are zero.
+set. Only loads and the ramp write these sets (section 5.4). After reset all
+three sets are zero.
 
 7.2 Ramp
 --------
@@ -493,10 +647,12 @@ symbol start, uses step
 
    k = min(16, floor(j / ramp_step) + 1)
 
-and all 16 products of one sample use the same step. ``ramp_step`` is sampled
-at the symbol-start sample, so a control write changes the next ramp only.
-With the default of 18 the ramp reaches ``W_new`` at sample 270 and ends after
-288 samples, within the shortest cyclic prefix.
+and all 16 products of one sample use the same step. ``ramp_step`` is read at
+the symbol-start sample (section 4.6). The ramp uses the value of the last
+control write accepted before that sample, and a write accepted after it
+applies from the next ramp. With the default of 18 the ramp reaches ``W_new``
+at sample 270, so a first body start from sample 270 on ends it without a
+cut, within the shortest cyclic prefix of 288 samples.
 
 Only active samples count, so ``j`` counts the samples that the partition
 receives. After the ramp ends the working set holds ``W_new`` until the next
@@ -515,9 +671,10 @@ ones, and ``stat_ramp_cut[g]`` is set.
 An inactive group keeps its sets. When it becomes active again, its old set is
 the set that its new set held before the next load, which is the set of its
 last active symbol, so the ramp starts from the weights that were last
-transmitted. The one exception is a load that reached the partition before a
-timing error cancelled its symbol: that set becomes the old set of the next
-ramp. After reset the first ramp starts from zero.
+transmitted. There are two exceptions, a load that reached the partition
+before a timing error cancelled its symbol and a load that ended too late to
+count (section 6.2). Each such set becomes the old set of the next ramp.
+After reset the first ramp starts from zero.
 
 8 Output path
 =============
@@ -569,7 +726,9 @@ consecutive ``dfe_clk<g>`` cycles.
 
 Each 32-bit antenna field is ``{yI[15:0], yQ[15:0]}``. ``fe<g>_valid`` is
 high for each beat and ``fe<g>_data`` is held at its last value while it is
-low. The first beat after every rise of ``fe<g>_valid`` is beat 0.
+low. The first beat after every rise of ``fe<g>_valid`` is beat 0. A run ends
+after beat 1 of an entry, except when a reset ends it, which can happen after
+beat 0 (section 10).
 
 8.4 FIFO states
 ---------------
@@ -609,8 +768,12 @@ run never carries samples of two active periods. An active period of fewer
 than 8 samples never reaches the start threshold, and its entries are
 discarded at the stop.
 
-The write side writes one entry per sample. If the FIFO is full the whole
-sample is dropped and ``stat_overflow[g]`` is set.
+The write side writes one entry per sample. It judges the FIFO full from the
+read pointer as that pointer arrives through its synchronizer, so an entry is
+never overwritten before it is read, and a sample can be dropped while the
+read side is freeing an entry. While the write side sees no front-end reset,
+a sample that finds the FIFO full is dropped whole and ``stat_overflow[g]`` is
+set. Section 10.3 gives the write side during a front-end reset.
 
 The start threshold of 8 entries, half the depth, follows from the timing of
 the read side. The read side starts at the ``dfe_clk<g>`` edge at which it
@@ -656,39 +819,58 @@ end realigns at each rise of ``fe<g>_valid``.
 =============
 
 The status bits are sticky flags held at the top, outside every clock gate.
-They are set by the events below and cleared by a control write whose mask
-selects them. An event in the same cycle as a clear that selects its bit
-leaves the bit set. The status order for the clear mask is given in the
-following table.
+Each is set by its event and cleared by a control write whose mask selects
+it. A clear accepted at edge ``C`` clears the selected bits at edge ``C + 3``.
+An event that sets its bit at that same edge leaves the bit set, and an event
+at a later edge sets it again. The status order for the clear mask and the
+edge at which each event sets its bit are given in the following table, with
+``E`` the accepting edge of the sample concerned and ``D`` that of the beat at
+which a packet's fault shows (section 4.4).
 
 .. list-table::
    :header-rows: 1
+   :widths: 11 22 37 30
 
    * - Mask bits
      - Port
      - Set when
+     - Set at
    * - ``[3:0]``
      - ``stat_overflow[3:0]``
      - A sample is dropped at a full FIFO
+     - ``E + 19``
    * - ``[7:4]``
      - ``stat_underflow[3:0]``
      - A running read side finds the FIFO empty with no stop in force
+     - Within 6 ``dfe_clk<g>`` cycles plus 4 ``core_clk`` cycles of the
+       ``dfe_clk<g>`` edge at which the FIFO is found empty
    * - ``[11:8]``
      - ``stat_ramp_cut[3:0]``
      - A ramp is cut (section 7.3)
+     - ``E + 4``, for the body-start sample
    * - ``[12]``
      - ``stat_bad_packet``
      - A malformed packet is dropped
+     - ``D + 3``, later by the cycles for which the decoder holds that beat
+       (section 5.5)
    * - ``[13]``
      - ``stat_slot_error``
      - A slot timing error (section 6.3)
+     - ``E + 2``, for the symbol-start sample
    * - ``[15:14]``
      -
      - Reserved
+     -
 
-An event reaches its status bit within 16 core cycles, or within 6 dfe cycles
-plus 4 core cycles for events of the read side. A partition's clock gate stays
-open until its pending events have reached the top.
+For ramp cuts, malformed packets and slot errors the outcome of a clear
+therefore follows port order, because no beat is accepted in the 7 cycles
+after a sample. A clear accepted before the beat that causes the event leaves
+the bit set, and one accepted after it clears the bit. An overflow reaches its
+bit only after its sample has passed the pipeline, so a clear accepted up to
+16 cycles after the overflowing sample leaves ``stat_overflow[g]`` set. An
+underflow comes from the front-end clock and has no fixed order against a
+clear. A partition's clock gate stays open until its pending events have
+reached the top.
 
 10 Resets
 =========
@@ -716,20 +898,87 @@ While ``core_rst_n`` is low, ``s_axis_tready`` is low (from the falling edge,
 asynchronously), no beat is accepted, and from the first ``core_clk`` edge the
 status bits read 0. The core reset clears the slot timing, the schedule, the
 control registers, the weight sets in the partitions, any packet in progress
-and the write side of every FIFO. The read sides see the write side's reset
-through a synchronizer, discard their entries and drop ``fe<g>_valid`` within
-3 ``dfe_clk`` cycles. The SRAM contents are kept.
+and the write side of every FIFO. The SRAM contents are kept. The outcome for
+each operation that a core reset can meet is given in the following table,
+with ``L`` the accepting edge of a weight-set write's last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - In progress at the fall of ``core_rst_n``
+     - Outcome
+   * - A beat offered and not yet accepted
+     - Not accepted at any edge from the fall on, however close the fall
+       comes to that edge.
+   * - A sample accepted and not yet written to its FIFO
+     - Lost in every group.
+   * - Entries in a FIFO
+     - The read side sees the write side's reset through a synchronizer. It
+       goes on sending entries until ``fe<g>_valid`` falls at the third
+       ``dfe_clk<g>`` edge after the fall, which can end the run after beat 0
+       of an entry, and discards the rest.
+   * - A configuration packet whose last beat is not yet accepted
+     - Dropped without a flag.
+   * - A schedule or control write
+     - Every schedule entry and ``ramp_step`` take their reset values,
+       however shortly before the fall the write was accepted.
+   * - A weight-set write whose burst has not ended
+     - Words 0 to ``k - 1`` of the beam (section 5.3) hold the new set in both
+       SRAMs and the other words keep their old contents, for some ``k`` from
+       0 to 4. The whole set is written once the decoder is no longer busy
+       with it, at most 14 cycles after ``L`` (section 5.5). A beam written
+       in part must be written again.
+   * - A load
+     - Abandoned. The partition's sets are zero.
+   * - A ramp
+     - Ends with every set at zero, so the first ramp after the reset starts
+       from zero.
+   * - A status event that has not reached its bit
+     - Lost.
+
+After ``core_rst_n`` rises, ``s_axis_tready`` rises as section 3.1 gives, and
+every group stays inactive until a slot start and a completed load
+(section 6.2). The schedule and ``ramp_step`` must be written again.
 
 10.3 Front-end reset
 --------------------
 
-``dfe_rst_n<g>`` resets the read side of group ``g`` only. ``fe<g>_valid``
-falls at the first ``dfe_clk<g>`` edge after ``dfe_rst_n<g>`` falls. The write
-side sees the reset through a synchronizer, empties the FIFO and drops every
-sample of the group until both sides are out of reset. Then the read side
-waits for its start threshold as after any restart. The other groups, the
-stream and the status bits are not affected, apart from ``stat_*`` events of
-group ``g`` that the reset causes (none is caused by a reset alone).
+``dfe_rst_n<g>`` resets the read side of group ``g`` and, through a
+synchronizer, the write side of the same FIFO. The other groups, the stream,
+the weight table and the loads and ramps of group ``g`` go on. The status
+bits are not affected by the reset itself. The outcome for each operation
+that a front-end reset can meet is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - In progress at the fall of ``dfe_rst_n<g>``
+     - Outcome
+   * - A run on ``fe<g>_data``
+     - ``fe<g>_valid`` falls at the first ``dfe_clk<g>`` edge after the fall,
+       which can end the run after beat 0 of an entry. ``fe<g>_data`` holds
+       its last beat.
+   * - Entries in the FIFO
+     - Lost, together with the samples written before the write side sees
+       the reset.
+   * - Samples of group ``g`` arriving at the write side
+     - The write side sees the reset from the third ``core_clk`` edge after
+       the fall. From that edge on it drops every sample of the group until
+       it sees the read side leave reset. It clears its pointer at that edge
+       and holds the FIFO empty after it. Samples dropped while the FIFO is
+       held empty are not overflows.
+   * - An underflow found by the read side just before the fall
+     - Reported as usual, except that it can go unreported when
+       ``dfe_rst_n<g>`` falls less than two ``core_clk`` cycles after the
+       ``dfe_clk<g>`` edge at which it was found.
+
+After ``dfe_rst_n<g>`` rises, the read side leaves reset at the second
+``dfe_clk<g>`` edge, and the write side takes samples again from the third
+``core_clk`` edge after that ``dfe_clk<g>`` edge. A sample whose FIFO write
+(section 8.2) comes earlier is dropped. The read side then waits for its start
+threshold as after any restart.
 
 10.4 Scan
 ---------
@@ -739,111 +988,184 @@ synchronizer passes its reset input straight through, and with ``scan_en``
 high every clock gate is open. The block is then a set of scan chains from
 ``scan_in[c]`` to ``scan_out[c]``. Chains 0 and 1 hold the top's flops, and
 chains ``2 + 4g`` to ``5 + 4g`` those of partition ``g`` (three of its core
-side, then its front-end side). In functional mode ``scan_out`` carries no
-defined value.
+side, then its front-end side). The implementation flow stitches the chains,
+so in the RTL ``scan_in`` has no load and ``scan_out`` is driven low. In
+functional mode ``scan_out`` carries no defined value.
 
 11 Partition ports
 ==================
 
-``bf_partition`` is placed four times, as ``u_part0`` to ``u_part3``. Its
-ports are listed below. The top drives every core-side input from a register.
+``bf_partition`` is placed four times, as ``u_part0`` to ``u_part3``. It has
+one parameter, ``N_MAC``, the number of complex multipliers (2 or 4). The
+block is built with 2, and this specification is for that value. The ports
+are listed below. The top drives every core-side input from a register, and
+for these inputs the reset column gives the value that the top holds during
+a core reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 14 52
+   :widths: 18 7 6 11 8 50
 
    * - Port
+     - Width
      - Dir
      - Clock
+     - Reset
      - Function
    * - ``core_clk``
+     - 1
      - in
+     -
      -
      - The partition's branch of core_clk, behind its regional gate
    * - ``core_rst_n``
+     - 1
      - in
      - async
-     - Core reset from the top's synchronizer
-   * - ``bc_data[127:0]``
+     -
+     - Core reset from the top's synchronizer, whose release the partition
+       synchronizes again
+   * - ``bc_data``
+     - 128
      - in
      - core_clk
-     - Broadcast sample, layout as ``s_axis_tdata``
+     - held
+     - Broadcast sample, layout as ``s_axis_tdata``, loaded only with a sample
    * - ``bc_sym``
+     - 1
      - in
      - core_clk
-     - Symbol start marker of the broadcast sample
+     - 0
+     - Symbol-start marker of the broadcast sample
    * - ``bc_body``
+     - 1
      - in
      - core_clk
-     - First body-start marker of the symbol
+     - 0
+     - First body-start marker of the symbol, given only with valid slot
+       timing
    * - ``bc_valid``
+     - 1
      - in
      - core_clk
+     - 0
      - Sample valid and group active
    * - ``wl_valid``
+     - 1
      - in
      - core_clk
+     - 0
      - Load beat valid
-   * - ``wl_index[2:0]``
+   * - ``wl_index``
+     - 3
      - in
      - core_clk
+     - held
      - Pair index ``p`` of the beat, 0 to 7 in order
-   * - ``wl_data[47:0]``
+   * - ``wl_data``
+     - 48
      - in
      - core_clk
+     - held
      - ``{W[2p+1], W[2p]}``, each ``{I[11:0], Q[11:0]}``
-   * - ``ctl_ramp_step[4:0]``
+   * - ``ctl_ramp_step``
+     - 5
      - in
      - core_clk
+     - 18
      - Ramp step length, a level sampled at each symbol start
    * - ``ctl_active``
+     - 1
      - in
      - core_clk
+     - 0
      - Group active in the current symbol, aligned with ``bc_*``
    * - ``st_overflow``
+     - 1
      - out
      - core_clk
+     - 0
      - One-cycle event: a sample was dropped at a full FIFO
    * - ``st_underflow``
+     - 1
      - out
      - core_clk
+     - 0
      - One-cycle event: underflow of the read side
    * - ``st_ramp_cut``
+     - 1
      - out
      - core_clk
+     - 0
      - One-cycle event: a ramp was cut
    * - ``st_idle``
+     - 1
      - out
      - core_clk
+     - 0
      - Pipeline empty, FIFO empty as seen by the write side, read side not
-       running or draining, and no event or reset handshake pending; it
-       falls one edge after a ``bc_valid`` or ``wl_valid`` is sampled, and the
-       top closes the gate only while it is high
+       running or draining, and no event or reset handshake pending. It
+       falls at the edge at which the partition samples ``bc_valid`` or
+       ``wl_valid`` high, and the top closes the gate only while it is high
    * - ``dfe_clk``
+     - 1
      - in
+     -
      -
      - Front-end clock of the group
    * - ``dfe_rst_n``
+     - 1
      - in
      - async
+     -
      - Front-end reset of the group
-   * - ``fe_data[63:0]``
+   * - ``fe_data``
+     - 64
      - out
      - dfe_clk
+     - held
      - Output beat
    * - ``fe_valid``
+     - 1
      - out
      - dfe_clk
+     - 0
      - Output beat valid
-   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+   * - ``scan_clk``
+     - 1
      - in
      -
+     -
+     - Clock of the front-end side in scan mode. The top drives it from the
+       partition's gated core clock while ``scan_mode`` is high and holds it
+       low otherwise, so that in scan mode both sides of the partition share
+       one clock path
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     -
      - As at the top
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, out
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     -
+     - As at the top
+   * - ``scan_in``
+     - 4
+     - in
      - scan_clk
+     -
      - Chains 0 to 2 on the core side, chain 3 on the front-end side
+   * - ``scan_out``
+     - 4
+     - out
+     - scan_clk
+     - none
+     - Outputs of the same chains
 
 A ``bc_valid`` sampled high at partition edge ``P`` is written into the FIFO at
-edge ``P + 16``. A load is eight beats with ``wl_index`` 0 to 7 on
-consecutive cycles, at least one cycle after the ``bc_body`` that started it.
+edge ``P + 16``. ``bc_valid`` is high in at most one of any 8 consecutive
+cycles. A load is eight beats with ``wl_index`` 0 to 7 on consecutive cycles,
+at least one cycle after the ``bc_body`` that started it.
