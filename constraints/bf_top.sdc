@@ -121,7 +121,9 @@ foreach group {0 1 2 3} {
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$test_outside -max 2500 -add_delay $stream_inputs
 set_input_delay  {*}$test_outside -min 0    -add_delay $stream_inputs
-set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports s_axis_tready]
+# s_axis_tready keeps its functional budget here, because the bound on
+# core_rst_n above also reaches it through the reset bypass.
+set_output_delay {*}$test_outside -max 380  -add_delay [get_ports s_axis_tready]
 set_output_delay {*}$test_outside -min 0    -add_delay [get_ports s_axis_tready]
 set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports {stat_*}]
 set_output_delay {*}$test_outside -min 0    -add_delay [get_ports {stat_*}]
