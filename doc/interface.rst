@@ -22,13 +22,27 @@ This document specifies everything that can be seen at the ports of the top
 level ``bf_top`` and of the hardened partition ``bf_partition``. It is the
 reference for the testbench and the reference model.
 
+Timing is given in rising clock edges. A register that is set, cleared or
+driven at edge ``X`` holds its new value from ``X`` until the next edge, and
+an input is sampled at ``X`` with the value that it has just before ``X``.
+Edges are counted after an asynchronous event (a reset input, or a signal
+that crosses between ``core_clk`` and ``dfe_clk<g>``) from the first rising
+edge of the receiving clock that follows the event, which is the edge at
+which the first synchronizer stage takes the new level. The counts assume
+that the event does not coincide with that edge.
+
 2 Top-level ports
 =================
 
 The ports of ``bf_top`` are listed below by interface. All core-side ports are
 synchronous to ``core_clk``, and each front-end group is synchronous to its
-own ``dfe_clk<g>``. The reset column gives the value that an output takes
-while the reset of its side is applied, from the edges given in section 10.
+own ``dfe_clk<g>``. Widths are in bits. The reset column gives the value that
+an output takes while the reset of its side is applied, from the edge given
+in section 10. ``s_axis_tready`` falls at once, the ``stat_*`` outputs read 0
+from the first ``core_clk`` edge after ``core_rst_n`` falls, and
+``fe<g>_valid`` falls at the first ``dfe_clk<g>`` edge after ``dfe_rst_n<g>``
+falls. Inputs have no reset value, and an output marked "held" keeps its last
+value.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +208,8 @@ first that applies winning:
 #. Low for the 7 cycles after each accepted sample beat, so that no beat of
    either kind is accepted at the 7 edges that follow it and sample beats are
    accepted at most once every 8 cycles.
-#. Low while the configuration decoder cannot take a further beat
-   (section 5.5).
+#. Low after a payload beat of a weight-set write that can reach the
+   configuration decoder while it is busy, until the busy ends (section 5.5).
 #. High otherwise.
 
 Configuration beats do not start the 8-cycle window. They use the cycles
@@ -240,19 +254,22 @@ The TUSER bits of a sample beat are defined in the following table.
      - The beat is a configuration beat and carries no sample
 
 Bits 0, 1 and 2 are ignored on configuration beats. A sample with both bit 0
-and bit 1 set is a symbol with an empty prefix: its ramp starts and is cut at
-once (section 7.3).
+and bit 1 set is a symbol with an empty prefix. It is the first body start of
+its symbol, so with valid slot timing it starts the loads for the next symbol
+(section 5.2), and its ramp starts and is cut at once (section 7.3).
 
 3.3 Source timing obligations
 -----------------------------
 
 The IFFT produces one sample every 1062.5 / 122.88 = 8.6466 core cycles, and
 the nominal times of its samples follow that rate on the source's own
-timeline. The lateness of a sample is its accepting edge minus its nominal
-time, and it is negative for a sample accepted ahead of its nominal time. An
-active period of a group is a run of consecutive symbols in which the group is
-active. The block's latency and FIFO sizing (section 8.4) hold when the source
-keeps these rules:
+timeline. The source sets the nominal time of the first sample after a pause
+in the stream (the origin of its timeline), and every later sample's nominal
+time is 8.6466 cycles after that of the sample before it. The lateness of a
+sample is its accepting edge minus its nominal time, and it is negative for a
+sample accepted ahead of its nominal time. An active period of a group is a
+run of consecutive symbols in which the group is active. The block's latency
+and FIFO sizing (section 8.4) hold when the source keeps these rules:
 
 #. A sample beat is offered no later than 16 core cycles after its nominal
    time.
@@ -276,10 +293,12 @@ A burst of sample beats offered back to back is accepted one every 8 cycles
 against its nominal time than the one before. Rule 4 bounds how far a burst
 runs ahead within an active period. A source that keeps the nominal rate from
 the end of its burst stays ahead, and may send up to 86 burst samples after
-the eighth sample of the period. The workload's opening burst of 96 samples,
-72 of them after that sample, is of this kind. A source that returns to its
-own timeline after a burst can again be up to 24 cycles late, so its lead at
-the period's eighth sample is limited to 32 cycles. A burst that starts on
+the eighth sample of the period. The opening burst of the testbench's
+workload is of this kind. It has 96 samples, of which the first 16 form
+symbol 0, in which no group is active, so 72 of them follow the eighth sample
+of the active period. A source that returns to its own timeline after a burst
+can again be up to 24 cycles late, so its lead at the period's eighth sample
+is limited to 32 cycles. A burst that starts on
 time reaches that lead after 49 samples.
 
 4 Configuration packets
@@ -501,9 +520,13 @@ scheduled beam from that group's SRAM pair and sends them to the partition as
 its new set. A group that is inactive there gets no load.
 
 The words go to the partition as eight load beats on consecutive cycles
-(section 11). With ``B`` the accepting edge of the body-start sample, the last
-beat is driven from edge ``B + 14``, or up to 3 edges later when a burst on
-the same SRAM pair goes first (section 5.4).
+(section 11). With ``B`` the accepting edge of the body-start sample, the
+first beat is driven at edge ``B + 7`` and the last at ``B + 14`` when the
+SRAM pair has been idle. A burst on the same pair that ends at edge ``B + 2``
+or ``B + 3`` leaves the pair's clock gate open, and the load then runs one
+edge earlier, with its last beat at ``B + 13``. A burst that goes first
+delays the load by up to 3 edges, to ``B + 17`` (section 5.4). The last beat
+is therefore driven at an edge from ``B + 13`` to ``B + 17``.
 
 5.3 Writes
 ----------
@@ -533,14 +556,27 @@ beam.
 5.5 Decoder flow control
 ------------------------
 
-The decoder holds one weight set. It is busy from the acceptance of a set
-write's last beat until that set's burst ends, which takes at most 14 cycles
-(up to 8 waiting for a load, then 4 for the burst). A payload beat of another
-set write arriving while the decoder is busy is held, with at most one further
-beat, and ``s_axis_tready`` falls until the burst ends. Under the rules of
-section 3.3 the next payload beat arrives at least 17 cycles after a last beat,
-so this stall never happens at the nominal sample rate. Back-to-back
-configuration traffic without samples can stall.
+The decoder takes each configuration beat two edges after its accepting
+edge, through the port register and a holding register. It holds one weight
+set, and it is busy from the edge at which it takes a set write's last beat
+(``L + 2`` for a last beat accepted at ``L``) until that set's burst ends.
+The burst takes the SRAM pair at edge ``Y`` and ends at ``Y + 4``, the edge at
+which the busy ends. ``Y`` is ``L + 4``, or ``L + 3`` when the pair's clock
+gate is still open from a load or burst that has just ended. When a load
+holds the pair, ``Y`` is the edge at which the load releases it, at most
+``L + 10``. The busy therefore ends at most 14 cycles after ``L`` (2 to reach
+the decoder, up to 8 waiting for a load, then 4 for the burst).
+
+A payload beat of another weight-set write that is accepted at an edge ``X``
+from ``L + 2`` up to ``Y + 3`` can reach the decoder while it is busy.
+``s_axis_tready`` is then low from ``X`` and rises at ``Y + 4``, so the next
+beat can be accepted at ``Y + 5`` at the earliest. The beat accepted at ``X``
+waits in the holding register, and the decoder takes it at ``Y + 5``. No
+further beat is accepted while it waits. Header beats, schedule writes and
+control writes never stall. Under the rules of section 3.3 the next payload
+beat arrives at least 17 cycles after a last beat, so this stall never happens
+at the nominal sample rate. Back-to-back configuration traffic without
+samples can stall.
 
 5.6 Schedule write against a load
 ---------------------------------
@@ -588,8 +624,11 @@ edge.
      - Loads for the next symbol start (section 5.2).
    * - Further body starts in the same symbol
      - Ignored by the timer and passed to the partitions as plain samples.
+   * - Symbol start without slot start, or body start, timing invalid
+     - Ignored. The index stays, every group stays inactive and no load
+       starts.
 
-A load counts as completed only if its last beat is driven from the accepting
+A load counts as completed only if its last beat is driven at the accepting
 edge of the next symbol start or earlier (section 5.2). A first body start at
 least 17 cycles ahead of the next symbol start therefore always completes its
 load, and rule 3 of section 3.3 gives at least 32. A load that ends later
@@ -603,7 +642,12 @@ symbol 1 of that slot.
 -----------------
 
 There are two timing errors. Each sets ``stat_slot_error`` and makes every
-group inactive at once, with no loaded sets.
+group inactive from the symbol-start sample that causes it, so that sample and
+the rest of its symbol reach no partition. Every set loaded or being loaded
+for the new symbol is dropped from the timer's count. A load still in flight
+reaches its partition (section 7.4), but it no longer makes its group active.
+A slot start that is an error and also the first body start of its symbol
+starts its loads as usual, and they count.
 
 - A slot start while timing is valid and the symbol index is not 13. The index
   still becomes 0 and timing stays valid, so the groups return from symbol 1
@@ -701,7 +745,9 @@ to -32768 and 32767. Ties round toward positive infinity.
 A sample accepted at edge ``E`` is written into its group's FIFO at edge
 ``E + 18`` of ``core_clk``, for every sample of an active group. The 18
 cycles are 2 at the top (port register, broadcast register) and 16 in the
-partition from its input register to the FIFO write. The limit is 20 cycles.
+partition from its input register to the FIFO write. The specification's
+limit is 20 cycles. The latency is exactly 18 cycles for every sample, and
+checks use that value.
 
 8.3 FIFO and beat order
 -----------------------
@@ -726,9 +772,10 @@ consecutive ``dfe_clk<g>`` cycles.
 
 Each 32-bit antenna field is ``{yI[15:0], yQ[15:0]}``. ``fe<g>_valid`` is
 high for each beat and ``fe<g>_data`` is held at its last value while it is
-low. The first beat after every rise of ``fe<g>_valid`` is beat 0. A run ends
-after beat 1 of an entry, except when a reset ends it, which can happen after
-beat 0 (section 10).
+low. A run is a stretch of consecutive ``dfe_clk<g>`` cycles in which
+``fe<g>_valid`` is high, and it carries whole entries back to back. The first
+beat of every run is beat 0. A run ends after beat 1 of an entry, except when
+a reset ends it, which can happen after beat 0 (section 10).
 
 8.4 FIFO states
 ---------------
@@ -743,7 +790,8 @@ The read side is in one of three states.
      - Behaviour
    * - Waiting
      - ``fe<g>_valid`` low. Starts running when it sees at least 8 entries
-       and no stop.
+       and no stop in force. A stop in force takes it to draining instead,
+       however many entries it sees.
    * - Running
      - Sends every entry, two beats each. At an entry boundary with the FIFO
        empty it goes back to waiting. This is an underflow and sets
@@ -757,16 +805,27 @@ The read side is in one of three states.
        ``fe<g>_valid`` low, and goes back to waiting when they are gone and
        the stop has ended.
 
-A stop is in force from the time the group's last active symbol has left the
-partition pipeline until the group is active again. An inactive symbol of 4
-samples at the burst rate gives a stop of only about 16 core cycles, which can
-end before the read side has passed the entries written ahead of it. The read
-side therefore takes the write pointer that it sees during a stop as the end
-of those entries, and acts on every entry up to it however soon the stop ends.
-Entries written before a stop never go out ahead of a later symbol, and one
-run never carries samples of two active periods. An active period of fewer
-than 8 samples never reaches the start threshold, and its entries are
-discarded at the stop.
+The partition raises its stop once the group is inactive and its pipeline is
+empty, and lowers it when the group is active again. With ``E_last`` the
+accepting edge of the group's last active sample and ``E_off`` that of the
+symbol-start sample of its first inactive symbol, the stop rises at the later
+of ``E_last + 27`` and ``E_off + 3``, so at least 9 cycles after the last FIFO
+write. It falls at ``E_on + 3``, with ``E_on`` the accepting edge of the
+symbol-start sample of the group's next active symbol. A core reset raises it
+(section 10.2). The read side sees each change of the stop at the second
+``dfe_clk<g>`` edge after it, through a two-stage synchronizer. For the read
+side a stop is in force while it sees the stop, and after that until it has
+passed the last entry written before the stop. It marks that entry by the
+write pointer that it sees at the last edge at which it sees the stop. Because
+the stop rises more than one dfe cycle after the last write, that pointer
+includes every entry of the ended period, and the read side acts on every
+entry up to it however soon the stop ends. An inactive symbol of 4 samples at
+the burst rate gives a stop of only 16 core cycles (``E_off = E_last + 8``,
+``E_on = E_last + 40``), which can end before the read side has passed the
+entries written ahead of it. Entries written before a stop never go out ahead
+of a later symbol, and one run never carries samples of two active periods.
+An active period of fewer than 8 samples never reaches the start threshold,
+and its entries are discarded at the stop.
 
 The write side writes one entry per sample. It judges the FIFO full from the
 read pointer as that pointer arrives through its synchronizer, so an entry is
@@ -776,11 +835,13 @@ a sample that finds the FIFO full is dropped whole and ``stat_overflow[g]`` is
 set. Section 10.3 gives the write side during a front-end reset.
 
 The start threshold of 8 entries, half the depth, follows from the timing of
-the read side. The read side starts at the ``dfe_clk<g>`` edge at which it
-sees the eighth entry of an active period, 2 to 3 dfe cycles (8.7 to 13.0 core
-cycles) after that entry is written. It then takes one entry every two dfe
-cycles, which is exactly the nominal sample period of 8.6466 core cycles, and
-frees each entry at its second beat. The following table gives the margins
+the read side. The write pointer reaches the read side through a two-stage
+synchronizer, and the read side starts, with beat 0 on ``fe<g>_data``, at the
+third ``dfe_clk<g>`` edge after the ``core_clk`` edge that writes the eighth
+entry of an active period. That is 2 to 3 dfe cycles (8.6 to 13.0 core
+cycles) after the write. It then takes one entry every two dfe cycles, which
+is exactly the nominal sample period of 8.6466 core cycles, and frees each
+entry at its second beat. The following table gives the margins
 against the lateness of the period's eighth sample.
 
 .. list-table::
@@ -803,9 +864,9 @@ against the lateness of the period's eighth sample.
 Rule 4 of section 3.3 takes the smaller margin, 56 cycles. Each step of the
 threshold moves one sample period of margin from one side to the other, and 8
 balances them. The workload's opening burst has 72 samples after the eighth of
-the active period, a lead of 46.6 cycles or 5.4 entries, so with the entries
-written while the read side starts the FIFO holds up to about 15 of its 16
-entries.
+the active period (section 3.3), a lead of 46.6 cycles or 5.4 entries. The
+lead is within the 56-cycle margin, so the FIFO never fills and no sample of
+the workload is dropped.
 
 8.5 Latency to the front end
 ----------------------------
@@ -842,8 +903,9 @@ which a packet's fault shows (section 4.4).
    * - ``[7:4]``
      - ``stat_underflow[3:0]``
      - A running read side finds the FIFO empty with no stop in force
-     - Within 6 ``dfe_clk<g>`` cycles plus 4 ``core_clk`` cycles of the
-       ``dfe_clk<g>`` edge at which the FIFO is found empty
+     - The fourth ``core_clk`` edge after the ``dfe_clk<g>`` edge at which
+       it is found, which is the edge at which ``fe<g>_valid`` falls to end
+       the run
    * - ``[11:8]``
      - ``stat_ramp_cut[3:0]``
      - A ramp is cut (section 7.3)
@@ -851,8 +913,9 @@ which a packet's fault shows (section 4.4).
    * - ``[12]``
      - ``stat_bad_packet``
      - A malformed packet is dropped
-     - ``D + 3``, later by the cycles for which the decoder holds that beat
-       (section 5.5)
+     - ``D + 3``, one edge after the decoder takes that beat. A payload beat
+       held in the holding register is taken at ``Y + 5`` (section 5.5), and
+       its flag is set at ``Y + 6``
    * - ``[13]``
      - ``stat_slot_error``
      - A slot timing error (section 6.3)
@@ -864,13 +927,15 @@ which a packet's fault shows (section 4.4).
 
 For ramp cuts, malformed packets and slot errors the outcome of a clear
 therefore follows port order, because no beat is accepted in the 7 cycles
-after a sample. A clear accepted before the beat that causes the event leaves
-the bit set, and one accepted after it clears the bit. An overflow reaches its
-bit only after its sample has passed the pipeline, so a clear accepted up to
-16 cycles after the overflowing sample leaves ``stat_overflow[g]`` set. An
-underflow comes from the front-end clock and has no fixed order against a
-clear. A partition's clock gate stays open until its pending events have
-reached the top.
+after a sample, and none while a faulty beat is held. A clear accepted before
+the beat that causes the event leaves the bit set, and one accepted after it
+clears the bit. An overflow reaches its bit only after its sample has passed
+the pipeline, so a clear accepted up to 16 cycles after the overflowing
+sample leaves ``stat_overflow[g]`` set. An underflow sets its bit at a
+``core_clk`` edge that follows from the front-end clock. A clear leaves
+``stat_underflow[g]`` set when its edge ``C + 3`` is not later than that edge,
+and clears it otherwise, as for every bit. A partition's clock gate stays open
+until its pending events have reached the top.
 
 10 Resets
 =========
@@ -879,7 +944,7 @@ reached the top.
 ------------------
 
 Every reset must be held low for at least its minimum length, with all clocks
-running. The lengths are derived in the plan (section 6).
+running. The lengths are derived in the design plan, section 6.
 
 .. list-table::
    :header-rows: 1
@@ -918,17 +983,24 @@ with ``L`` the accepting edge of a weight-set write's last beat.
        goes on sending entries until ``fe<g>_valid`` falls at the third
        ``dfe_clk<g>`` edge after the fall, which can end the run after beat 0
        of an entry, and discards the rest.
-   * - A configuration packet whose last beat is not yet accepted
-     - Dropped without a flag.
+   * - A configuration packet whose last beat the decoder has not yet
+       taken (section 5.5)
+     - Dropped without a flag. This includes a last beat accepted at the
+       edge before the fall or at the one before that.
    * - A schedule or control write
      - Every schedule entry and ``ramp_step`` take their reset values,
        however shortly before the fall the write was accepted.
    * - A weight-set write whose burst has not ended
-     - Words 0 to ``k - 1`` of the beam (section 5.3) hold the new set in both
-       SRAMs and the other words keep their old contents, for some ``k`` from
-       0 to 4. The whole set is written once the decoder is no longer busy
-       with it, at most 14 cycles after ``L`` (section 5.5). A beam written
-       in part must be written again.
+     - Word ``q`` of the burst (section 5.3) is written to both SRAMs at
+       edge ``Y + 2 + q``, with ``Y`` the edge at which the burst takes the
+       SRAM pair (section 5.5), and only if ``core_rst_n`` is still high at
+       edge ``Y + 1 + q``. Words 0 to ``k - 1`` of the beam therefore hold the
+       new set and the other words keep their old contents, with ``k`` the
+       number of the edges ``Y + 1`` to ``Y + 4`` that come before the fall.
+       A fall before edge ``L + 4`` leaves the beam unchanged, and a fall
+       after the edge at which the decoder's busy ends, at most ``L + 14``,
+       leaves the whole set written. A beam written in part must be written
+       again.
    * - A load
      - Abandoned. The partition's sets are zero.
    * - A ramp
@@ -939,7 +1011,13 @@ with ``L`` the accepting edge of a weight-set write's last beat.
 
 After ``core_rst_n`` rises, ``s_axis_tready`` rises as section 3.1 gives, and
 every group stays inactive until a slot start and a completed load
-(section 6.2). The schedule and ``ramp_step`` must be written again.
+(section 6.2). The schedule and ``ramp_step`` must be written again. The top
+releases the partitions' ``core_rst_n`` at the second ``core_clk`` edge after
+the rise, and each partition leaves reset two edges later, at the fourth. The
+write side of each FIFO accepts samples from the thirteenth edge after the
+rise, and the read side leaves its hold at the second ``dfe_clk<g>`` edge
+after its partition leaves reset. A group is active only after a slot start
+and a completed load (section 6.2), so no sample reaches a FIFO that early.
 
 10.3 Front-end reset
 --------------------
@@ -970,15 +1048,21 @@ that a front-end reset can meet is given in the following table.
        and holds the FIFO empty after it. Samples dropped while the FIFO is
        held empty are not overflows.
    * - An underflow found by the read side just before the fall
-     - Reported as usual, except that it can go unreported when
-       ``dfe_rst_n<g>`` falls less than two ``core_clk`` cycles after the
-       ``dfe_clk<g>`` edge at which it was found.
+     - Reported as usual (section 9) if ``dfe_rst_n<g>`` is still high at
+       the first ``core_clk`` edge after the ``dfe_clk<g>`` edge at which it
+       was found, and not reported if the fall comes before that edge.
 
 After ``dfe_rst_n<g>`` rises, the read side leaves reset at the second
 ``dfe_clk<g>`` edge, and the write side takes samples again from the third
 ``core_clk`` edge after that ``dfe_clk<g>`` edge. A sample whose FIFO write
 (section 8.2) comes earlier is dropped. The read side then waits for its start
 threshold as after any restart.
+
+When a core reset and a front-end reset overlap, each side of the FIFO
+follows both sections. The write side takes samples only once its own core
+reset has ended as section 10.2 gives and it sees the read side out of reset,
+and the read side runs only once its front-end reset has ended and it sees
+the write side out of reset.
 
 10.4 Scan
 ---------
@@ -998,9 +1082,11 @@ functional mode ``scan_out`` carries no defined value.
 ``bf_partition`` is placed four times, as ``u_part0`` to ``u_part3``. It has
 one parameter, ``N_MAC``, the number of complex multipliers (2 or 4). The
 block is built with 2, and this specification is for that value. The ports
-are listed below. The top drives every core-side input from a register, and
-for these inputs the reset column gives the value that the top holds during
-a core reset.
+are listed below, with widths in bits. The top drives every core-side input
+from a register, and for these inputs the reset column gives the value that
+the top holds during a core reset. ``P`` is the partition edge at which a
+sample's ``bc_valid`` is sampled high, which is ``E + 2`` for a sample
+accepted at the top at ``E``.
 
 .. list-table::
    :header-rows: 1
@@ -1024,7 +1110,8 @@ a core reset.
      - async
      -
      - Core reset from the top's synchronizer, whose release the partition
-       synchronizes again
+       synchronizes again. It is asserted asynchronously, and the partition
+       leaves reset at its second edge after the input rises
    * - ``bc_data``
      - 128
      - in
@@ -1036,14 +1123,16 @@ a core reset.
      - in
      - core_clk
      - 0
-     - Symbol-start marker of the broadcast sample
+     - Symbol-start marker of the broadcast sample, valid with
+       ``bc_valid``
    * - ``bc_body``
      - 1
      - in
      - core_clk
      - 0
      - First body-start marker of the symbol, given only with valid slot
-       timing
+       timing. It is set for every group, and a partition uses it only
+       with its own ``bc_valid``
    * - ``bc_valid``
      - 1
      - in
@@ -1073,31 +1162,38 @@ a core reset.
      - in
      - core_clk
      - 18
-     - Ramp step length, a level sampled at each symbol start
+     - Ramp step length, a level sampled at edge ``P`` of each symbol-start
+       sample
    * - ``ctl_active``
      - 1
      - in
      - core_clk
      - 0
-     - Group active in the current symbol, aligned with ``bc_*``
+     - Group active in the symbol of the latest sample. The top drives it
+       from edge ``E + 1`` of each symbol-start sample, together with that
+       sample's ``bc_*``, and holds it between samples. The partition uses
+       it only for its stop (section 8.4)
    * - ``st_overflow``
      - 1
      - out
      - core_clk
      - 0
-     - One-cycle event: a sample was dropped at a full FIFO
+     - High for one cycle from edge ``P + 16`` of a sample that is dropped
+       at a full FIFO
    * - ``st_underflow``
      - 1
      - out
      - core_clk
      - 0
-     - One-cycle event: underflow of the read side
+     - High for one cycle from the third ``core_clk`` edge after the
+       ``dfe_clk`` edge at which the read side finds an underflow
    * - ``st_ramp_cut``
      - 1
      - out
      - core_clk
      - 0
-     - One-cycle event: a ramp was cut
+     - High for one cycle from edge ``P + 1`` of the body-start sample that
+       cuts a ramp
    * - ``st_idle``
      - 1
      - out
@@ -1106,7 +1202,9 @@ a core reset.
      - Pipeline empty, FIFO empty as seen by the write side, read side not
        running or draining, and no event or reset handshake pending. It
        falls at the edge at which the partition samples ``bc_valid`` or
-       ``wl_valid`` high, and the top closes the gate only while it is high
+       ``wl_valid`` high, and it rises at the first edge at which all of
+       these hold again. The partition's clock may stop from the edge after
+       it rises
    * - ``dfe_clk``
      - 1
      - in
@@ -1168,4 +1266,14 @@ a core reset.
 A ``bc_valid`` sampled high at partition edge ``P`` is written into the FIFO at
 edge ``P + 16``. ``bc_valid`` is high in at most one of any 8 consecutive
 cycles. A load is eight beats with ``wl_index`` 0 to 7 on consecutive cycles,
-at least one cycle after the ``bc_body`` that started it.
+at least one cycle after the ``bc_body`` that started it. The top registers
+each ``st_overflow``, ``st_underflow`` and ``st_ramp_cut`` event into its
+status bit at the next edge (section 9).
+
+The top runs the partition's clock at every edge at which the partition
+samples ``bc_valid`` or ``wl_valid`` high or a change of ``ctl_active``, at
+every edge while ``st_idle`` is low or an ``st_*`` event is high, and while
+the group's front-end reset is seen in the core domain. It holds the gate
+open for 4 further cycles after the last of these, so the clock stops at the
+earliest from the sixth edge after ``st_idle`` rises. A core reset opens
+every gate.
