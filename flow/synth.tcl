@@ -132,4 +132,14 @@ foreach flavour $vt_flavours {
   puts $report [format "%-12s %8d  %5.1f%%" ${flavour}VT $count [expr {100.0 * $count / $total}]]
 }
 close $report
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+# The netlist is replaced only when it differs, so that a change that
+# leaves the logic as it was, such as a renamed local name, keeps every
+# later stage of the build.
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v.new
+set netlist $build_dir/1_synth.v
+if {[file exists $netlist] && ![catch {exec cmp -s $netlist $netlist.new}]} {
+  file delete $netlist.new
+  log "1_synth.v unchanged"
+} else {
+  file rename -force $netlist.new $netlist
+}

@@ -163,4 +163,40 @@ if {[llength $untimed]} {
 }
 verdict constrained_$tag [expr {[llength $untimed] == 0}] $detail
 
-finish
+# ============================================================================
+# Regional gate enables
+# ============================================================================
+
+# Each regional gate's enable comes straight from its register in the
+# symbol timer and must reach the gate within one core period. A gate
+# whose enable path cannot be found fails.
+set sections ""
+if {$mode eq "func"} {
+  append sections "Regional gate enables (setup at ENA)\n"
+  set gates {u_gate_part0 u_gate_part1 u_gate_part2 u_gate_part3 u_gate_sram0 u_gate_sram1 u_gate_sram2
+             u_gate_sram3 u_gate_cfg}
+  set worst_enable 1e9
+  set missing {}
+  foreach gate $gates {
+    set pin [get_pins -quiet $gate.u_icg/ENA]
+    if {$pin eq ""} {
+      lappend missing $gate
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+      lappend missing $gate
+      continue
+    }
+    # The path's slack is in the session's unit, ps
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set worst_enable [expr {min($worst_enable, $slack)}]
+    append sections [format "  %-14s %8.1f ps  from %s\n" $gate $slack $start]
+  }
+  verdict gate_enables_$tag [expr {![llength $missing] && $worst_enable >= 0.0}] \
+    [expr {[llength $missing] ? "no enable path to [join $missing {, }]" \
+                              : [format "nine regional gates, worst enable slack %.1f ps" $worst_enable]}]
+}
+
+finish $sections
