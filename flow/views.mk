@@ -201,3 +201,51 @@ views-check-fault: views scripts/check_view_gds.py scripts/check_view_lef.tcl sc
 	  tail -n 20 $(VIEW_FAULT_DIR)/arcs_ff_at_ss.log; \
 	  echo "views-check-fault: the check failed without naming an arc"; exit 1; \
 	fi
+
+# =============================================================================
+# Clock tree report
+# =============================================================================
+
+CLOCK_TREE_DIR      := $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+CLOCK_TREE_INPUTS   := PART_NETLIST=$(PART_DIR)/6_final.v TOP_NETLIST=$(TOP_DIR)/6_final.v \
+                       PART_SPEF=$(PART_DIR)/6_final.spef TOP_SPEF=$(TOP_DIR)/6_final.spef
+
+.PHONY: clock-tree-report clock-tree-report-fault
+
+# One session for each mode and corner, one at a time, then the table of
+# all six. A session that stops before its figures fails the target.
+clock-tree-report: scripts/clock_tree_report.tcl scripts/clock_tree_table.py scripts/timing_design.tcl
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@rm -f $(foreach session,$(CLOCK_TREE_SESSIONS),$(CLOCK_TREE_DIR)/$(session).txt) $(CHECKS_DIR)/clock_tree.rpt
+	@status=0; \
+	for session in $(CLOCK_TREE_SESSIONS); do \
+	  echo "clock-tree-report: $$session"; \
+	  MODE=$${session%_*} CORNER=$${session#*_} FIGURES=$(CLOCK_TREE_DIR)/$$session.txt \
+	    REPORT=$(CLOCK_TREE_DIR)/$$session.rpt $(CLOCK_TREE_INPUTS) \
+	    $(TIME_CHECK) $(VIEW_CHECK_STA) scripts/clock_tree_report.tcl > $(CLOCK_TREE_DIR)/$$session.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_TREE_DIR)/$$session.log; status=1; }; \
+	  tail -n 1 $(CLOCK_TREE_DIR)/$$session.log; \
+	done; \
+	[ $$status -eq 0 ] && $(PYTHON_EXE) scripts/clock_tree_table.py $(CHECKS_DIR)/clock_tree.rpt \
+	  $(foreach session,$(CLOCK_TREE_SESSIONS),$(CLOCK_TREE_DIR)/$(session).txt)
+
+# A copy of the top's netlist with the configuration gate renamed. This
+# target passes only when the report fails and names that gate.
+clock-tree-report-fault: scripts/clock_tree_report.tcl scripts/timing_design.tcl
+	@mkdir -p $(CHECKS_DIR)/fault/clock_tree
+	@rm -f $(CHECKS_DIR)/fault/clock_tree/func_ss.txt $(CHECKS_DIR)/fault/clock_tree/func_ss.rpt
+	sed 's/\\u_gate_cfg\.u_icg /\\u_gate_cfg.u_icg_moved /' $(TOP_DIR)/6_final.v > $(CHECKS_DIR)/fault/clock_tree/bf_top.v
+	@if MODE=func CORNER=ss FIGURES=$(CHECKS_DIR)/fault/clock_tree/func_ss.txt REPORT=$(CHECKS_DIR)/fault/clock_tree/func_ss.rpt \
+	     $(CLOCK_TREE_INPUTS) TOP_NETLIST=$(CHECKS_DIR)/fault/clock_tree/bf_top.v \
+	     $(VIEW_CHECK_STA) scripts/clock_tree_report.tcl > $(CHECKS_DIR)/fault/clock_tree/func_ss.log 2>&1; then \
+	  echo "clock-tree-report-fault: the report passed a netlist without u_gate_cfg.u_icg"; exit 1; \
+	elif [ -e $(CHECKS_DIR)/fault/clock_tree/func_ss.txt ]; then \
+	  echo "clock-tree-report-fault: the report failed but wrote its figures"; exit 1; \
+	elif grep -E "^FAIL point_func_ss " $(CHECKS_DIR)/fault/clock_tree/func_ss.rpt | grep -q "u_gate_cfg.u_icg"; then \
+	  grep "^FAIL" $(CHECKS_DIR)/fault/clock_tree/func_ss.rpt; \
+	  echo "clock-tree-report-fault: the report failed on the missing gate, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS_DIR)/fault/clock_tree/func_ss.log; \
+	  echo "clock-tree-report-fault: the report failed without naming the gate"; exit 1; \
+	fi
