@@ -6,13 +6,267 @@ Mataranka-BF integration notes
 ======================
 
 Two Mataranka-BF blocks sit in the radio SoC, each between one IFFT and four
-front-end groups. The layer stream and ``core_clk`` enter at the centre of the
-north edge, and each front-end group leaves from the south edge directly below
-its partition. The IFFT must abut the block, because the stream's input and
-output budgets are 380 ps each against a 941 ps cycle.
+front-end groups. ``bf_top`` is a hard macro of 320.544 x 159.840 um that
+holds four copies of the partition ``bf_partition`` and eight 256 x 64 SRAMs.
+The layer stream, ``core_clk``, ``core_rst_n``, the status outputs and the
+scan ports leave from the centre of the north edge. Each front-end group,
+with its ``dfe_clk<g>`` and ``dfe_rst_n<g>``, leaves from the south edge
+directly below its partition. The IFFT must abut the block, because the
+stream's input and output budgets are 380 ps each against a 941 ps cycle.
 
-2 Clocks
+The block routes signals up to M7 and covers M1 to M9 with its own wiring
+and power mesh, so the SoC routes nothing across it. Its supply pins are
+the M9 straps (section 5).
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+``make views`` writes every view of both levels from their final databases
+into ``build/bf_top/views`` and ``build/bf_partition/views``. The partition's
+views are needed only to time or inspect the block below its own pins. The
+files of ``bf_top`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents and how it is written
+   * - ``bf_top.gds``
+     - The final stream, with the partitions' GDS merged in. The SRAMs are
+       empty cells, to be replaced by the SRAM's own layout.
+   * - ``bf_top.lef``
+     - Abstract from the routed database (``write_abstract_lef
+       -bloat_occupied_layers``), with M1 to M9 obstructed over the outline.
+       The supply pins keep their M9 straps alone.
+   * - ``bf_top_ss.lib``, ``bf_top_tt.lib``, ``bf_top_ff.lib``
+     - Timing view of one corner (``write_timing_model``), each written in a
+       session with that corner alone, from the top's netlist and SPEF, the
+       partition's view of the same corner and the SRAM's model. Written in
+       functional mode with ``scan_en`` free, without driving cells and
+       without source latency.
+   * - ``bf_top.v``
+     - Final netlist without fill cells. The partitions are instances of
+       ``bf_partition``, whose netlist is ``bf_partition.v``.
+   * - ``bf_top_ss.spef``, ``bf_top_tt.spef``, ``bf_top_ff.spef``
+     - Parasitics of the top's own nets. ASAP7 has one set of extraction
+       rules, so the three files hold the same extraction. The partitions'
+       nets are in ``bf_partition_<corner>.spef``, read once for each copy.
+   * - ``bf_top_func_<corner>.sdc``, ``bf_top_shift_<corner>.sdc``
+     - The constraints of each mode as the timer reads them on the final
+       layout at that corner, written with ``write_sdc``.
+
+The project's constraint files are Tcl that measures the layout: each port
+budget counts from the register nearest the mean clock arrival, and in
+shift mode each ``scan_clk_fe<g>`` takes its source latency from the tree.
+They also source the sign-off tool's own procedures. A copy of them with
+the sourced files inlined would therefore still need the layout and those
+procedures, so the views hold the resolved constraints instead. These name
+the reference register of every budget and give each latency as a number,
+so they are read with the netlist and SPEF. In shift mode the latencies
+were measured with ``SE`` held at 0 on every clock gate, because OpenSTA
+passes no rising edge through a gate whose ``SE`` is held at 1.
+
+2.2 Use
+-------
+
+The timing views hold the block's clock insertion as clock tree paths on
+``core_clk`` and ``dfe_clk<g>``, which a timer counts only for a propagated
+clock. With an ideal clock at the block's pins OpenSTA takes them out, and
+the ``core_clk`` arcs of r18's SS view then move by its clock tree path of
+243 to 547 ps. The SoC must therefore time the block with propagated
+clocks.
+
+``write_timing_model`` writes nominal arcs, whatever derates the session
+holds, so the SoC derates the block as a whole. Its setup and hold
+constraints are single values, taken for a sharp edge at the pin, so the
+SoC must drive every input with a fast edge or time the block flat. The
+views have one clock-to-output value for both checks, the late one, so
+hold at the block's outputs is optimistic in them (section 2.3).
+
+Hold at the outputs, shift mode and any path inside the block must be
+timed from the netlists and SPEF with the constraints of section 2.1.
+That flat timing reads the SRAM's typical model at every corner with a
+10% derate on the SRAM's arcs, so its figures for paths through an SRAM
+are estimates.
+
+2.3 Read back
+-------------
+
+``make views-check`` reads every view back. The results of run r18 are
+below. ``make views-check-fault`` repeats four of the checks on damaged
+inputs, where each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - Read back into, and result (r18)
+     - Not checked
+   * - GDS
+     - KLayout: one top cell of the level's name, its extent equal to the
+       LEF's outline, and at the top four ``bf_partition`` and eight
+       ``fakeram_256x64`` instances. Both levels pass.
+     - Shapes and layers, which sign-off's DRC and LVS judge on the same
+       stream.
+   * - LEF
+     - OpenROAD with the technology LEF and the level's final database:
+       outline, every signal pin's direction and shapes against the
+       database, pin sides as the floorplan gives them, supply pins on M9
+       (top) and M6 (partition) only, every bump point of section 5.1 on
+       an M9 shape of its own net, and obstructions from M1 to the supply
+       layer. Both levels pass.
+     - Antenna data, which the abstract does not hold. The pins against the
+       GDS.
+   * - Liberty
+     - OpenROAD, with two copies of ``bf_top`` from the LEF and the view of
+       one corner linked in a wrapper and placed side by side. Ten arcs of
+       the first copy are compared with the flat timing of the same corner
+       from ``bf_top.v``, ``bf_partition.v`` and their SPEF, both sides
+       nominal and within 10 ps wanted. Results in table 2.
+     - Every other arc, the views' pin capacitances, leakage and power,
+       and shift mode, which has no view.
+   * - Netlist and SPEF
+     - OpenSTA in the flat comparison above: every leaf cell linked to a
+       model, every loaded driver of each corner annotated.
+     - The netlist against the GDS, which sign-off's LVS does on its own
+       copy.
+   * - SDC
+     - OpenSTA, each file onto its level's netlist and SPEF of the same
+       corner, the top with the partitions' and SRAM's views, stopping on
+       any object that the file names and the netlist lacks. All twelve
+       files pass, and the worst slack read with them equals r18's sign-off:
+       partition setup +7.5 ps (SS) and hold +3.8 ps (FF), top setup
+       +7.3 ps (SS) and hold +4.4 ps (FF, both modes).
+     - Whether the timers of the SoC read the files as OpenSTA does.
+
+The arcs compared at each corner are listed below with the view's slack
+less the flat slack, in ps, at zero delay outside the block (run r18).
+
+.. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ``s_axis_tdata[0]``
+     - ``core_clk``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``s_axis_tvalid``
+     - ``core_clk``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``scan_in[0]``
+     - ``core_clk``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``scan_in[2]``
+     - ``core_clk``
+     - +0.3
+     - +0.9
+     - +1.7
+     - -0.6
+     - +1.9
+     - -0.6
+   * - ``scan_in[5]``
+     - ``dfe_clk0``
+     - +109.0
+     - -107.6
+     - +93.8
+     - -80.1
+     - +72.8
+     - -49.6
+   * - ``s_axis_tready``
+     - ``core_clk``
+     - 0.0
+     - +175.5
+     - 0.0
+     - +130.8
+     - 0.0
+     - +103.9
+   * - ``stat_overflow[0]``
+     - ``core_clk``
+     - 0.0
+     - +22.3
+     - 0.0
+     - +14.4
+     - 0.0
+     - +10.1
+   * - ``scan_out[2]``
+     - ``core_clk``
+     - +36.0
+     - 0.0
+     - +32.5
+     - -4.9
+     - +28.1
+     - -6.1
+   * - ``fe0_data[0]``
+     - ``dfe_clk0``
+     - -14.3
+     - +34.7
+     - -10.9
+     - +24.1
+     - -9.4
+     - +18.6
+   * - ``fe3_valid``
+     - ``dfe_clk3``
+     - -22.1
+     - +40.2
+     - -15.3
+     - +27.2
+     - -12.0
+     - +19.8
+
+Inputs into the top's own registers and into the partitions' core side
+agree within 2 ps at every corner. The other arcs miss the 10 ps wanted,
+each by the largest amount at SS:
+
+- Hold at the outputs is optimistic in the views, by up to 175.5 ps at
+  ``s_axis_tready``, because a view holds one clock-to-output value for
+  both checks. ``scan_out[2]`` alone is pessimistic, by up to 6.1 ps.
+- Setup at ``scan_out[2]``, from partition 0's first core chain, is
+  optimistic by up to 36.0 ps. Setup at the front-end outputs is
+  pessimistic by up to 22.1 ps.
+- ``scan_in[5]``, the input of partition 0's front-end chain, is off by
+  up to 109.0 ps in both checks, setup optimistic and hold pessimistic.
+  The top drives that partition pin from a buffer near the north edge
+  through a 50 fF wire, and the flat timing at SS shows 353 ps from that
+  buffer through the first cell behind the pin. The partition's view
+  gives its input checks as single values for a sharp edge, so it does
+  not see the slow edge. This cause was read from one flat path at SS
+  and has not been confirmed by a view written with input slews.
+
+No port of ``bf_top`` reaches an SRAM pin before its first register or
+after its last one (checked at each corner), so no arc of the views rests
+on the SRAM's typical model.
+
+3 Clocks
 ========
+
+3.1 Requirements
+----------------
 
 The clocks are listed below with what the SoC must supply.
 
@@ -21,22 +275,422 @@ The clocks are listed below with what the SoC must supply.
 
    * - Clock
      - Frequency
+     - Uncertainty, setup and hold
      - Requirement
    * - ``core_clk``
      - 1.0625 GHz
-     - From the radio PLL; the block's own tree adds up to 600 ps
+     - 30 ps, 10 ps
+     - From the radio PLL. The block's own tree adds up to 600 ps.
    * - ``dfe_clk0`` to ``dfe_clk3``
      - 245.76 MHz
-     - Rate-locked to the samples, any phase; each enters beside its data
+     - 120 ps, 10 ps
+     - Rate-locked to the samples, any phase. Each enters beside its data.
    * - ``scan_clk``
      - 100 MHz
-     - Shift only
+     - 120 ps, 10 ps
+     - Shift only.
 
 The front-end outputs are timed against the ``dfe_clk<g>`` pin with an output
 delay of 1.8 ns, so the front end must capture them with that clock as it
 arrives at the block's pin.
 
-3 Source obligations
+3.2 Latencies
+-------------
+
+The block's clock latencies below come from run r18: both levels' final
+netlists and SPEF timed flat, one session for each mode and corner
+(``make clock-tree-report``). They are nominal delays without the OCV
+derates, in ps from the clock's edge at the block's port, the latest
+rising arrival at each point. The earliest arrival lies at most 19.2 ps
+before it. A partition pin has no timing node of its own in the flat
+netlist, so it is timed at the first cells behind it.
+
+In functional mode ``core_clk`` reaches the nine regional gates and the
+partitions' clock pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``u_gate_part0.u_icg/CLK``
+     - ``core_clk``
+     - 86.7
+     - 61.8
+     - 48.7
+   * - ``u_gate_part1.u_icg/CLK``
+     - ``core_clk``
+     - 86.6
+     - 61.8
+     - 48.6
+   * - ``u_gate_part2.u_icg/CLK``
+     - ``core_clk``
+     - 85.9
+     - 61.1
+     - 47.9
+   * - ``u_gate_part3.u_icg/CLK``
+     - ``core_clk``
+     - 86.0
+     - 61.2
+     - 47.9
+   * - ``u_gate_sram0.u_icg/CLK``
+     - ``core_clk``
+     - 193.4
+     - 139.4
+     - 108.9
+   * - ``u_gate_sram1.u_icg/CLK``
+     - ``core_clk``
+     - 291.1
+     - 211.2
+     - 165.4
+   * - ``u_gate_sram2.u_icg/CLK``
+     - ``core_clk``
+     - 289.7
+     - 210.2
+     - 164.7
+   * - ``u_gate_sram3.u_icg/CLK``
+     - ``core_clk``
+     - 214.0
+     - 154.5
+     - 120.6
+   * - ``u_gate_cfg.u_icg/CLK``
+     - ``core_clk``
+     - 248.8
+     - 180.2
+     - 141.1
+   * - ``u_part0/core_clk``
+     - ``core_clk``
+     - 267.6
+     - 192.4
+     - 152.0
+   * - ``u_part0/dfe_clk``
+     - ``dfe_clk0``
+     - 22.5
+     - 15.4
+     - 12.0
+   * - ``u_part1/core_clk``
+     - ``core_clk``
+     - 247.9
+     - 175.1
+     - 134.5
+   * - ``u_part1/dfe_clk``
+     - ``dfe_clk1``
+     - 22.5
+     - 15.4
+     - 12.0
+   * - ``u_part2/core_clk``
+     - ``core_clk``
+     - 248.3
+     - 175.2
+     - 134.4
+   * - ``u_part2/dfe_clk``
+     - ``dfe_clk2``
+     - 22.5
+     - 15.4
+     - 12.0
+   * - ``u_part3/core_clk``
+     - ``core_clk``
+     - 260.4
+     - 188.0
+     - 149.2
+   * - ``u_part3/dfe_clk``
+     - ``dfe_clk3``
+     - 22.5
+     - 15.4
+     - 12.0
+
+In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
+``scan_clk`` pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``u_part0/core_clk``
+     - ``scan_clk``
+     - 430.7
+     - 306.8
+     - 238.9
+   * - ``u_part0/scan_clk``
+     - ``scan_clk``
+     - 433.2
+     - 312.9
+     - 246.5
+   * - ``u_part1/core_clk``
+     - ``scan_clk``
+     - 411.1
+     - 289.5
+     - 221.4
+   * - ``u_part1/scan_clk``
+     - ``scan_clk``
+     - 401.0
+     - 284.4
+     - 219.6
+   * - ``u_part2/core_clk``
+     - ``scan_clk``
+     - 411.4
+     - 289.6
+     - 221.3
+   * - ``u_part2/scan_clk``
+     - ``scan_clk``
+     - 399.3
+     - 283.1
+     - 218.3
+   * - ``u_part3/core_clk``
+     - ``scan_clk``
+     - 423.5
+     - 302.5
+     - 236.1
+   * - ``u_part3/scan_clk``
+     - ``scan_clk``
+     - 410.7
+     - 294.8
+     - 230.4
+
+Insertion and skew of each domain are taken over every register and SRAM
+clock pin that the clock reaches, at each one's latest arrival. The rows
+for the SRAMs' clock pins alone are estimates (e), because the load at
+those pins comes from the SRAM's typical model at every corner. In r18 no
+SRAM pin is the earliest or latest sink of a whole domain, so the other
+rows do not rest on that model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Insertion SS
+     - Skew SS
+     - Insertion TT
+     - Skew TT
+     - Insertion FF
+     - Skew FF
+   * - ``core_clk``
+     - 21721
+     - 532.4
+     - 254.2
+     - 375.9
+     - 180.5
+     - 299.0
+     - 148.6
+   * - ``dfe_clk0``
+     - 104
+     - 284.6
+     - 14.0
+     - 198.8
+     - 9.5
+     - 151.6
+     - 7.8
+   * - ``dfe_clk1``
+     - 104
+     - 284.7
+     - 14.0
+     - 198.8
+     - 9.5
+     - 151.6
+     - 7.8
+   * - ``dfe_clk2``
+     - 104
+     - 284.7
+     - 14.0
+     - 198.8
+     - 9.5
+     - 151.6
+     - 7.8
+   * - ``dfe_clk3``
+     - 104
+     - 284.6
+     - 14.0
+     - 198.8
+     - 9.5
+     - 151.6
+     - 7.8
+   * - ``core_clk``, SRAM clock pins (e)
+     - 8
+     - 453.8
+     - 39.0
+     - 323.0
+     - 31.4
+     - 248.9
+     - 25.3
+   * - ``scan_clk``
+     - 22137
+     - 734.3
+     - 293.0
+     - 523.1
+     - 213.3
+     - 405.9
+     - 168.6
+   * - ``scan_clk``, SRAM clock pins (e)
+     - 8
+     - 616.9
+     - 39.0
+     - 437.4
+     - 31.4
+     - 335.9
+     - 25.3
+
+The skew of ``core_clk`` over the whole domain is over its 100 ps target in
+r18. The local gate of the 103 ``hold_data`` registers was lifted ahead of
+the top's delay chain and clocks them early. The flow now stops that lift
+at the top's root buffer, but no layout with it has been routed.
+
+4 Port budgets
+==============
+
+4.1 Functional mode
+-------------------
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0. The budgets
+below are the delays outside the block, in ps. A budget against
+``core_clk`` counts from the clock's arrival at the top's register nearest
+the mean arrival of the top's registers, which the written SDC names.
+That arrival lies the block's mean insertion delay after the clock's edge
+at the block's ``core_clk`` pin. The front-end budgets count from the
+``dfe_clk<g>`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 16 14 28
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max, min
+     - Reference
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - in
+     - ``core_clk``
+     - 380, 0
+     - mean register arrival
+   * - ``s_axis_tready``
+     - out
+     - ``core_clk``
+     - 380, 0
+     - mean register arrival
+   * - ``stat_*``
+     - out
+     - ``core_clk``
+     - 380, 0
+     - mean register arrival
+   * - ``fe<g>_data``, ``fe<g>_valid``
+     - out
+     - ``dfe_clk<g>``
+     - 1800, 0
+     - ``dfe_clk<g>`` pin
+   * - ``scan_in[c]``, ``scan_out[c]``, chains 0 to 4, 6 to 8, 10 to 12
+       and 14 to 16
+     - in, out
+     - ``core_clk``
+     - 380, 0
+     - mean register arrival
+   * - ``scan_in[c]``, ``scan_out[c]``, chains 5, 9, 13 and 17
+     - in, out
+     - ``dfe_clk<g>``
+     - 1800, 0
+     - ``dfe_clk<g>`` pin
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+with 5 fF, the front-end outputs with 10 fF. ``core_rst_n`` and
+``dfe_rst_n<g>`` are asserted asynchronously. Their paths to the
+synchronizers are bounded to one ``core_clk`` period (941.176 ps) and have
+no hold check.
+
+4.2 Shift mode
+--------------
+
+In shift mode ``scan_mode`` and ``scan_en`` are held at 1 and every port is
+timed against ``scan_clk``, counted from the mean arrival of ``scan_clk`` at
+the top's registers. The budgets are below, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max, min
+   * - ``scan_in[17:0]``
+     - in
+     - 2500, 0
+   * - ``scan_out[17:0]``
+     - out
+     - 2500, 0
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - in
+     - 2500, 0
+   * - ``stat_*``, ``fe<g>_data``, ``fe<g>_valid``
+     - out
+     - 2500, 0
+   * - ``s_axis_tready``
+     - out
+     - 380, 0
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 2500, 0
+
+``s_axis_tready`` keeps its functional budget, because ``core_rst_n`` drops
+it through the reset bypass in this mode too.
+
+5 Supply
+========
+
+5.1 Pins and bumps
+------------------
+
+``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each is a
+set of vertical M9 straps 1.9 um wide, one of each net in every 10 um: 31
+``VDD`` straps from y = 10.5 to 152.4 um and 32 ``VSS`` straps from
+y = 7.6 to 149.5 um. The block was signed off under the bump array below,
+32 bumps a rail at 40 um pitch in both directions, each landing on an M9
+strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump x (um), k = 0 to 7
+     - Bump y (um)
+   * - ``VDD``
+     - 8.56 + 40 k
+     - 20, 60, 100, 140
+   * - ``VSS``
+     - 26.16 + 40 k
+     - 20, 60, 100, 140
+
+5.2 IR drop
+-----------
+
+The static drop limit is 3% per rail from the bumps to the cells, shared
+between the levels as listed below. Both figures count from ideal sources
+at the bumps above, so any drop in the SoC ahead of the bumps is outside
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Measured, r18
+   * - ``bf_partition``
+     - 1%
+     - 0.30%
+   * - ``bf_top``, with each partition at its own 13.05 mW
+     - 2%
+     - 0.97%
+
+The top's figure counts each SRAM at 3 mW while accessed, which is the
+plan's figure, not the SRAM model's.
+
+6 Source obligations
 ====================
 
 The IFFT must keep the rules of the interface specification, section 3.3:
@@ -44,7 +698,7 @@ each sample is offered within 16 core cycles of its nominal time, and
 configuration beats are offered only where no sample waits. Under these rules
 the block never underflows or overflows at 122.88 MSps.
 
-4 Front-end alignment
+7 Front-end alignment
 =====================
 
 Each front end must realign on every rise of ``fe<g>_valid``. The first beat
@@ -52,18 +706,60 @@ after the rise carries antennas 0 and 1 of a whole sample. Each restart of a
 group fixes its latency only within one ``dfe_clk`` cycle, because the clock's
 phase is unknown.
 
-5 Resets
+8 Resets
 ========
 
-``core_rst_n`` must be held low for at least 32 ``core_clk`` cycles and each
-``dfe_rst_n<g>`` for at least 8 ``dfe_clk<g>`` cycles, with all clocks
-running. SRAM contents survive a reset, so the weight table need not be
-written again; the schedule and the control registers return to their reset
-values and must be written again.
+Each reset must be held low for at least the length below, with all clocks
+running.
 
-6 Test
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+   * - ``dfe_rst_n<g>``
+     - 8 ``dfe_clk<g>`` cycles
+
+SRAM contents survive a reset, so the weight table need not be written
+again. The schedule and the control registers return to their reset values
+and must be written again.
+
+9 Test
 ======
 
-With ``scan_mode`` and ``scan_en`` high, ``scan_clk`` clocks every flop but
-those of the reset synchronizers. There are 18 chains, two at the top and four
-in each partition (three on its core side, one on its front-end side).
+The block is full scan with 18 chains, each on one clock domain. With
+``scan_mode`` high every clock mux selects ``scan_clk`` and every reset
+synchronizer passes its input straight through. With ``scan_en`` high every
+clock gate is open and every scan flop shifts. Both are held static while
+the chains shift. The flops of the reset synchronizers have no scan twin
+and are in no chain. The chains of run r18 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Domain in functional mode
+   * - 0 and 1
+     - 992 and 991
+     - ``core_clk``, top
+   * - 2 + 4g, 3 + 4g, 4 + 4g
+     - 1644, 1644 and 1642
+     - ``core_clk``, core side of partition g
+   * - 5 + 4g
+     - 102
+     - ``dfe_clk<g>``, front-end side of partition g
+
+The longest chain takes 1644 ``scan_clk`` cycles to load, 16.44 us at
+100 MHz. Sign-off times two modes, functional and shift. Capture, with
+``scan_mode`` high and ``scan_en`` low, is not a timed mode of this
+release.
+
+In shift mode the flat timing of both levels still misses on run r18's
+layout: setup by 42.6 ps at SS on the paths from ``core_rst_n`` through both
+levels' reset bypasses, and hold by up to 2.8 ps at FF between each
+partition's core and front-end registers. In OpenSTA, shift mode must be
+timed with ``SE`` held at 0 on every clock gate, since the timer passes no
+rising edge through a gate whose ``SE`` is held at 1.
