@@ -10,6 +10,7 @@ BUILD   := build
 include flow/flow.mk
 include flow/checks.mk
 include flow/checks_timing.mk
+include flow/views.mk
 
 # =============================================================================
 # RTL lint
@@ -67,7 +68,8 @@ SIGNOFF_FLAGS ?=
 
 # The partition's sign-off starts once the partition is built and runs
 # beside the top's build. The top's sign-off starts after both, because it
-# reads the partition's finished run. The own checks follow one by one.
+# reads the partition's finished run. The hand-off views, the own checks
+# and the clock tree report follow one by one.
 # Every step runs whatever an earlier one gave, and the target fails if any
 # step failed.
 signoff:
@@ -75,7 +77,7 @@ signoff:
 	echo "signoff: signoff-partition gds-top"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partition gds-top \
 	  || failed="$$failed signoff-partition/gds-top"; \
-	for step in signoff-top $(CHECK_STEPS); do \
+	for step in signoff-top views $(CHECK_STEPS) clock-tree-report clock-tree-report-fault; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
