@@ -28,7 +28,7 @@ module bf_cmac (
   // Partial products of a 12-bit signed weight and a 16-bit signed sample,
   // reduced to a sum and a carry row. The weight's sign bit has negative
   // value, so its row is inverted and the missing one goes in as row 12.
-  function automatic logic [1:0][W-1:0] multiply(input logic [11:0] weight, input logic [15:0] sample);
+  function automatic logic [1:0][W-1:0] multiply(input logic [11:0] weight, input logic [15:0] sample_x);
     row_t              extended;
     logic [12:0][W-1:0] rows;
     logic [1:0][W-1:0] level1_a;
@@ -42,7 +42,7 @@ module bf_cmac (
     logic [1:0][W-1:0] level3_b;
     logic [1:0][W-1:0] level4;
 
-    extended = row_t'($signed(sample));
+    extended = row_t'($signed(sample_x));
     for (int j = 0; j < 11; j++) begin
       rows[j] = weight[j] ? (extended << j) : '0;
     end

@@ -6,7 +6,11 @@ module bf_partition #(
   parameter int N_MAC = 2
 ) (
   input  logic         core_clk,
+  // The top's synchronized reset, which the top uses synchronously and this
+  // partition's reset synchronizer asynchronously (make lint, SYNCASYNCNET)
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [127:0] bc_data,
   input  logic         bc_sym,
   input  logic         bc_body,
@@ -25,9 +29,15 @@ module bf_partition #(
   output logic [63:0]  fe_data,
   output logic         fe_valid,
   input  logic         scan_clk,
+  // The flow stitches the chains, so scan_en and scan_in have no load yet
+  // (make lint, UNUSEDSIGNAL)
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
 );
 
@@ -291,10 +301,14 @@ module bf_partition #(
   // A sample taken at the pins is written to the FIFO sixteen edges later.
   // The check waits sixteen edges after reset, because flops that start at
   // random hold no sample history before their first reset.
+  // A simulation-only check, so the cost of a 16-deep $past is accepted
+  // (make lint, TICKCOUNT)
+  /* verilator lint_off TICKCOUNT */
   a_write_latency : assert property (
     @(posedge core_clk) disable iff (!core_reset_n)
     !$past(core_reset_n, 16) || push == $past(bc_valid && core_reset_n, 16)
   );
+  /* verilator lint_on TICKCOUNT */
 
   // Samples arrive at most once in eight cycles, one per slot.
   a_sample_spacing : assert property (
