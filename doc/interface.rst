@@ -1064,6 +1064,12 @@ reset has ended as section 10.2 gives and it sees the read side out of reset,
 and the read side runs only once its front-end reset has ended and it sees
 the write side out of reset.
 
+The write side counts every sample of the group as lost to the reset from
+the first core cycle in which it sees ``dfe_rst_n<g>`` low. In that cycle
+the reset comes first: a sample that meets a full FIFO there is dropped with
+the reset and sets no ``stat_overflow[g]``. Only a sample dropped at a full
+FIFO while the write side sees both sides out of reset is an overflow.
+
 10.4 Scan
 ---------
 

@@ -20,6 +20,11 @@ package bf_model_pkg;
   localparam int STAT_BAD       = 12;
   localparam int STAT_SLOT      = 13;
 
+  // Entries of each group's FIFO, each one output sample
+  localparam int FIFO_DEPTH = 16;
+
+  typedef enum {FIFO_WRITTEN, FIFO_OVERFLOW, FIFO_RESET_LOSS} fifo_write_t;
+
   // One weight is {I[11:0], Q[11:0]}, weight i = 4a + l
   typedef bit [WEIGHTS-1:0][23:0] wset_t;
 
@@ -486,6 +491,26 @@ package bf_model_pkg;
 
     function void flag_underflow(int g);
       exp_stat[STAT_UNDERFLOW+g] = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // FIFO write side (doc/interface.rst, sections 8.4 and 10.3)
+    // ------------------------------------------------------------------------
+
+    // Outcome of one sample at the write side of a group's FIFO. held is the
+    // number of entries that the write side counts as stored. reset_seen is
+    // high from the first core cycle in which the write side sees a
+    // front-end reset until both sides are out of reset. The reset comes
+    // first: a sample that meets a full FIFO in that first cycle is lost to
+    // the reset and sets no stat_overflow bit.
+    function fifo_write_t fifo_write(int g, int held, bit reset_seen);
+      if (reset_seen)
+        return FIFO_RESET_LOSS;
+      if (held >= FIFO_DEPTH) begin
+        flag_overflow(g);
+        return FIFO_OVERFLOW;
+      end
+      return FIFO_WRITTEN;
     endfunction
 
     // ------------------------------------------------------------------------

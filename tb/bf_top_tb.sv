@@ -673,6 +673,11 @@ module bf_top_tb;
   int      samp_accepted;
   int      worst_lateness;
   longint  burst_edges [$];
+
+  // Full-FIFO probe of test_overflow: FIFO write edges of the samples
+  // accepted while it runs
+  bit      ffr_on;
+  longint  ffr_writes [$];
   int      burst_ids_from = -1;
   int      burst_ids_to   = -1;
 
@@ -764,6 +769,8 @@ module bf_top_tb;
     last_acc_id       = bus.id;
     last_acc_edge     = k;
     samp_edge[bus.id] = k;
+    if (ffr_on)
+      ffr_writes.push_back(k + 18);
     samp_accepted++;
     if (bus.check_late) begin
       if (lateness > 24.0)
@@ -1496,6 +1503,251 @@ module bf_top_tb;
   endtask
 
   // ==========================================================================
+  // Front-end reset against a full FIFO
+  // ==========================================================================
+
+  // A sample that meets a full FIFO in the first core cycle in which the
+  // write side sees a front-end reset is lost to that reset and sets no
+  // stat_overflow bit (doc/interface.rst, section 10.3). The probe follows
+  // each group's write side: the entries it holds are the samples written
+  // less the second beats on fe<g>_data, a second beat counting from the
+  // third core edge after it, when the read pointer has passed the
+  // two-stage synchronizer and the room register. The first overflow it
+  // predicts must reach stat_overflow one edge later. After a clear, the
+  // group's front-end reset falls so that the write side first sees it at
+  // the next predicted overflow, and the bit must stay clear.
+  localparam int FFR_IDLE   = 0;
+  localparam int FFR_FIRST  = 1;
+  localparam int FFR_ARMED  = 2;
+  localparam int FFR_DONE   = 3;
+
+  int      ffr_stage      [4];
+  int      ffr_written    [4];
+  longint  ffr_reads      [4][$];
+  longint  ffr_first_w    [4];
+  longint  ffr_last_w     [4];
+  longint  ffr_arm_edge   [4];
+  longint  ffr_trigger_w  [4];
+  longint  ffr_rise_edge  [4];
+
+  // Second beats of group g, by the dfe_clk edge that sent them
+  task automatic ffr_read_monitor(int g);
+    bit prev_valid = 0;
+    bit beat       = 0;
+    while (ffr_on) begin
+      longint t;
+      @(posedge dfe_clk[g]);
+      t = now_ps();
+      #0.001;
+      if (fe_valid[g]) begin
+        beat = prev_valid ? !beat : 1'b0;
+        if (beat)
+          ffr_reads[g].push_back(t);
+      end
+      prev_valid = fe_valid[g];
+    end
+  endtask
+
+  // Just after each core edge k, the write side's judgement of the sample
+  // written at edge k + 3
+  task automatic ffr_write_monitor();
+    while (ffr_on) begin
+      longint k;
+      @(posedge core_clk);
+      #0.001;
+      k = cyc;
+      for (int g = 0; g < 4; g++)
+        if (stat_overflow[g] && ffr_rise_edge[g] < 0)
+          ffr_rise_edge[g] = k;
+      while (ffr_writes.size() > 0 && ffr_writes[0] < k + 3)
+        void'(ffr_writes.pop_front());
+      if (ffr_writes.size() == 0 || ffr_writes[0] != k + 3)
+        continue;
+      for (int g = 0; g < 4; g++) begin
+        longint w     = k + 3;
+        longint seen  = core_edge_ps(k);
+        int     freed = 0;
+        bit     near  = 0;
+        fifo_write_t outcome;
+        if (ffr_stage[g] == FFR_DONE)
+          continue;
+        // A second beat on the very edge that the synchronizer samples could
+        // count either way; the probe leaves such a group alone
+        foreach (ffr_reads[g][i]) begin
+          if (ffr_reads[g][i] < seen)
+            freed++;
+          if (ffr_reads[g][i] == seen)
+            near = 1;
+        end
+        if (near) begin
+          log.note($sformatf("full-FIFO probe: group %0d has a second beat on core edge %0d, left out", g, k));
+          ffr_stage[g] = FFR_DONE;
+          continue;
+        end
+        outcome = m.fifo_write(g, ffr_written[g] - freed, 0);
+        if (outcome == FIFO_WRITTEN) begin
+          ffr_written[g]++;
+          continue;
+        end
+        if (ffr_stage[g] == FFR_IDLE) begin
+          ffr_first_w[g] = w;
+          ffr_stage[g]   = FFR_FIRST;
+        end
+        else if (ffr_stage[g] == FFR_ARMED && k > ffr_arm_edge[g]) begin
+          // The write side sees the reset from the cycle of edge w on
+          longint fall = clear_of_edges(seen + period_fs / 2000);
+          ffr_trigger_w[g] = w;
+          ffr_stage[g]     = FFR_DONE;
+          void'(m.fifo_write(g, ffr_written[g] - freed, 1));
+          fork
+            automatic int gg = g;
+            automatic longint ff = fall;
+            dfe_reset_pulse(gg, ff, 8);
+          join_none
+        end
+        ffr_last_w[g] = w;
+      end
+    end
+  endtask
+
+  // Feeds the probe's symbol four samples at a time, back to back, and
+  // holds back while ffr_hold is set so that a configuration beat finds a
+  // cycle with no sample waiting
+  bit      ffr_hold;
+  int      ffr_fed;
+  int      ffr_last_id;
+
+  task automatic ffr_feed(int total);
+    symbol_ids_t ids;
+    while (ffr_fed < total) begin
+      if (src.samp_q.size() == 0 && !ffr_hold) begin
+        int n = (total - ffr_fed < 4) ? total - ffr_fed : 4;
+        src.asap_left = n;
+        ids = src.push_symbol_part(0, 16, ffr_fed, ffr_fed + n);
+        ffr_fed    += n;
+        ffr_last_id = ids.last;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic full_fifo_resets();
+    localparam int BURST = 260;
+    symbol_ids_t ids;
+    int          tag = 400;
+    int          triggered;
+    longint      limit;
+
+    program_and_wait(1);
+    src.stream_at(cyc + 20);
+    while (index_after_queue() >= 0 && index_after_queue() != 13)
+      ids = src.push_symbol(0, 16, 24);
+    ids = src.push_symbol(1, 8, 16);
+    wait_source_empty();
+    settle(200);
+
+    for (int g = 0; g < 4; g++) begin
+      ffr_stage[g]     = FFR_IDLE;
+      ffr_written[g]   = 0;
+      ffr_reads[g].delete();
+      ffr_last_w[g]    = -100;
+      ffr_trigger_w[g] = -1;
+      ffr_rise_edge[g] = -1;
+    end
+    ffr_writes.delete();
+    ffr_on   = 1;
+    ffr_hold = 0;
+    ffr_fed  = 0;
+    src.stream_at(cyc + 2);
+    fork
+      ffr_read_monitor(0);
+      ffr_read_monitor(1);
+      ffr_read_monitor(2);
+      ffr_read_monitor(3);
+      ffr_write_monitor();
+      ffr_feed(BURST);
+    join_none
+
+    // The first predicted overflow of every group, each at its bit
+    limit = cyc + 4000;
+    while (!(ffr_stage[0] != FFR_IDLE && ffr_stage[1] != FFR_IDLE
+             && ffr_stage[2] != FFR_IDLE && ffr_stage[3] != FFR_IDLE)) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort("full-FIFO probe: a group predicted no overflow");
+    end
+    wait_cycles(8);
+    for (int g = 0; g < 4; g++)
+      if (ffr_stage[g] != FFR_DONE && ffr_rise_edge[g] != ffr_first_w[g] + 1)
+        log.error($sformatf("full-FIFO probe: group %0d overflow predicted at edge %0d, stat_overflow rose at %0d",
+                            g, ffr_first_w[g], ffr_rise_edge[g]));
+
+    // Clear the bits, and arm each group once its bit has stayed clear with
+    // no overflow near the clear
+    for (int pass = 0; pass < 8; pass++) begin
+      bit [3:0] want = 4'h0;
+      for (int g = 0; g < 4; g++)
+        if (ffr_stage[g] == FFR_FIRST)
+          want[g] = 1;
+      if (want == 0)
+        break;
+      tag++;
+      ffr_hold = 1;
+      src.control(0, 0, 1, {12'h0, want}, 0, tag);
+      wait_cfg(tag);
+      ffr_hold = 0;
+      wait_cycles(30);
+      for (int g = 0; g < 4; g++)
+        if (want[g] && !stat_overflow[g] && ffr_last_w[g] < cyc - 8) begin
+          ffr_arm_edge[g] = cyc;
+          ffr_stage[g]    = FFR_ARMED;
+        end
+    end
+
+    // Each group's reset, then its bit 20 cycles after the lost sample
+    limit = cyc + 4000;
+    while (!(ffr_stage[0] == FFR_DONE && ffr_stage[1] == FFR_DONE
+             && ffr_stage[2] == FFR_DONE && ffr_stage[3] == FFR_DONE)) begin
+      @(posedge core_clk);
+      if (cyc > limit || ffr_fed >= BURST)
+        break;
+    end
+    wait_cycles(20);
+    triggered = 0;
+    for (int g = 0; g < 4; g++) begin
+      if (ffr_trigger_w[g] < 0)
+        log.note($sformatf("full-FIFO probe: group %0d met no full FIFO at a front-end reset", g));
+      else if (stat_overflow[g])
+        log.error($sformatf("group %0d: stat_overflow set by a sample lost to a front-end reset (FIFO write edge %0d)",
+                            g, ffr_trigger_w[g]));
+      else
+        log.note($sformatf("full-FIFO probe: group %0d lost the sample of edge %0d to its reset, no overflow",
+                           g, ffr_trigger_w[g]));
+      if (ffr_trigger_w[g] >= 0)
+        triggered++;
+    end
+    if (triggered < 3)
+      log.error($sformatf("full-FIFO probe: only %0d groups met a full FIFO at a front-end reset", triggered));
+
+    limit = cyc + 8000;
+    while (ffr_fed < BURST) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        bench_abort("full-FIFO probe: timeout feeding the burst");
+    end
+    ffr_on = 0;
+    wait_accepted(ffr_last_id);
+    src.continue_after(last_acc_edge + 40);
+    ids = src.push_symbol_part(0, 16, BURST, BURST + 40);
+    ids = src.push_symbol(0, 16, 24);
+    finish_stream();
+    src.control(0, 0, 1, 16'h000F);
+    wait_source_empty();
+    settle(100);
+    check_status("full-FIFO probe cleared");
+  endtask
+
+  // ==========================================================================
   // Test: overflow (R10)
   // ==========================================================================
 
@@ -1529,6 +1781,8 @@ module bf_top_tb;
     wait_source_empty();
     settle(100);
     check_status("overflow cleared");
+
+    full_fifo_resets();
   endtask
 
   // ==========================================================================
