@@ -639,4 +639,101 @@ package bf_model_pkg;
 
   endclass
 
+  // ==========================================================================
+  // Partition clock gate
+  // ==========================================================================
+
+  localparam int GATE_CLOSED = 0;
+  localparam int GATE_EITHER = 1;
+  localparam int GATE_OPEN   = 2;
+
+  // Expected state of one partition's regional gate, from doc/plan.rst
+  // section 5.2 and doc/interface.rst sections 8.2, 9 and 11. The gate is
+  // open while a sample is in the partition (from the edge that samples
+  // bc_valid to its FIFO write 16 edges later) and while a load is in
+  // flight (its beats and the two edges that store the last one); st_idle
+  // is low for the same sample and load. Once the
+  // group has been inactive for a while with no sample, load, output beat or
+  // reset, the partition has nothing left to do and the gate is closed:
+  // this holds in every idle symbol longer than those margins. Between the
+  // two the gate may be either.
+  class bf_gate_model;
+    localparam int SAMPLE_EDGES = 16;
+    localparam int LOAD_STORE   = 2;
+    localparam int QUIET_INPUT  = 400;
+    localparam int QUIET_OUTPUT = 200;
+    localparam int QUIET_RESET  = 300;
+
+    longint sampled [$];
+    longint last_sample = -100000;
+    longint first_beat  = -100000;
+    longint last_beat   = -100000;
+    longint last_active = -100000;
+    longint last_fe     = -100000;
+    longint last_reset  = -100000;
+    int     samples;
+    int     beats;
+    int     stretches;
+    bit     in_stretch;
+
+    // Edges that sample bc_valid high, the last few of them
+    function void sample_at(longint k);
+      last_sample = k;
+      sampled.push_back(k);
+      while (sampled.size() > 4)
+        void'(sampled.pop_front());
+      samples++;
+    endfunction
+
+    function bit in_flight(longint k, bit from_edge);
+      foreach (sampled[i])
+        if ((from_edge ? k >= sampled[i] : k > sampled[i]) && k <= sampled[i] + SAMPLE_EDGES)
+          return 1;
+      return 0;
+    endfunction
+
+    function void load_beat_at(longint k);
+      if (k != last_beat + 1)
+        first_beat = k;
+      last_beat = k;
+      beats++;
+    endfunction
+
+    function void active_at(longint k, bit active);
+      if (active)
+        last_active = k;
+    endfunction
+
+    function void fe_at(longint k, bit valid);
+      if (valid)
+        last_fe = k;
+    endfunction
+
+    function void reset_edge(longint k);
+      last_reset = k;
+    endfunction
+
+    // st_idle as the partition leaves it after edge j must be low
+    function bit must_be_busy(longint j);
+      return in_flight(j, 0) || (j > first_beat && j <= last_beat + LOAD_STORE);
+    endfunction
+
+    // The gate's enable for edge k
+    function int part_gate(longint k);
+      bit quiet = k - last_sample > QUIET_INPUT && k - last_beat > QUIET_INPUT
+               && k - last_active > QUIET_INPUT && k - last_fe > QUIET_OUTPUT
+               && k - last_reset > QUIET_RESET;
+      if (quiet) begin
+        if (!in_stretch)
+          stretches++;
+        in_stretch = 1;
+        return GATE_CLOSED;
+      end
+      in_stretch = 0;
+      if (in_flight(k, 1) || (k >= first_beat && k <= last_beat + LOAD_STORE))
+        return GATE_OPEN;
+      return GATE_EITHER;
+    endfunction
+  endclass
+
 endpackage
