@@ -6,8 +6,7 @@ module bf_partition #(
   parameter int N_MAC = 2
 ) (
   input  logic         core_clk,
-  // The top's synchronized reset, which the top uses synchronously and this
-  // partition's reset synchronizer asynchronously (make lint, SYNCASYNCNET)
+  // lint: the top's synchronized reset, synchronous at the top and asynchronous into u_core_reset_sync
   /* verilator lint_off SYNCASYNCNET */
   input  logic         core_rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -29,8 +28,7 @@ module bf_partition #(
   output logic [63:0]  fe_data,
   output logic         fe_valid,
   input  logic         scan_clk,
-  // The flow stitches the chains, so scan_en and scan_in have no load yet
-  // (make lint, UNUSEDSIGNAL)
+  // lint: the flow stitches the scan chains, so scan_en and scan_in have no load in the RTL
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -301,8 +299,7 @@ module bf_partition #(
   // A sample taken at the pins is written to the FIFO sixteen edges later.
   // The check waits sixteen edges after reset, because flops that start at
   // random hold no sample history before their first reset.
-  // A simulation-only check, so the cost of a 16-deep $past is accepted
-  // (make lint, TICKCOUNT)
+  // lint: a simulation-only check, whose 16-deep $past costs simulation time alone
   /* verilator lint_off TICKCOUNT */
   a_write_latency : assert property (
     @(posedge core_clk) disable iff (!core_reset_n)

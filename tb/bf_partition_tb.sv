@@ -246,7 +246,12 @@ module bf_partition_tb;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941176;
-    gm = new();
+    gm             = new();
+    errors         = 0;
+    closed_in_idle = 0;
+    idle_checks    = 0;
+    reset_low      = 0;
+    busy_in_reset  = 0;
 
     scan_clk      = 0;
     scan_en       = 0;
