@@ -1584,6 +1584,23 @@ module bf_top_tb;
           ffr_stage[g] = FFR_DONE;
           continue;
         end
+        // An armed group's reset is placed on a sample that meets a full
+        // FIFO, so that the write side first sees it in that sample's cycle
+        if (ffr_stage[g] == FFR_ARMED && k > ffr_arm_edge[g] && ffr_written[g] - freed >= FIFO_DEPTH) begin
+          longint fall = clear_of_edges(seen + period_fs / 2000);
+          outcome = m.fifo_write(g, ffr_written[g] - freed, 1);
+          if (outcome != FIFO_RESET_LOSS)
+            log.error("bench: the model does not lose a sample to a front-end reset");
+          ffr_trigger_w[g] = w;
+          ffr_last_w[g]    = w;
+          ffr_stage[g]     = FFR_DONE;
+          fork
+            automatic int gg = g;
+            automatic longint ff = fall;
+            dfe_reset_pulse(gg, ff, 8);
+          join_none
+          continue;
+        end
         outcome = m.fifo_write(g, ffr_written[g] - freed, 0);
         if (outcome == FIFO_WRITTEN) begin
           ffr_written[g]++;
@@ -1592,18 +1609,6 @@ module bf_top_tb;
         if (ffr_stage[g] == FFR_IDLE) begin
           ffr_first_w[g] = w;
           ffr_stage[g]   = FFR_FIRST;
-        end
-        else if (ffr_stage[g] == FFR_ARMED && k > ffr_arm_edge[g]) begin
-          // The write side sees the reset from the cycle of edge w on
-          longint fall = clear_of_edges(seen + period_fs / 2000);
-          ffr_trigger_w[g] = w;
-          ffr_stage[g]     = FFR_DONE;
-          void'(m.fifo_write(g, ffr_written[g] - freed, 1));
-          fork
-            automatic int gg = g;
-            automatic longint ff = fall;
-            dfe_reset_pulse(gg, ff, 8);
-          join_none
         end
         ffr_last_w[g] = w;
       end
