@@ -226,8 +226,9 @@ on top of the 10 ps of the clock, so that its repair covers a window of
 25 ps either way. Inside the partition, ``scan_clk`` is named
 ``scan_clk_fe`` on the ``scan_clk`` pin for this.
 
-A partition's enable is high while its group is active, while a load to it is
-in flight, while its ``st_idle`` is low, and while a reset of either of its
+A partition's enable is high while a sample or load for it is in flight or
+its activity changes, for four cycles after that, while its ``st_idle`` is
+low, while a status event is pending, and while a reset of either of its
 sides is not yet acknowledged. The enable registers reset to open, so that
 every reset reaches every flop.
 

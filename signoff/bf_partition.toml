@@ -114,6 +114,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # =============================================================================
+# Bench of the partition on its own, for its regional gate and st_idle
+# =============================================================================
+[[extra_bench]]
+top      = "bf_partition_tb"
+files    = ["tb/bf_model_pkg.sv", "tb/bf_partition_tb.sv"]
+plusargs = ["+test=gate"]
+
+# =============================================================================
 # Macros of the top's RTL, which the bench simulates around the partition
 # =============================================================================
 [[macro]]
