@@ -5,9 +5,9 @@ Mataranka-BF design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was worked through the
-plan later. Each finding below gives the failing case, its severity, the fix
+The first findings came from a review of the requirements and the plan
+before design work, the second from cases worked through the plan later,
+and the third from the closure of the routed design. Each finding below gives the failing case, its severity, the fix
 or the reason for none, and the bench run or flow run that covers it. The
 bench runs are those of the top-level testbench, named by their ``+test``
 argument. The status column says whether that run passes on the RTL; a run
@@ -219,3 +219,69 @@ figures that need a routed layout are marked not run.
        redone (interface specification, sections 3.3 and 8.4).
      - ``test=restart``, ``test=workload``
      - passes on RTL
+
+1.3 Closure review
+------------------
+
+These findings come from the flat timing, the congestion map and the
+mutant runs of the routed design. They are covered by flow runs and sign-off
+runs rather than bench runs, so the status column names the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - In shift mode ``core_rst_n`` kept the functional bound of one core
+       period through both levels' reset bypasses, on paths that scan_en
+       cuts off from every D pin while the chains shift. Flat timing missed
+       setup by 42.6 ps at SS on 463 endpoints (run r18).
+     - medium
+     - The tester drives ``core_rst_n`` on ``scan_clk`` like the stream
+       inputs, so shift mode times it as an input with 2.5 ns of budget
+       (3.0 ns at the partition pin); the one-period bound stays in
+       functional mode (plan, section 6).
+     - flat timing and sign-off, shift mode, every corner
+     - see run r19
+   * - C2
+     - In shift mode the partition's front-end registers are clocked from
+       its ``scan_clk`` pin and its core side from its ``core_clk`` pin,
+       which the partition's own constraints took as arriving together.
+       The top's pins differ by up to 11.7 ps either way, and the derate
+       on the unshared part adds up to 16.4 ps, so flat timing missed hold
+       by up to 2.8 ps at FF (run r18).
+     - low
+     - The partition's shift constraints name ``scan_clk`` apart on its
+       ``scan_clk`` pin and give paths between the two sides 25 ps of hold
+       window (plan, section 5.2), which the partition's repair then covers.
+     - flat timing, shift mode, every corner
+     - see run r19
+   * - C3
+     - About 700 gates of the schedule table's read multiplexer and the
+       decoder's output logic, left outside the shared logic fence, packed
+       along its south edge at 70 to 78% density; global routing at the top
+       overflowed there (119 in run r18, 46 in a probe).
+     - medium
+     - The fence takes every gate fed only from its members.
+     - the top's global route
+     - see run r19
+   * - C4
+     - The bench passed mutants that keep a partition's regional gate open
+       in idle symbols (partition 7 and 99), and one that flags an overflow
+       for a sample lost to a front-end reset (partition 23), whose outcome
+       the interface specification did not settle.
+     - low
+     - A bench of the partition on its own follows its gate and
+       ``st_idle`` against the model; interface specification, section
+       10.3, settles that the sample is lost with no overflow, and the
+       overflow run tests it. The top's clock-gate survivors keep a gate
+       open inside ``bf_top``, which no bench may read, and stay listed.
+     - sign-off mutants at both levels
+     - see run r19
+

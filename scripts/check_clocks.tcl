@@ -110,8 +110,12 @@ proc pin_latencies {pin edge} {
 # and are reported apart.
 set sram_cell [file rootname [file tail $sram_lib]]
 set sink_pins [all_registers -clock_pins]
+set sink_names [lmap pin $sink_pins {get_full_name $pin}]
 foreach sram [get_cells -quiet -hierarchical -filter "ref_name == $sram_cell"] {
-  lappend sink_pins [get_pins [get_full_name $sram]/clk]
+  set name [get_full_name $sram]/clk
+  if {$name ni $sink_names} {
+    lappend sink_pins [get_pins $name]
+  }
 }
 
 # latency(clock,corner) holds {seconds pin} of every sink of the clock.
