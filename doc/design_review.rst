@@ -248,7 +248,7 @@ runs rather than bench runs, so the status column names the run.
        (3.0 ns at the partition pin); the one-period bound stays in
        functional mode (plan, section 6).
      - flat timing and sign-off, shift mode, every corner
-     - see run r19
+     - passes in run r19 (+363.7 ps at SS)
    * - C2
      - In shift mode the partition's front-end registers are clocked from
        its ``scan_clk`` pin and its core side from its ``core_clk`` pin,
@@ -261,7 +261,7 @@ runs rather than bench runs, so the status column names the run.
        ``scan_clk`` pin and give paths between the two sides 25 ps of hold
        window (plan, section 5.2), which the partition's repair then covers.
      - flat timing, shift mode, every corner
-     - see run r19
+     - passes in run r19 (+4.1 ps at FF)
    * - C3
      - About 700 gates of the schedule table's read multiplexer and the
        decoder's output logic, left outside the shared logic fence, packed
@@ -270,7 +270,7 @@ runs rather than bench runs, so the status column names the run.
      - medium
      - The fence takes every gate fed only from its members.
      - the top's global route
-     - see run r19
+     - no overflow in run r19
    * - C4
      - The bench passed mutants that keep a partition's regional gate open
        in idle symbols (partition 7 and 99), and one that flags an overflow
@@ -283,5 +283,5 @@ runs rather than bench runs, so the status column names the run.
        overflow run tests it. The top's clock-gate survivors keep a gate
        open inside ``bf_top``, which no bench may read, and stay listed.
      - sign-off mutants at both levels
-     - see run r19
+     - 29 of 30 caught at the partition
 

@@ -205,6 +205,16 @@ threads.
      - partition 0; top 119
      - 0
      - partition PASS; top PASS
+   * - r19
+     - both
+     - 2bd7376, 5541f85
+     - make signoff from a clean clone; top's sign-off and own checks finished from the same build after a stamp mismatch; check-clocks and flat timing pass
+     - partition +6.5; top +17.0
+     - 0.0
+     - partition +4.8; top +4.1
+     - partition 0; top 0
+     - 0
+     - partition PASS; top PASS
 
 2 Records
 =========
@@ -229,3 +239,4 @@ threads.
    r16_make_signoff
    r17_rebuild
    r18_make_signoff
+   r19_make_signoff

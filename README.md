@@ -10,134 +10,124 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of run r18 (commit 5af2da7), 320.544 x 159.840 um.
+The routed top of run r19 (commit 2bd7376 with 5541f85), 320.544 x 159.840 um.
 
 ## Status
 
-Both levels are signed off on the layout of run r18, which `make signoff`
-built from a clean clone of commit 5af2da7: the partition's whole run ends
-SIGNOFF PASS with 25 checks passed and the top's with 28. Inside that
-command the partition's run failed only its record check, because the
-partition's new reset bound changed the recorded figure of its
-`set_max_delay` values, and the top's run stopped on a netlist in which a
-net and a buffer shared a name. The figures were recorded by a second
-partition run with `--record` on the same layout, the final stage now
-renames such nets (commit 2853b8b), and the top was finished and signed
-off from the same routed database (run r18, section 1). The project's own
-checks ran on the final netlists: cells, channels, scan shift, reset
-simulation and every fault target pass; check-clocks fails on the whole
-domain's core_clk skew and flat timing fails in shift mode, both listed
-in signoff/pending and below. The RTL is frozen (doc/plan.rst, section
-11); this round's two RTL changes at the top each come from a report
-(run r18).
+Both levels are signed off, with every clock target met, on the layout of
+run r19: `make signoff` from a clean clone of commit 2bd7376 (with the
+top's flow constraints of 5541f85 pulled in before any top stage) built
+both levels to GDS, the partition's sign-off ends SIGNOFF PASS with 26
+checks passed and the top's with 28, and every own check passes with its
+fault target, check-clocks and flat timing in both modes included. The
+run stopped once, when its stamps no longer matched the pulled commit, and
+the top's sign-off and the own checks were finished from the same build
+(run r19, section 1). Run r20, `make signoff` from a clean clone of
+83bd3fe with the hand-off views, the clock tree report and this round's
+bench, is the release run; its figures replace these when it ends.
 
-Figures are from the runs named, on the commits given there. Timing is at
-SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold at FF
-and SS.
+Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
+OCV and the specified uncertainty, hold at FF and SS. Clock figures are
+nominal, from check-clocks on the final netlists and SPEF of both levels
+timed flat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | sign-off bench, r18 (runs/signoff.csv) |
-| Layer input to FIFO write | at most 20 cycles | 18 cycles, asserted on every sample | bench, RTL assertions |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 25 checks | r18, 5af2da7 |
-| Partition setup and hold, sign-off | 0 ps | setup +7.5 ps (SS), hold +3.8 ps (FF) | r18 |
-| Partition DRC, LVS, IR drop | clean, 1% | DRC and LVS pass; 0.30% | r18 |
-| Partition power on the workload | none set | 13.05 mW | r18 |
-| Partition utilization at the floorplan | 62% | 62.0%; 67% after clock tree and repair | r08 |
-| Partition outline | from 62% utilization | 73.008 x 93.960 um | r08 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r18, 5af2da7 with 2853b8b's final stage |
-| Top setup and hold, sign-off | 0 ps | setup +7.3 ps (SS); hold +4.4 ps (FF, both modes), +8.3 ps (SS) | r18 |
-| Top IR drop, DRC, LVS | 2%, clean | 0.97%, each partition at the 13.05 mW of its own run; DRC passes on 106 of 528 windows (77,605 markers in 17 rules that sign-off does not judge), LVS passes | r18 |
-| Top routing | no violations | 0 after 17 passes, 221,642 um | r18 |
-| Top power on the workload | none set | 79.33 mW, each partition at 13.05 mW | r18 |
-| core_clk insertion, whole domain | at most 600 ps | 532.4 ps SS, 299.0 ps FF, 375.9 ps TT | check-clocks, r18 |
-| core_clk skew, whole domain | at most 100 ps | **254.2 ps SS**, 148.6 ps FF, 180.5 ps TT (missed) | check-clocks, r18 |
-| core_clk skew inside each partition | at most 80 ps | 34.7 ps SS | check-clocks, r18 |
-| Partition core_clk pins | within 25 ps | 19.7 ps SS, 17.6 ps FF, 17.3 ps TT | check-clocks, r18 |
-| dfe_clk insertion, skew | at most 350 ps, 80 ps | 284.7 ps, 14.0 ps (SS) | check-clocks, r18 |
-| Flops behind clock gates | at least 85% | partition 99.2%; top 89.3%; whole block 98.3% | check-cells, r18 |
-| SLVT share of cells | at most 35% | partition 4.5%, top 2.9% | check-cells, r18 |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | check-channels, r18 |
-| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | scan-shift-sim, r18 |
-| Control outputs known after reset, final netlists | no X | pass at both levels | reset-sim, r18 |
-| Flat timing, both modes, every corner | 0 ps | functional mode passes at SS, FF and TT (setup +7.3 ps, hold +3.8 ps at FF); shift mode fails: **setup -42.6 ps** at SS (core_rst_n), **hold -1.1 ps** at SS, -2.8 ps at FF, -0.7 ps at TT | flat-timing, r18 |
-| Partition size (N_MAC 2) | planned 22,000 cells | 25,583 synthesized | r08 |
-| Top size | planned 9,000 cells | 6,333 synthesized | r18 |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | sign-off coverage, r18 |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r19 |
+| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +6.5 ps; hold +4.8 ps FF, +19.1 ps SS | r19, sign-off |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r19 |
+| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +17.0 ps (func), +748.3 ps (shift); hold +4.1 ps FF, +6.1 ps SS | r19, sign-off |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +7.5 ps, hold +4.1 ps (FF); shift: setup +363.7 ps, hold +6.1 ps (SS), +4.1 ps (FF), +9.0 ps (TT) | r19, flat-timing |
+| core_clk insertion | at most 600 ps | 518.7 ps SS, 294.2 ps FF, 374.9 ps TT | r19, check-clocks |
+| core_clk skew over the domain | at most 100 ps | 98.8 ps SS, 67.3 ps FF, 79.4 ps TT | r19, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 40.6 ps SS | r19, check-clocks |
+| Partition core_clk pins | within 25 ps | 8.0 ps SS, 15.9 ps FF, 12.5 ps TT | r19, check-clocks |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 299.2 ps, 10.2 ps (SS) | r19, check-clocks |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; enable paths +283.5 ps at SS (r18 layout) | flat-timing gate_enables |
+| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | check-clocks, check-floorplan |
+| Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
+| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r19, check-cells |
+| SLVT share of cells | at most 35% | partition 4.5%, top 2.1%, whole block 4.3% | r19, check-cells |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.33%, top 0.97% | r19, sign-off |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r19, sign-off bench |
+| Partition cells | planned 22,000 | 25,583 synthesized, 24,688 logic cells placed (28,457 with taps and fill) | r19 |
+| Top cells | planned 9,000 | 6,333 synthesized, 6,045 logic cells placed; 104,797 over all levels against about 97,000 | r19 |
+| Partition utilization at the floorplan | 62% | 62.0%; 67.7% routed | r19 |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r19, check-channels |
+| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r19, sign-off goals |
+| Top routing | no violations | 0 after 5 passes; global route overflow 0 | r19 |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r19, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | both levels | r19, reset-sim |
+| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r19, sign-off |
 
 ### Closed
 
-- Specification, plan, integration notes and review table (doc/), with
-  the second review's cases S6 and S7 fixed in the RTL and covered by bench
-  runs review2 and restart.
-- Full RTL of both levels, frozen at 62b170a. Since then the top has two
-  changes, each from a report of run r17: each partition's scan_clk pin
-  is driven from the partition's own gated clock through a gate that holds
-  it low in functional mode, and each partition's reset pin has a
-  repeated branch of its own. Bench coverage above 99% at both levels,
-  checked in `make ci`.
-- The flow of both levels from RTL to GDS, with databases per stage: clock
-  trees, chains restitched by clock leaf, repair after the tree with port
-  budgets re-read, global and detailed routing, a port-buffer stage and a
-  timing ECO on the routed database, extraction, GDS and one timing view
-  per corner, each in a session of its own.
-- The ECO on the routed database: threshold swaps for setup, slew and
-  hold, flop swaps where data cells alone leave a setup miss, a buffer at
-  the centre of a net's far loads, a strong buffer after a launching flop
-  and a delay buffer at a capturing flop's clock pin (with hold cells at
-  its inputs), and hold cells, ahead of the port buffer for output ports.
-- The top's clock tree: tree cells kept inside their fences, a leaf trim,
-  each SRAM clock pin 40 ps ahead of its input registers, and each
-  partition's scan_clk gate on the trunk net that brings its pin nearest
-  the core_clk pin (7.3 to 9.4 ps early at placement, run r18).
-- In shift mode the reset's period is shared out: 560 ps for the
-  partition, held by its own constraints (540 ps used, r18), and 381 ps
-  for the top's branches (doc/plan.rst, section 6).
-- The top's grid: M8 and M9 1.9 um wide every 10 um; IR drop 0.97%.
-- `make signoff` ran from a clean clone of 5af2da7 through both levels'
-  builds, the partition's sign-off and the top's GDS (r18); its two stops
-  are in the Status above and in r18.
-- `make lint`: 6 Verilator warnings, listed below.
+- The specification (doc/interface.rst) gives every port and register of
+  both levels in tables, and the outcome wherever two requests meet on one
+  address or resource, a reset in the middle of each included. A second
+  reading, made without the first writer's notes, listed 31 items that
+  could not be checked from it, and each was settled from the RTL, many
+  with a directed simulation.
+- The design plan derives the domain's skew budget (section 5.3), the
+  window between each partition's two scan clock pins (section 5.2) and
+  what `core_rst_n` must meet in shift mode (section 6).
+- The flow of both levels from RTL to GDS, with a database per stage. Each
+  stage depends on a checksum stamp of its committed inputs, so that a
+  kept build resumes from the stage whose inputs changed, and synthesis
+  keeps a netlist that came out the same. Both outlines are fixed at their
+  frozen sizes.
+- core_clk: the tree step stops each lifted gate at the top's root buffer,
+  chooses each partition's scan_clk gate net with the core_clk pins'
+  spread counted, trims the top's leaves again at its end, and reports
+  each term of the skew budget (FLW-0068). check-clocks passes at SS, FF
+  and TT (r19).
+- Shift mode: `core_rst_n` is timed as a tester input on `scan_clk` at
+  both levels, with the one-period bound kept in functional mode, and the
+  partition gives paths between its core and front-end sides a 25 ps hold
+  window. Flat timing passes in both modes at every corner (r19).
+- The shared logic fence takes every gate fed only from it; the top's
+  global route has no overflow and its detailed route took 5 passes (r19).
+- Mutants: partition 23 is caught by the overflow run, and partition 7
+  and 99 by the partition's own bench (tb/bf_partition_tb.sv), an extra
+  bench of its sign-off: 29 of 30 caught (19 of 20 control) against 27 of
+  30 in r14, in the landing checks of commit ef30f0c.
+- `make lint`: no Verilator warnings; the RTL changes for it leave both
+  levels' synthesized netlists byte for byte as they were.
+- Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
+  netlist, SPEF and SDC of each mode for both levels, and
+  `make clock-tree-report` the latency at every regional gate and
+  partition pin in both modes at three corners (doc/integration.rst).
 - The project's own checks, each with a fault target that fails on a
-  damaged input: gated-flop and SLVT share, channels, scan shift
-  simulation through every chain, a four-state reset simulation in Icarus,
-  clock insertion, skew and pin arrivals, and flat timing. All ran on the
-  final netlists of r18.
+  damaged input: gated-flop and SLVT share, channels, scan shift through
+  every chain, a four-state reset simulation, clock insertion, skew and
+  pin arrivals, flat timing with the regional gates' enable paths, the
+  views read back, and the clock tree report.
 
 ### Open
 
-- check-clocks: core_clk skew over the whole domain is 254.2 ps at SS
-  (limit 100 ps) on r18's layout. The tree step lifted the local gate of
-  the 103 hold_data registers, 194.2 ps late in its tree, onto the root
-  net itself, ahead of the delay chain that later holds the top's side
-  back to the partitions' leaves, so those registers are clocked at
-  278.2 ps. In r17 the same gate was 140.5 ps late and stopped at the
-  top's own root net. The lift now stops at the top's root buffer, which
-  at the tree stage (r18, probe F) put every top sink between 428.9 and
-  515.6 ps; routing, the ECO and check-clocks have not been run with it.
-  Sign-off's timing passes on r18's layout.
-- Flat timing in shift mode (r18). Setup -42.6 ps at SS on 463 endpoints,
-  all from core_rst_n: the partition's part (540 ps) is within its
-  560 ps, and the top's part to the partition pins (443 ps) is over its
-  381 ps, of which 234 ps lie ahead of the branches (port wire, input
-  buffer, and the synchronizer's bypass gates). Hold -1.1 ps at SS,
-  -2.8 ps at FF and -0.7 ps at TT, at 2, 6 and 4 D inputs between the
-  core and front-end sides of the partitions (the write pointer synchronizer's
-  first stage and fe_data), against -64.1 ps in r17. Both rows stand in
-  signoff/pending.
-- `make signoff` has not yet run to its end as one command; in r18 the
-  top's sign-off and the own checks were finished by hand from the same
-  build, after the final stage was mended (run r18, section 1).
-- Ten mutants survive the bench (r14): none changes a port of `bf_top`
-  within the specification; the clock-gate ones need a bench of the
-  partition on its own.
-- `make lint` reports 6 Verilator warnings, all in the frozen RTL: the
-  16-cycle `$past` (two), the partition's unused scan inputs (two), a
-  hidden name in bf_cmac and the partition's core reset used both
-  synchronously and asynchronously.
-- In shift mode OpenSTA passes no clock edge through a clock gate whose SE
-  is held high. The flat timing script holds SE at 0 there and drops the
-  gates' enable checks, which leaves 20 endpoints that it counts apart.
+- The domain's core_clk skew meets its limit by 1.2 ps (98.8 ps at SS).
+  The top's own registers span 52.3 ps at the tree stage against the
+  25 ps of the plan's budget, and the SRAM clock pins are the earliest
+  sinks by design.
+- `make views-check` fails on 6 of its 10 Liberty arcs at every corner
+  (r18 layout): the top's view holds one clock-to-output value for setup
+  and hold, so output hold reads up to 175.5 ps better than flat timing,
+  and partition 0's front-end scan input differs by 109 ps. The 10 ps
+  tolerance is the project's own; doc/integration.rst says how far the
+  views can be used. The row stands in signoff/pending.
+- Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
+  idle symbols, which costs power only, and sit inside `bf_top`, which no
+  bench may read. Partition 1 needs a front-end reset shorter than one
+  `dfe_clk` cycle. Top 97 shows only after resets shorter than their
+  minimum. Partition 107 releases the partition's reset before any input
+  can reach it. Top 106 leaves an unreset copy of `ctl_active` that feeds
+  only logic held in reset. The partition's own bench does not count at a
+  release, where the partition stands at 28 of 30.
+- In shift mode OpenSTA passes no rising edge through a clock gate whose
+  SE is held high, so the top's shift constraints set no rising-edge
+  latency on `scan_clk_fe0` to `scan_clk_fe3`. Flat timing holds SE at 0
+  there and times those registers with the real clock; it drops the
+  gates' enable checks, which leaves 12 endpoints that it counts apart.
 
 ## Tools
 
@@ -162,9 +152,15 @@ The project needs the installed tools below, used where they lie.
 | `make place-partition`, `make place-top` | Both levels through detailed placement |
 | `make route-partition`, `make route-top` | Both levels through the final stage, with extraction |
 | `make gds-partition`, `make gds-top`, `make abstract-partition` | GDS of each level, and the partition's LEF and one Liberty view per corner from its routed database |
-| `make signoff` | Both levels to GDS, the sign-off run of each, and every own check with its fault target |
+| `make signoff` | Both levels to GDS, the sign-off run of each, the hand-off views, every own check with its fault target, and the clock tree report; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, in `build/LEVEL/views/` |
+| `make views-check`, `make views-check-fault` | Each view read back (GDS in KLayout, LEF against the database, SDC onto netlist and SPEF, Liberty arcs of two placed tops against flat timing), and the same on four damaged views |
+| `make clock-tree-report` | Latency at every regional gate and partition pin, and each domain's insertion and skew, in both modes at SS, TT and FF |
 | `make check-cells`, `check-channels`, `check-clocks`, `flat-timing`, `scan-shift-sim`, `reset-sim` | One own check each; every one has a `-fault` twin |
 | `make check-floorplan` | The floorplan and scan rules on the placed databases |
+| `make lint` | Verilator lint of the RTL |
 
-The test command is `make ci`. Build results go to `build/`. Make decides
-by file dates, so a fresh checkout rebuilds every stage.
+The test command is `make ci`. Build results go to `build/`. Each stage
+reruns only when the content of its committed inputs changes, so a build
+folder kept from an earlier checkout resumes from the stage that changed,
+and an empty one rebuilds every stage.
