@@ -215,6 +215,16 @@ threads.
      - partition 0; top 0
      - 0
      - partition PASS; top PASS
+   * - r20
+     - both
+     - 83bd3fe
+     - make signoff from a clean clone; partition to GDS, top stopped in its tree stage (DPL-0017 in the clock_root fence)
+     -
+     -
+     -
+     - partition 0
+     -
+     - not run
 
 2 Records
 =========
@@ -240,3 +250,4 @@ threads.
    r17_rebuild
    r18_make_signoff
    r19_make_signoff
+   r20_make_signoff
