@@ -54,6 +54,27 @@ proc fence_clock_cells {} {
     }
   }
   utl::info FLW 50 "$joined clock cells joined their fences."
+
+  # The tree builder can move a fenced gate to its sinks' centre, such as
+  # the SRAM pairs' regional gates out of the clock_root column. The
+  # legalizer must then bring it back across the die, and in run r20 it
+  # found no room for a member at the column's top row (DPL-0017). Each
+  # member outside its fence starts at the fence's nearest point instead.
+  set pulled 0
+  foreach fence $fences {
+    lassign $fence group x_min y_min x_max y_max
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set new_x [expr {min(max($x, $x_min), $x_max - [$master getWidth])}]
+      set new_y [expr {min(max($y, $y_min), $y_max - [$master getHeight])}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr pulled
+      }
+    }
+  }
+  utl::info FLW 69 "$pulled fence members moved back inside their fences."
 }
 
 # ============================================================================
