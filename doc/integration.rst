@@ -297,13 +297,13 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from run r18: both levels' final
-netlists and SPEF timed flat, one session for each mode and corner
-(``make clock-tree-report``). They are nominal delays without the OCV
-derates, in ps from the clock's edge at the block's port, the latest
-rising arrival at each point. The earliest arrival lies at most 19.2 ps
-before it. A partition pin has no timing node of its own in the flat
-netlist, so it is timed at the first cells behind it.
+The block's clock latencies below come from the release layout (run r21):
+both levels' final netlists and SPEF timed flat, one session for each mode
+and corner (``make clock-tree-report``). They are nominal delays without
+the OCV derates, in ps from the clock's edge at the block's port, the
+latest rising arrival at each point. The earliest arrival lies at most
+18.8 ps before it. A partition pin has no timing node of its own in the
+flat netlist, so it is timed at the first cells behind it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
 partitions' clock pins as follows.
@@ -318,92 +318,96 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 86.7
-     - 61.8
+     - 89.4
+     - 63.1
      - 48.7
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 86.6
-     - 61.8
-     - 48.6
+     - 89.5
+     - 63.2
+     - 48.8
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 85.9
-     - 61.1
-     - 47.9
+     - 88.9
+     - 62.6
+     - 48.2
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 86.0
-     - 61.2
-     - 47.9
+     - 88.9
+     - 62.5
+     - 48.2
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 193.4
-     - 139.4
-     - 108.9
+     - 213.0
+     - 154.5
+     - 121.5
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 291.1
-     - 211.2
-     - 165.4
+     - 273.2
+     - 199.2
+     - 156.9
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 289.7
-     - 210.2
-     - 164.7
+     - 288.4
+     - 210.0
+     - 165.2
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 214.0
-     - 154.5
-     - 120.6
+     - 211.8
+     - 153.4
+     - 120.4
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 248.8
-     - 180.2
-     - 141.1
+     - 239.3
+     - 173.9
+     - 136.9
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 267.6
-     - 192.4
-     - 152.0
+     - 249.5
+     - 183.6
+     - 147.0
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 22.5
-     - 15.4
-     - 12.0
+     - 28.3
+     - 19.2
+     - 14.8
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 247.9
-     - 175.1
-     - 134.5
+     - 242.3
+     - 171.1
+     - 131.1
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 22.5
-     - 15.4
-     - 12.0
+     - 28.3
+     - 19.3
+     - 14.8
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 248.3
-     - 175.2
-     - 134.4
+     - 246.9
+     - 173.7
+     - 132.5
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 22.5
-     - 15.4
-     - 12.0
+     - 28.3
+     - 19.3
+     - 14.8
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 260.4
-     - 188.0
-     - 149.2
+     - 241.5
+     - 176.4
+     - 139.9
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 22.5
-     - 15.4
-     - 12.0
+     - 28.3
+     - 19.2
+     - 14.8
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
-``scan_clk`` pins as follows.
+``scan_clk`` pins as follows. Partition 3's ``scan_clk`` pin arrives
+32.0 ps before its ``core_clk`` pin at SS, outside the 25 ps window that
+the partition's shift constraints allow for (design plan, section 5.2);
+the flat timing of both levels still meets hold in shift mode with
+6.1 ps to spare at SS.
 
 .. list-table::
    :header-rows: 1
@@ -415,51 +419,51 @@ In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 430.7
-     - 306.8
-     - 238.9
+     - 385.7
+     - 281.1
+     - 222.3
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 433.2
-     - 312.9
-     - 246.5
+     - 384.2
+     - 285.9
+     - 230.2
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 411.1
-     - 289.5
-     - 221.4
+     - 378.5
+     - 268.5
+     - 206.4
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 401.0
-     - 284.4
-     - 219.6
+     - 372.5
+     - 266.8
+     - 207.5
    * - ``u_part2/core_clk``
      - ``scan_clk``
-     - 411.4
-     - 289.6
-     - 221.3
+     - 383.1
+     - 271.1
+     - 207.8
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 399.3
-     - 283.1
-     - 218.3
+     - 378.6
+     - 270.5
+     - 209.8
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 423.5
-     - 302.5
-     - 236.1
+     - 377.7
+     - 273.9
+     - 215.3
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 410.7
-     - 294.8
-     - 230.4
+     - 345.7
+     - 251.5
+     - 198.2
 
 Insertion and skew of each domain are taken over every register and SRAM
-clock pin that the clock reaches, at each one's latest arrival. The rows
-for the SRAMs' clock pins alone are estimates (e), because the load at
-those pins comes from the SRAM's typical model at every corner. In r18 no
-SRAM pin is the earliest or latest sink of a whole domain, so the other
-rows do not rest on that model.
+clock pin that the clock reaches, at each one's latest arrival. Figures
+marked (e) are estimates, because the load at the SRAMs' clock pins comes
+from the SRAM's typical model at every corner, and in this layout an SRAM
+clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk`` and
+``scan_clk`` at every corner, so the domains' skew rests on that model too.
 
 .. list-table::
    :header-rows: 1
@@ -472,75 +476,74 @@ rows do not rest on that model.
      - Skew TT
      - Insertion FF
      - Skew FF
-   * - ``core_clk``
+   * - ``core_clk`` (e)
      - 21721
-     - 532.4
-     - 254.2
-     - 375.9
-     - 180.5
-     - 299.0
-     - 148.6
+     - 518.7
+     - 98.8
+     - 374.9
+     - 79.4
+     - 294.2
+     - 67.3
    * - ``dfe_clk0``
      - 104
-     - 284.6
-     - 14.0
-     - 198.8
-     - 9.5
-     - 151.6
-     - 7.8
+     - 299.2
+     - 10.2
+     - 207.9
+     - 8.3
+     - 158.0
+     - 8.7
    * - ``dfe_clk1``
      - 104
-     - 284.7
-     - 14.0
-     - 198.8
-     - 9.5
-     - 151.6
-     - 7.8
+     - 299.2
+     - 10.2
+     - 207.9
+     - 8.3
+     - 158.0
+     - 8.7
    * - ``dfe_clk2``
      - 104
-     - 284.7
-     - 14.0
-     - 198.8
-     - 9.5
-     - 151.6
-     - 7.8
+     - 299.2
+     - 10.2
+     - 207.9
+     - 8.3
+     - 158.0
+     - 8.7
    * - ``dfe_clk3``
      - 104
-     - 284.6
-     - 14.0
-     - 198.8
-     - 9.5
-     - 151.6
-     - 7.8
+     - 299.2
+     - 10.2
+     - 207.9
+     - 8.3
+     - 158.0
+     - 8.7
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 453.8
-     - 39.0
-     - 323.0
-     - 31.4
-     - 248.9
-     - 25.3
-   * - ``scan_clk``
+     - 465.4
+     - 45.6
+     - 332.6
+     - 37.0
+     - 257.0
+     - 30.2
+   * - ``scan_clk`` (e)
      - 22137
-     - 734.3
-     - 293.0
-     - 523.1
-     - 213.3
-     - 405.9
-     - 168.6
+     - 702.4
+     - 146.4
+     - 506.6
+     - 113.6
+     - 397.3
+     - 95.1
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 616.9
-     - 39.0
-     - 437.4
-     - 31.4
-     - 335.9
-     - 25.3
+     - 601.6
+     - 45.6
+     - 430.0
+     - 37.0
+     - 332.4
+     - 30.2
 
-The skew of ``core_clk`` over the whole domain is over its 100 ps target in
-r18. The local gate of the 103 ``hold_data`` registers was lifted ahead of
-the top's delay chain and clocks them early. The flow now stops that lift
-at the top's root buffer, but no layout with it has been routed.
+The skew of ``core_clk`` over the whole domain meets its 100 ps target by
+1.2 ps at SS, between that SRAM clock pin, placed early on purpose, and
+the top's ``hold_data`` registers.
 
 4 Port budgets
 ==============
@@ -624,21 +627,19 @@ the top's registers. The budgets are below, in ps.
      - out
      - 2500, 0
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
-       ``s_axis_tvalid``
+       ``s_axis_tvalid``, ``core_rst_n``
      - in
      - 2500, 0
-   * - ``stat_*``, ``fe<g>_data``, ``fe<g>_valid``
+   * - ``s_axis_tready``, ``stat_*``, ``fe<g>_data``, ``fe<g>_valid``
      - out
      - 2500, 0
-   * - ``s_axis_tready``
-     - out
-     - 380, 0
    * - ``scan_en``, ``scan_mode``
      - in
      - 2500, 0
 
-``s_axis_tready`` keeps its functional budget, because ``core_rst_n`` drops
-it through the reset bypass in this mode too.
+``core_rst_n`` reaches every flop's synchronous reset logic and
+``s_axis_tready`` through the reset bypass in this mode, and the tester
+drives it like the stream inputs (design plan, section 6).
 
 5 Supply
 ========
@@ -679,11 +680,11 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r18
+     - Measured, r21
    * - ``bf_partition``
      - 1%
-     - 0.30%
-   * - ``bf_top``, with each partition at its own 13.05 mW
+     - 0.33%
+   * - ``bf_top``, with each partition at its own 13.12 mW
      - 2%
      - 0.97%
 
@@ -734,7 +735,8 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of run r18 are listed below.
+and are in no chain. The chains of the release layout (run r21) are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -757,9 +759,9 @@ The longest chain takes 1644 ``scan_clk`` cycles to load, 16.44 us at
 ``scan_mode`` high and ``scan_en`` low, is not a timed mode of this
 release.
 
-In shift mode the flat timing of both levels still misses on run r18's
-layout: setup by 42.6 ps at SS on the paths from ``core_rst_n`` through both
-levels' reset bypasses, and hold by up to 2.8 ps at FF between each
-partition's core and front-end registers. In OpenSTA, shift mode must be
-timed with ``SE`` held at 0 on every clock gate, since the timer passes no
-rising edge through a gate whose ``SE`` is held at 1.
+The tester drives ``core_rst_n`` in shift mode like the stream inputs, at
+most 2.5 ns after the ``scan_clk`` edge (design plan, section 6). The flat
+timing of both levels meets setup and hold in both modes at every corner on
+the release layout. In OpenSTA, shift mode must be timed with ``SE`` held
+at 0 on every clock gate, since the timer passes no rising edge through a
+gate whose ``SE`` is held at 1.

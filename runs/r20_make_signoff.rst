@@ -34,17 +34,40 @@ the partition's sign-off, which was running beside it, was stopped too.
 2 Cause
 =======
 
-Not settled in this round. The same scripts placed the same top netlist in
-r19 and legalized it after the tree; here the only input that differs is
-the partition's routed layout, through its timing views, which moves the
-top's timing-driven placement. A probe of the tree stage on r20's placed
-top, with the fence contents reported at the failing legalization, is
-recorded below when it has run.
+The tree builder had moved fence members out of their fences: the four
+SRAM pairs' regional gates and the configuration gate to their sinks'
+centres (x = 38 to 281 um, y = 124 to 134 um), and a few clock buffers
+just past a fence edge. The legalizer must bring every fence member back
+inside, and with five gates pulled across the die into the 6 um column it
+found no room for ``_7836_``. On the failing state, written out by a copy
+of the tree step:
+
+.. code-block:: text
+
+   unchanged                                  DPL-0017, cannot place _7836_
+   members outside their fence taken out      legal (13 members)
+   members moved to the fence's nearest point legal
+
+The tree step now moves each member that lies outside its fence to the
+fence's nearest point before each legalization (commit 0bd3a86, FLW-0069).
+r19's top passed the same legalization, because its placement, read
+against r19's partition views, left room; the partitions of r19 and r20
+differ only after detailed routing, whose course is not the same from run
+to run here.
+
+Probe of the tree step with that change on r20's placed top and partition
+(4 threads, through global route): legalized after 13 and 8 members were
+moved back; FLW-0068 read inside a partition 40.8 ps, partition pins
+15.8 ps, top leaves 473.9 to 531.4 ps (57.5 ps), SRAM pins 43.9 ps ahead
+and a domain of 94.0 ps, against 80.6 ps in r19 at the same stage; global
+route without overflow, core_clk setup -3.0 ps (SS). It was not routed.
 
 3 Consequence
 =============
 
-A clean ``make signoff`` of 83bd3fe does not reach GDS, so the design is
-not reproducible from its committed files as they stand. The release run
-(r21) resumed from r19's build instead, whose stages' inputs are unchanged
-up to the top's sign-off.
+A clean ``make signoff`` of 83bd3fe does not reach GDS. The release run
+(r21) resumed from r19's build, whose stages' inputs are unchanged up to
+the top's sign-off, on commit 7c1806f, before the change above. With the
+change, a clean build has been run only through the top's global route,
+where its domain skew estimate (94.0 ps) leaves little of the 100 ps for
+routing.
