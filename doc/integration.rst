@@ -96,8 +96,8 @@ are estimates.
 2.3 Read back
 -------------
 
-``make views-check`` reads every view back. The results of run r18 are
-below. ``make views-check-fault`` repeats four of the checks on damaged
+``make views-check`` reads every view back. The results on the release
+layout (run r21) are below. ``make views-check-fault`` repeats four of the checks on damaged
 inputs, where each must fail.
 
 .. list-table::
@@ -105,7 +105,7 @@ inputs, where each must fail.
    :widths: 16 42 42
 
    * - View
-     - Read back into, and result (r18)
+     - Read back into, and result (r21)
      - Not checked
    * - GDS
      - KLayout: one top cell of the level's name, its extent equal to the
@@ -139,13 +139,12 @@ inputs, where each must fail.
      - OpenSTA, each file onto its level's netlist and SPEF of the same
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
-       files pass, and the worst slack read with them equals r18's sign-off:
-       partition setup +7.5 ps (SS) and hold +3.8 ps (FF), top setup
-       +7.3 ps (SS) and hold +4.4 ps (FF, both modes).
+       files pass. In run r18 the worst slack read with them equalled that
+       run's sign-off at both levels; run r21 did not compare it.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r18).
+less the flat slack, in ps, at zero delay outside the block (run r21).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -184,79 +183,78 @@ less the flat slack, in ps, at zero delay outside the block (run r18).
      - 0.0
    * - ``scan_in[2]``
      - ``core_clk``
-     - +0.3
      - +0.9
-     - +1.7
-     - -0.6
-     - +1.9
-     - -0.6
+     - +0.4
+     - +2.4
+     - -1.2
+     - +2.5
+     - -1.6
    * - ``scan_in[5]``
      - ``dfe_clk0``
-     - +109.0
-     - -107.6
-     - +93.8
-     - -80.1
-     - +72.8
-     - -49.6
+     - +39.4
+     - -37.0
+     - +33.7
+     - -26.9
+     - +25.4
+     - -17.9
    * - ``s_axis_tready``
      - ``core_clk``
      - 0.0
-     - +175.5
+     - +104.6
      - 0.0
-     - +130.8
+     - +76.7
      - 0.0
-     - +103.9
+     - +62.7
    * - ``stat_overflow[0]``
      - ``core_clk``
      - 0.0
-     - +22.3
+     - +23.0
      - 0.0
-     - +14.4
+     - +14.9
      - 0.0
-     - +10.1
+     - +10.7
    * - ``scan_out[2]``
      - ``core_clk``
-     - +36.0
-     - 0.0
-     - +32.5
-     - -4.9
-     - +28.1
-     - -6.1
+     - +50.3
+     - -20.2
+     - +48.7
+     - -20.0
+     - +43.3
+     - -19.3
    * - ``fe0_data[0]``
      - ``dfe_clk0``
-     - -14.3
-     - +34.7
-     - -10.9
-     - +24.1
-     - -9.4
-     - +18.6
+     - -12.2
+     - +33.3
+     - -8.6
+     - +21.9
+     - -7.0
+     - +16.4
    * - ``fe3_valid``
      - ``dfe_clk3``
-     - -22.1
-     - +40.2
-     - -15.3
-     - +27.2
-     - -12.0
-     - +19.8
+     - -14.4
+     - +27.9
+     - -8.5
+     - +19.1
+     - -6.1
+     - +14.4
 
 Inputs into the top's own registers and into the partitions' core side
 agree within 2 ps at every corner. The other arcs miss the 10 ps wanted,
 each by the largest amount at SS:
 
-- Hold at the outputs is optimistic in the views, by up to 175.5 ps at
+- Hold at the outputs is optimistic in the views, by up to 104.6 ps at
   ``s_axis_tready``, because a view holds one clock-to-output value for
-  both checks. ``scan_out[2]`` alone is pessimistic, by up to 6.1 ps.
+  both checks. ``scan_out[2]`` alone is pessimistic, by up to 20.2 ps.
 - Setup at ``scan_out[2]``, from partition 0's first core chain, is
-  optimistic by up to 36.0 ps. Setup at the front-end outputs is
-  pessimistic by up to 22.1 ps.
+  optimistic by up to 50.3 ps. Setup at the front-end outputs is
+  pessimistic by up to 14.4 ps.
 - ``scan_in[5]``, the input of partition 0's front-end chain, is off by
-  up to 109.0 ps in both checks, setup optimistic and hold pessimistic.
-  The top drives that partition pin from a buffer near the north edge
-  through a 50 fF wire, and the flat timing at SS shows 353 ps from that
-  buffer through the first cell behind the pin. The partition's view
-  gives its input checks as single values for a sharp edge, so it does
-  not see the slow edge. This cause was read from one flat path at SS
-  and has not been confirmed by a view written with input slews.
+  up to 39.4 ps in both checks, setup optimistic and hold pessimistic.
+  The top drives that partition pin over a long wire, and the partition's
+  view gives its input checks as single values for a sharp edge, so it
+  does not see the slow edge. This cause was read from one flat path at SS
+  of run r18 and has not been confirmed by a view written with input
+  slews.
 
 No port of ``bf_top`` reaches an SRAM pin before its first register or
 after its last one (checked at each corner), so no arc of the views rests

@@ -14,51 +14,58 @@ The routed top of run r19 (commit 2bd7376 with 5541f85), 320.544 x 159.840 um.
 
 ## Status
 
-Both levels are signed off, with every clock target met, on the layout of
-run r19: `make signoff` from a clean clone of commit 2bd7376 (with the
-top's flow constraints of 5541f85 pulled in before any top stage) built
-both levels to GDS, the partition's sign-off ends SIGNOFF PASS with 26
-checks passed and the top's with 28, and every own check passes with its
-fault target, check-clocks and flat timing in both modes included. The
-run stopped once, when its stamps no longer matched the pulled commit, and
-the top's sign-off and the own checks were finished from the same build
-(run r19, section 1). Run r20, `make signoff` from a clean clone of
-83bd3fe with the hand-off views, the clock tree report and this round's
-bench, is the release run; its figures replace these when it ends.
+Release 1.0 is commit 7c1806f. Its layout is that of run r19, which
+`make signoff` built from a clean clone of commit 2bd7376; run r21 ran
+`make signoff` on 7c1806f in the same build, where every stage after
+synthesis was up to date, and then `signoff run --release` at both levels.
+The partition's sign-off and the top's end SIGNOFF PASS, with the release
+bars too, and every own check passes with its fault target, check-clocks
+and flat timing in both modes included.
 
-Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
+The release is not signed off, because two items stay open:
+
+- A clean `make signoff` of the release's scripts stops in the top's tree
+  stage (run r20, DPL-0017): the tree builder moves the SRAM pairs'
+  regional gates out of their fence, and with the partition of a new
+  build the legalizer found no room to bring them back. The tree step now
+  starts each such gate at its fence's edge (commit 0bd3a86, after the
+  release), which a clean build has passed only through the top's global
+  route, with a skew estimate of 94.0 ps at the tree stage.
+- `make views-check` fails on 6 of its 10 Liberty arcs (see Open).
+
+Figures are from the runs named; r21's sign-off and own checks ran on r19's layout. Timing is at SS (0.63 V, 100 C) with 5%
 OCV and the specified uncertainty, hold at FF and SS. Clock figures are
 nominal, from check-clocks on the final netlists and SPEF of both levels
 timed flat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r19 |
-| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +6.5 ps; hold +4.8 ps FF, +19.1 ps SS | r19, sign-off |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r19 |
-| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +17.0 ps (func), +748.3 ps (shift); hold +4.1 ps FF, +6.1 ps SS | r19, sign-off |
-| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +7.5 ps, hold +4.1 ps (FF); shift: setup +363.7 ps, hold +6.1 ps (SS), +4.1 ps (FF), +9.0 ps (TT) | r19, flat-timing |
-| core_clk insertion | at most 600 ps | 518.7 ps SS, 294.2 ps FF, 374.9 ps TT | r19, check-clocks |
-| core_clk skew over the domain | at most 100 ps | 98.8 ps SS, 67.3 ps FF, 79.4 ps TT | r19, check-clocks |
-| core_clk skew inside each partition | at most 80 ps | 40.6 ps SS | r19, check-clocks |
-| Partition core_clk pins | within 25 ps | 8.0 ps SS, 15.9 ps FF, 12.5 ps TT | r19, check-clocks |
-| dfe_clk insertion, skew | at most 350 ps, 80 ps | 299.2 ps, 10.2 ps (SS) | r19, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; enable paths +283.5 ps at SS (r18 layout) | flat-timing gate_enables |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with the release bars 27 | r21 |
+| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +6.5 ps; hold +4.8 ps FF, +19.1 ps SS | r21, sign-off |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with the release bars 29 | r21 |
+| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +17.0 ps (func), +748.3 ps (shift); hold +4.1 ps FF, +6.1 ps SS | r21, sign-off |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +7.5 ps, hold +4.1 ps (FF); shift: setup +363.7 ps, hold +6.1 ps (SS), +4.1 ps (FF), +9.0 ps (TT) | r21, flat-timing |
+| core_clk insertion | at most 600 ps | 518.7 ps SS, 294.2 ps FF, 374.9 ps TT | r21, check-clocks |
+| core_clk skew over the domain | at most 100 ps | 98.8 ps SS, 67.3 ps FF, 79.4 ps TT | r21, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 40.6 ps SS | r21, check-clocks |
+| Partition core_clk pins | within 25 ps | 8.0 ps SS, 15.9 ps FF, 12.5 ps TT | r21, check-clocks |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 299.2 ps, 10.2 ps (SS) | r21, check-clocks |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +321.9 ps at SS | r21, flat-timing |
 | Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | check-clocks, check-floorplan |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
-| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r19, check-cells |
-| SLVT share of cells | at most 35% | partition 4.5%, top 2.1%, whole block 4.3% | r19, check-cells |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.33%, top 0.97% | r19, sign-off |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r19, sign-off bench |
-| Partition cells | planned 22,000 | 25,583 synthesized, 24,688 logic cells placed (28,457 with taps and fill) | r19 |
-| Top cells | planned 9,000 | 6,333 synthesized, 6,045 logic cells placed; 104,797 over all levels against about 97,000 | r19 |
+| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r21, check-cells |
+| SLVT share of cells | at most 35% | partition 4.5%, top 2.1%, whole block 4.3% | r21, check-cells |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.33%, top 0.97% | r21, sign-off |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r21, sign-off bench |
+| Partition cells | planned 22,000 | 25,583 synthesized, 28,457 placed | r21 |
+| Top cells | planned 9,000 | 6,333 synthesized, 8,563 placed; 104,797 logic cells over both levels against about 97,000 planned | r21 |
 | Partition utilization at the floorplan | 62% | 62.0%; 67.7% routed | r19 |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r19, check-channels |
-| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r19, sign-off goals |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r21, check-channels |
+| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r21, sign-off goals |
 | Top routing | no violations | 0 after 5 passes; global route overflow 0 | r19 |
-| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r19, scan-shift-sim |
-| Control outputs known after reset, final netlists | no X | both levels | r19, reset-sim |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r19, sign-off |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r21, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | both levels | r21, reset-sim |
+| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r21, sign-off |
 
 ### Closed
 
@@ -96,7 +103,10 @@ timed flat.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and SDC of each mode for both levels, and
   `make clock-tree-report` the latency at every regional gate and
-  partition pin in both modes at three corners (doc/integration.rst).
+  partition pin in both modes at three corners; both ran in `make signoff`
+  of the release (r21), and the integration notes give the SoC team the
+  views' use, the clock latencies, port budgets, supply, IR drop, resets
+  and scan setup.
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift through
   every chain, a four-state reset simulation, clock insertion, skew and
@@ -105,16 +115,27 @@ timed flat.
 
 ### Open
 
+- A clean rebuild of the release stops in the top's tree stage (run r20,
+  DPL-0017). The fix (commit 0bd3a86, FLW-0069) has been run on r20's
+  placement only through global route, where it legalized and had no
+  overflow, with core_clk setup at -3.0 ps and a tree-stage skew estimate
+  of 94.0 ps; it has not been routed or signed off.
 - The domain's core_clk skew meets its limit by 1.2 ps (98.8 ps at SS).
-  The top's own registers span 52.3 ps at the tree stage against the
-  25 ps of the plan's budget, and the SRAM clock pins are the earliest
-  sinks by design.
+  Its earliest sink is an SRAM clock pin, whose load comes from the
+  SRAM's typical-only model, so the figure is an estimate. The top's own
+  registers span 52.3 ps at the tree stage against the 25 ps of the plan's
+  budget.
+- In shift mode partition 3's scan_clk pin arrives 32.0 ps before its
+  core_clk pin at SS (clock tree report), outside the 25 ps window that
+  the partition's constraints allow for; flat timing still meets hold in
+  shift mode with 6.1 ps at SS.
 - `make views-check` fails on 6 of its 10 Liberty arcs at every corner
-  (r18 layout): the top's view holds one clock-to-output value for setup
-  and hold, so output hold reads up to 175.5 ps better than flat timing,
-  and partition 0's front-end scan input differs by 109 ps. The 10 ps
-  tolerance is the project's own; doc/integration.rst says how far the
-  views can be used. The row stands in signoff/pending.
+  (run r21): the top's view holds one clock-to-output value for setup and
+  hold, so output hold at `s_axis_tready` reads up to 104.6 ps better than
+  flat timing, `scan_out[2]` setup up to 50.3 ps better, and partition 0's
+  front-end scan input differs by up to 39.4 ps. The 10 ps tolerance is
+  the project's own; doc/integration.rst says how far the views can be
+  used. The row stands in signoff/pending.
 - Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
   idle symbols, which costs power only, and sit inside `bf_top`, which no
   bench may read. Partition 1 needs a front-end reset shorter than one
