@@ -225,6 +225,16 @@ threads.
      - partition 0
      -
      - not run
+   * - r21
+     - both
+     - 7c1806f
+     - make signoff on r19's build (every stage after synthesis up to date), views, own checks, clock tree report; signoff --release at both levels
+     - partition +6.5; top +17.0
+     - 0.0
+     - partition +4.8; top +4.1
+     - partition 0; top 0
+     - 0
+     - partition PASS; top PASS; release PASS at both
 
 2 Records
 =========
@@ -251,3 +261,4 @@ threads.
    r18_make_signoff
    r19_make_signoff
    r20_make_signoff
+   r21_release

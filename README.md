@@ -12,7 +12,7 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 The routed top of run r19 (commit 2bd7376 with 5541f85), 320.544 x 159.840 um.
 
-## Status
+## Release and status
 
 Release 1.0 is commit 7c1806f. Its layout is that of run r19, which
 `make signoff` built from a clean clone of commit 2bd7376; run r21 ran
