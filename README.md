@@ -33,8 +33,9 @@ The release is not signed off, because two items stay open:
   route, with a skew estimate of 94.0 ps at the tree stage.
 - `make views-check` fails on 6 of its 10 Liberty arcs (see Open).
 
-Figures are from the runs named; r21's sign-off and own checks ran on r19's layout. Timing is at SS (0.63 V, 100 C) with 5%
-OCV and the specified uncertainty, hold at FF and SS. Clock figures are
+Figures are from the runs named; r21's sign-off and own checks ran on
+r19's layout. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specified uncertainty, hold at FF and SS. Clock figures are
 nominal, from check-clocks on the final netlists and SPEF of both levels
 timed flat.
 
@@ -87,17 +88,17 @@ timed flat.
   chooses each partition's scan_clk gate net with the core_clk pins'
   spread counted, trims the top's leaves again at its end, and reports
   each term of the skew budget (FLW-0068). check-clocks passes at SS, FF
-  and TT (r19).
+  and TT (r19, r21).
 - Shift mode: `core_rst_n` is timed as a tester input on `scan_clk` at
   both levels, with the one-period bound kept in functional mode, and the
   partition gives paths between its core and front-end sides a 25 ps hold
-  window. Flat timing passes in both modes at every corner (r19).
+  window. Flat timing passes in both modes at every corner (r19, r21).
 - The shared logic fence takes every gate fed only from it; the top's
   global route has no overflow and its detailed route took 5 passes (r19).
 - Mutants: partition 23 is caught by the overflow run, and partition 7
   and 99 by the partition's own bench (tb/bf_partition_tb.sv), an extra
-  bench of its sign-off: 29 of 30 caught (19 of 20 control) against 27 of
-  30 in r14, in the landing checks of commit ef30f0c.
+  bench of its sign-off: 29 of 30 caught (19 of 20 control) in r21's
+  sign-off, against 27 of 30 in r14.
 - `make lint`: no Verilator warnings; the RTL changes for it leave both
   levels' synthesized netlists byte for byte as they were.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
@@ -110,8 +111,9 @@ timed flat.
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift through
   every chain, a four-state reset simulation, clock insertion, skew and
-  pin arrivals, flat timing with the regional gates' enable paths, the
-  views read back, and the clock tree report.
+  pin arrivals, flat timing with the regional gates' enable paths, and
+  the clock tree report. The views' own check fails (see Open), while its
+  fault target passes.
 
 ### Open
 
