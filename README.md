@@ -19,8 +19,12 @@ Release 1.0 is commit 7c1806f. Its layout is that of run r19, which
 `make signoff` on 7c1806f in the same build, where every stage after
 synthesis was up to date, and then `signoff run --release` at both levels.
 The partition's sign-off and the top's end SIGNOFF PASS, with the release
-bars too, and every own check passes with its fault target, check-clocks
-and flat timing in both modes included.
+bars too, every own check passes with its fault target, check-clocks and
+flat timing in both modes included, and the command ended with
+"signoff: every step passed" (run r21). runs/signoff.csv holds r21's
+figures, written by its `--record` runs on the layout they judged. The
+landing checks of commit 425d579 passed on a clean clone with an empty
+HOME (ci: 5 passed, 21 min 15 s).
 
 The release is not signed off, because two items stay open:
 
