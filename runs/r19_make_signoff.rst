@@ -25,8 +25,8 @@ one by one from the same build, as make signoff runs them. The floorplan
 and power grid databases of the top had been rebuilt from the same inputs
 before the stop; every later database is the first build's.
 
-A checkout must therefore not change while make signoff runs in it. The
-release run, r20, started from a clean clone of its own.
+A checkout must therefore not change while make signoff runs in it. Run
+r20 started from a clean clone of its own.
 
 Probes before the run, on r18's layout or on the top rebuilt in a scratch
 folder with r18's partition, 8 threads:
@@ -155,5 +155,5 @@ behind their local gate; the top's leaves span more than their 25 ps
 plan does not allow for, and the margin left for routing was used up.
 
 The bench changes of this round (the partition's own bench, the
-overflow run's full-FIFO probe, lint) were not in this run's commit; r20
-carries them.
+overflow run's full-FIFO probe, lint) were not in this run's commit; the
+release run, r21, carries them.
