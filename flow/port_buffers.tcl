@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 # cell) gets a buffer of its own beside the port, which drives the port
 # alone; the net's other loads stay on the old driver. The new nets are
 # routed into the routed database ahead of the timing ECO, which then sees
-# them. Inputs are left as they are.
+# them. Inputs are left as they are. Where the old net bears the port's
+# name, it is renamed and the port's name goes to the new net. Otherwise the
+# written netlist joins the old driver to the port as well, through an
+# assign from the new net (top scan_out[0], run r22).
 proc bare_output_ports {} {
   set bare {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -42,7 +45,12 @@ if {[llength $bare] > 0} {
     set name    [$bterm getName]
     set clean   [regsub -all {[^A-Za-z0-9_]} $name _]
     set inst    [odb::dbInst_create $block $buffer_master port_buffer_$clean]
-    set new_net [odb::dbNet_create $block port_net_$clean]
+    if {[$old_net getName] eq $name} {
+      $old_net rename port_source_$clean
+      set new_net [odb::dbNet_create $block $name]
+    } else {
+      set new_net [odb::dbNet_create $block port_net_$clean]
+    }
     $bterm disconnect
     $bterm connect $new_net
     [$inst findITerm A] connect $old_net
