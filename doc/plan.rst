@@ -226,6 +226,18 @@ on top of the 10 ps of the clock, so that its repair covers a window of
 25 ps either way. Inside the partition, ``scan_clk`` is named
 ``scan_clk_fe`` on the ``scan_clk`` pin for this.
 
+The top holds its side of that window after routing. In run r19 the
+``scan_clk`` pin of partition 3 arrived 32.0 ps before its ``core_clk``
+pin at SS, outside the window, although flat timing still met hold. The
+top's timing ECO therefore measures both pins of each partition on the
+extracted design at SS and, where the ``scan_clk`` pin leads by more than
+8 ps, puts a buffer ahead of it, of the size and flavour that brings it
+nearest. The pin is held low in functional mode, so the buffer changes
+shift timing only. Applied to run r19's routed top, the ECO put one
+``BUFx4`` ahead of partition 3's pin, which then arrived between 0.5 and
+6.3 ps after its ``core_clk`` pin at SS, TT and FF, with flat timing
+unchanged in every mode and corner.
+
 A partition's enable is high while a sample or load for it is in flight or
 its activity changes, for four cycles after that, while its ``st_idle`` is
 low, while a status event is pending, and while a reset of either of its

@@ -338,6 +338,80 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
   utl::info FLW 34 "ECO: $name clocked through a $skew_buffer, its own paths [format %.1f $room] ps from setup."
 }
 
+# ============================================================================
+# Partition scan_clk pins
+# ============================================================================
+
+# In shift mode each partition's scan_clk pin must arrive within 25 ps of
+# its core_clk pin, or the partition's own hold window no longer covers the
+# paths between its two sides. The tree step matches the pins at placement,
+# and routing moved a pin by up to 20 ps from there (run r19). A pin that
+# arrives early here takes a buffer ahead of it, the flavour and size whose
+# extracted arrival at SS comes nearest the core_clk pin. A hold cell there
+# added over 80 ps. In functional mode the pin is held low, so the cells
+# change shift timing only.
+proc scan_pin_gap {part} {
+  set scan [get_property [get_pins u_part$part/scan_clk] arrival_max_rise]
+  set core [get_property [get_pins u_part$part/core_clk] arrival_max_rise]
+  return [expr {$scan - $core}]
+}
+
+if {$level eq "bf_top"} {
+  set scan_pin_tolerance 8.0
+  set scan_pin_cells {
+    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  }
+  foreach part {0 1 2 3} {
+    set gap   [scan_pin_gap $part]
+    set first $gap
+    set cells {}
+    while {$gap < -$scan_pin_tolerance && [llength $cells] < 3} {
+      set index [llength $cells]
+      set name  eco_hold_[llength $hold_fixes]_$index
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins u_part$part/scan_clk] \
+        -buffer_name $name -net_name eco_hold_net_[llength $hold_fixes]_$index
+      set inst ""
+      foreach iterm [[[[[ord::get_db_block] findInst u_part$part] findITerm scan_clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      set best_cell ""
+      set best_gap  ""
+      foreach cell $scan_pin_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set trial [scan_pin_gap $part]
+        if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
+          set best_cell $cell
+          set best_gap  $trial
+        }
+      }
+      # A buffer that brings the pins no nearer is taken out again.
+      if {abs($best_gap) >= abs($gap)} {
+        set scan_pin [[[ord::get_db_block] findInst u_part$part] findITerm scan_clk]
+        set in_net   [[$inst findITerm A] getNet]
+        set out_net  [$scan_pin getNet]
+        $scan_pin disconnect
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        $scan_pin connect $in_net
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_cell]
+      lappend cells $best_cell
+      set gap $best_gap
+    }
+    if {[llength $cells] > 0} {
+      lappend hold_fixes [list u_part$part/scan_clk $cells]
+    }
+    utl::info FLW 71 [format "ECO: partition %d scan_clk pin %.1f ps from its core_clk pin, %.1f ps with %d buffers ahead of it." \
+      $part $first $gap [llength $cells]]
+  }
+}
+
 # Hold misses at either corner, where setup has room to spare. The swaps
 # keep a margin of 1 ps: a path at +0.4 ps here read -0.15 ps in sign-off
 # after the port buffer's routing (partition, shift mode at SS).
