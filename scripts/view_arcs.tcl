@@ -47,6 +47,23 @@ proc port_slacks {port_name clock} {
   return $slacks
 }
 
+# The terms outside the block, the same on both sides: the port loads and
+# resets of the top's base constraints, without its driving cells and
+# without derates.
+proc read_outside_terms {} {
+  global root_dir
+  foreach command {::set_driving_cell ::sta::set_driving_cell} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+  }
+  read_sdc $root_dir/constraints/bf_top_base.sdc
+  foreach command {::set_driving_cell ::sta::set_driving_cell} {
+    rename $command {}
+    rename ${command}_kept $command
+  }
+  unset_timing_derate
+}
+
 # ============================================================================
 # Model: two copies of the view, placed side by side
 # ============================================================================
@@ -144,7 +161,12 @@ if {$side eq "model"} {
   # The view holds the block's clock insertion as clock tree paths on its
   # clock pins, which the timer counts only for a propagated clock. With
   # an ideal one it takes them out, and every arc loses the block's tree.
+  # The view's output arcs run along the load, so the wrapper's ports
+  # carry the flat design's port loads. The wrapper holds no SRAM, so the
+  # SRAM derate of the base constraints names nothing.
   source $root_dir/constraints/bf_top_clocks.sdc
+  suppress_message STA 354
+  read_outside_terms
   set_propagated_clock [all_clocks]
   set lines {}
   foreach {port clock} $arc_ports {
@@ -177,16 +199,7 @@ stop_on_unmatched
 set ::clock_tree_built 1
 source $root_dir/constraints/bf_top_clocks.sdc
 set_case_analysis 0 [get_ports scan_mode]
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command ${command}_kept
-  proc $command {args} {}
-}
-read_sdc $root_dir/constraints/bf_top_base.sdc
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command {}
-  rename ${command}_kept $command
-}
-unset_timing_derate
+read_outside_terms
 set_propagated_clock [all_clocks]
 
 set handle [open $arcs_file]
