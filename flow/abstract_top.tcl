@@ -1,10 +1,9 @@
 # ============================================================================
-# abstract_top.tcl : top LEF and one timing view per corner
+# abstract_top.tcl : top LEF with its supply pins on M9
 # ============================================================================
 
 source [file dirname [info script]]/config.tcl
 
-set view     $::env(VIEW)
 set view_dir $build_dir/views
 set supply_layer M9
 
@@ -71,51 +70,13 @@ proc supply_pins_on_layer {text layer} {
   return [join $kept "\n"]
 }
 
-if {$view eq "lef"} {
-  read_db $build_dir/6_final.odb
-  set raw_lef $view_dir/$level.abstract.lef
-  write_abstract_lef -bloat_occupied_layers $raw_lef
-  set handle [open $raw_lef]
-  set text [read $handle]
-  close $handle
-  set handle [open $view_dir/$level.lef w]
-  puts -nonewline $handle [supply_pins_on_layer $text $supply_layer]
-  close $handle
-  file delete $raw_lef
-  exit
-}
-
-# ============================================================================
-# Timing view of one corner
-# ============================================================================
-
-# One corner a session, with the partition's view of that corner and the
-# SRAM's typical model, as the partition's views are written.
-foreach lib [concat [corner_libs $view] [macro_libs $view]] {
-  read_liberty $lib
-}
 read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
-set ::clock_tree_built 1
-
-# The top's base constraints set a driving cell on every input, which
-# write_timing_model would count into every arc. The command is stubbed
-# while they are read.
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command ${command}_kept
-  proc $command {args} {}
-}
-read_sdc $root_dir/constraints/${level}_func.sdc
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command {}
-  rename ${command}_kept $command
-}
-
-# The functional constraints hold scan_en at 0, which would drop the scan
-# input checks from the view. It is left free, as in the partition's views.
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
-# The SoC adds its own source latency, so the view holds none.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
+set raw_lef $view_dir/$level.abstract.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+set handle [open $raw_lef]
+set text [read $handle]
+close $handle
+set handle [open $view_dir/$level.lef w]
+puts -nonewline $handle [supply_pins_on_layer $text $supply_layer]
+close $handle
+file delete $raw_lef

@@ -17,7 +17,8 @@ level_views = $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1).v \
               $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(mode)_$(corner).sdc))
 
 PART_HANDOFF := $(call level_views,bf_partition,$(PART_VIEW_DIR))
-TOP_HANDOFF  := $(call level_views,bf_top,$(TOP_VIEW_DIR))
+TOP_HANDOFF  := $(call level_views,bf_top,$(TOP_VIEW_DIR)) \
+                $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/bf_top_$(corner)_min.lib)
 
 .PHONY: views views-partition views-top
 
@@ -53,17 +54,25 @@ $(eval $(call final_files,bf_top,$(TOP_VIEW_DIR)))
 # Abstracts and timing views
 # =============================================================================
 
-# The partition's LEF and Liberty come from its own rules in flow.mk. The
-# top's are written the same way, one corner a session, each reading the
-# partition's view of its corner.
+# The partition's LEF and Liberty come from its own rules in flow.mk.
 $(TOP_VIEW_DIR)/bf_top.lef: $(TOP_DIR)/6_final.odb flow/abstract_top.tcl $(OR_COMMON)
 	@mkdir -p $(TOP_VIEW_DIR)
-	$(call stage,bf_top,env VIEW=lef $(OPENROAD) flow/abstract_top.tcl,7_view_lef)
+	$(call stage,bf_top,$(OPENROAD) flow/abstract_top.tcl,7_view_lef)
 
-$(TOP_VIEW_DIR)/bf_top_%.lib: $(TOP_DIR)/6_final.odb $(PART_VIEW_DIR)/bf_partition_%.lib flow/abstract_top.tcl \
-                              $(TOP_SDC) $(OR_COMMON)
+# The top's setup and hold views of a corner come from one OpenSTA session
+# that times both levels' final netlists and SPEF flat at that corner.
+TOP_VIEW_INPUTS := PART_NETLIST=$(PART_DIR)/6_final.v TOP_NETLIST=$(TOP_DIR)/6_final.v \
+                   PART_SPEF=$(PART_DIR)/6_final.spef TOP_SPEF=$(TOP_DIR)/6_final.spef
+
+define top_timing_views
+$(TOP_VIEW_DIR)/bf_top_$(1).lib $(TOP_VIEW_DIR)/bf_top_$(1)_min.lib &: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.odb \
+    flow/timing_view_top.tcl scripts/timing_design.tcl $(TOP_SDC) constraints/bf_flat_crossings.sdc $(FLOW_COMMON)
 	@mkdir -p $(TOP_VIEW_DIR)
-	$(call stage,bf_top,env VIEW=$* $(OPENROAD) flow/abstract_top.tcl,7_view_$*)
+	$$(call stage,bf_top,env VIEW=$(1) REPORT=$(TOP_DIR)/logs/7_view_$(1).rpt $(TOP_VIEW_INPUTS) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/timing_view_top.tcl,7_view_$(1))
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_views,$(corner))))
 
 # =============================================================================
 # Constraints of each mode and corner
@@ -110,17 +119,17 @@ view_lef_check = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=3 LEF=$(2) REPO
 view_sdc_check = LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(4) PART_VIEW_DIR=$(PART_VIEW_DIR) REPORT=$(5) \
   $(VIEW_CHECK_STA) scripts/check_view_sdc.tcl > $(6) 2>&1
 
-# $(call view_arcs,CORNER,MODEL LIB,REPORT,LOG): a few arcs of the top's
-# view, timed on two placed copies, against the flat timing of the corner
-# from the netlist and SPEF views of both levels
-view_arcs = rm -f $(basename $(3)).model; \
-  LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FLOW_THREADS=3 CORNER=$(1) MODEL_LIB=$(2) \
-    LEF=$(TOP_VIEW_DIR)/bf_top.lef ARCS=$(basename $(3)).model REPORT=$(basename $(3)).model.rpt \
-    $(VIEW_CHECK_OR) scripts/view_arcs.tcl > $(basename $(4)).model.log 2>&1; \
-  CORNER=$(1) SIDE=flat ARCS=$(basename $(3)).model REPORT=$(3) \
+# $(call view_arcs,CORNER,SETUP LIB,HOLD LIB,REPORT,LOG): a few arcs of the
+# top's views, timed on two placed copies, against the flat timing of the
+# corner from the netlist and SPEF views of both levels
+view_arcs = rm -f $(basename $(4)).model; \
+  LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FLOW_THREADS=3 CORNER=$(1) MODEL_LIB=$(2) MODEL_MIN_LIB=$(3) \
+    LEF=$(TOP_VIEW_DIR)/bf_top.lef ARCS=$(basename $(4)).model REPORT=$(basename $(4)).model.rpt \
+    $(VIEW_CHECK_OR) scripts/view_arcs.tcl > $(basename $(5)).model.log 2>&1; \
+  CORNER=$(1) SIDE=flat ARCS=$(basename $(4)).model REPORT=$(4) \
     PART_NETLIST=$(PART_VIEW_DIR)/bf_partition.v TOP_NETLIST=$(TOP_VIEW_DIR)/bf_top.v \
     PART_SPEF=$(PART_VIEW_DIR)/bf_partition_$(1).spef TOP_SPEF=$(TOP_VIEW_DIR)/bf_top_$(1).spef \
-    $(VIEW_CHECK_STA) scripts/view_arcs.tcl > $(4) 2>&1
+    $(VIEW_CHECK_STA) scripts/view_arcs.tcl > $(5) 2>&1
 
 # Every session runs, one at a time, and any failure fails the target.
 views-check: views scripts/check_view_gds.py scripts/check_view_lef.tcl scripts/check_view_sdc.tcl scripts/view_arcs.tcl \
@@ -137,7 +146,7 @@ views-check: views scripts/check_view_gds.py scripts/check_view_lef.tcl scripts/
 	  $(call view_sdc_check,$$1_$$2,$$3,$$4,$(BUILD)/$$1_$$2/views,$(VIEW_CHECK_DIR)/sdc_$$run.rpt,$(VIEW_CHECK_DIR)/sdc_$$run.log) || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(call view_arcs,$$corner,$(TOP_VIEW_DIR)/bf_top_$$corner.lib,$(VIEW_CHECK_DIR)/arcs_$$corner.rpt,$(VIEW_CHECK_DIR)/arcs_$$corner.log) || status=1; \
+	  $(call view_arcs,$$corner,$(TOP_VIEW_DIR)/bf_top_$$corner.lib,$(TOP_VIEW_DIR)/bf_top_$${corner}_min.lib,$(VIEW_CHECK_DIR)/arcs_$$corner.rpt,$(VIEW_CHECK_DIR)/arcs_$$corner.log) || status=1; \
 	done; \
 	for run in $(VIEW_CHECK_RUNS); do \
 	  echo "views-check $$run:"; \
@@ -152,7 +161,7 @@ views-check: views scripts/check_view_gds.py scripts/check_view_lef.tcl scripts/
 
 # Four damaged inputs: the partition's GDS given as the top's, the top's
 # LEF with its VDD pin moved to M8, the top's functional SDC at SS with a
-# reference register that the netlist lacks, and the FF view timed against
+# reference register that the netlist lacks, and the FF views timed against
 # the SS flat design. This target passes only when the checks fail on each
 # and name the damage.
 views-check-fault: views scripts/check_view_gds.py scripts/check_view_lef.tcl scripts/check_view_sdc.tcl \
@@ -192,7 +201,7 @@ views-check-fault: views scripts/check_view_gds.py scripts/check_view_lef.tcl sc
 	  tail -n 20 $(VIEW_FAULT_DIR)/sdc_moved.log; \
 	  echo "views-check-fault: the check failed without naming the register"; exit 1; \
 	fi
-	@if ( $(call view_arcs,ss,$(TOP_VIEW_DIR)/bf_top_ff.lib,$(VIEW_FAULT_DIR)/arcs_ff_at_ss.rpt,$(VIEW_FAULT_DIR)/arcs_ff_at_ss.log) ); then \
+	@if ( $(call view_arcs,ss,$(TOP_VIEW_DIR)/bf_top_ff.lib,$(TOP_VIEW_DIR)/bf_top_ff_min.lib,$(VIEW_FAULT_DIR)/arcs_ff_at_ss.rpt,$(VIEW_FAULT_DIR)/arcs_ff_at_ss.log) ); then \
 	  echo "views-check-fault: the check passed the FF view against SS flat timing"; exit 1; \
 	elif grep -q "^FAIL arc_" $(VIEW_FAULT_DIR)/arcs_ff_at_ss.rpt; then \
 	  grep "^FAIL" $(VIEW_FAULT_DIR)/arcs_ff_at_ss.rpt; \

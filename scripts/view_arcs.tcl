@@ -71,12 +71,16 @@ proc read_outside_terms {} {
 if {$side eq "model"} {
   set lef_file  $::env(LEF)
   set model_lib $::env(MODEL_LIB)
-  require_files [list $lef_file $model_lib]
+  set min_lib   $::env(MODEL_MIN_LIB)
+  require_files [list $lef_file $model_lib $min_lib]
   file delete $arcs_file
 
+  # The setup view times the late paths and the hold view the early ones,
+  # as the SoC reads them.
   read_lef $tech_lef
   read_lef $lef_file
-  read_liberty $model_lib
+  read_liberty -max $model_lib
+  read_liberty -min $min_lib
 
   # The wrapper's ports for the first copy carry the view's own names, so
   # that the top's clock constraints apply unchanged, and those for the
@@ -156,7 +160,7 @@ if {$side eq "model"} {
     }
   }
   verdict wrapper [expr {[llength $unlinked] == 0 && [llength [get_cells *]] == 2 && [llength $untimed] == 0}] \
-    "two copies of bf_top linked to [file tail $model_lib] and placed from [file tail $lef_file], $pin_count pins each[expr {[llength $unlinked] ? "; without a model: [join $unlinked {, }]" : ""}][expr {[llength $untimed] ? "; LEF pins not in the view: [join [lrange $untimed 0 4] {, }]" : ""}]"
+    "two copies of bf_top linked to [file tail $model_lib] and [file tail $min_lib] and placed from [file tail $lef_file], $pin_count pins each[expr {[llength $unlinked] ? "; without a model: [join $unlinked {, }]" : ""}][expr {[llength $untimed] ? "; LEF pins not in the view: [join [lrange $untimed 0 4] {, }]" : ""}]"
 
   # The view holds the block's clock insertion as clock tree paths on its
   # clock pins, which the timer counts only for a propagated clock. With
@@ -188,9 +192,10 @@ if {$side eq "model"} {
 # Flat: both levels' netlists and SPEF of the same corner
 # ============================================================================
 
-# The view was written with the clocks propagated, the exceptions of the
-# functional constraints, scan_en free and no driving cells. The flat
-# design is timed under the same terms. write_timing_model gives nominal
+# The views were written with the clocks propagated, the exceptions of the
+# functional constraints, scan_en free and neither driving cells nor port
+# loads. The flat design is timed under the same terms, with the port
+# loads that the wrapper carries too. write_timing_model gives nominal
 # arcs, whatever derates the session holds, so that the SoC derates the
 # block as a whole. Both sides are therefore compared without derates.
 require_files [list $arcs_file]
