@@ -43,11 +43,14 @@ files of ``bf_top`` are listed below.
        -bloat_occupied_layers``), with M1 to M9 obstructed over the outline.
        The supply pins keep their M9 straps alone.
    * - ``bf_top_ss.lib``, ``bf_top_tt.lib``, ``bf_top_ff.lib``
-     - Timing view of one corner (``write_timing_model``), each written in a
-       session with that corner alone, from the top's netlist and SPEF, the
-       partition's view of the same corner and the SRAM's model. Written in
-       functional mode with ``scan_en`` free, without driving cells and
-       without source latency.
+     - Setup view of one corner (``write_timing_model``). Both views of a
+       corner are written in one OpenSTA session with that corner alone,
+       from the final netlists and SPEF of both levels timed flat and the
+       SRAM's model. Written in functional mode with ``scan_en`` free,
+       without driving cells, port loads or source latency.
+   * - ``bf_top_ss_min.lib``, ``bf_top_tt_min.lib``, ``bf_top_ff_min.lib``
+     - Hold view of the same corner, the setup view with every
+       clock-to-output table moved to the earliest arrival at its output.
    * - ``bf_top.v``
      - Final netlist without fill cells. The partitions are instances of
        ``bf_partition``, whose netlist is ``bf_partition.v``.
@@ -80,32 +83,37 @@ the ``core_clk`` arcs of r18's SS view then move by its clock tree path of
 243 to 547 ps. The SoC must therefore time the block with propagated
 clocks.
 
+The SoC must read both views of a corner, the setup view for late paths
+and the hold view for early ones (in OpenSTA ``read_liberty -max`` and
+``read_liberty -min``). The setup view alone holds the latest
+clock-to-output value for both checks, with which run r21 read hold at
+``s_axis_tready`` 104.6 ps optimistic.
+
 ``write_timing_model`` writes nominal arcs, whatever derates the session
 holds, so the SoC derates the block as a whole. Its setup and hold
 constraints are single values, taken for a sharp edge at the pin, so the
 SoC must drive every input with a fast edge or time the block flat. The
-views have one clock-to-output value for both checks, the late one, so
-hold at the block's outputs is optimistic in them (section 2.3).
+output arcs hold no external load, and the SoC adds its own at each pin.
 
-Hold at the outputs, shift mode and any path inside the block must be
-timed from the netlists and SPEF with the constraints of section 2.1.
-That flat timing reads the SRAM's typical model at every corner with a
-10% derate on the SRAM's arcs, so its figures for paths through an SRAM
-are estimates.
+Shift mode and any path inside the block must be timed from the netlists
+and SPEF with the constraints of section 2.1. That flat timing reads the
+SRAM's typical model at every corner with a 10% derate on the SRAM's
+arcs, so its figures for paths through an SRAM are estimates.
 
 2.3 Read back
 -------------
 
 ``make views-check`` reads every view back. The results on the release
-layout (run r21) are below. ``make views-check-fault`` repeats four of the checks on damaged
-inputs, where each must fail.
+layout are below, those of the Liberty views from a scratch run on the
+r21 layout and the others from run r21. ``make views-check-fault``
+repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - View
-     - Read back into, and result (r21)
+     - Read back into, and result
      - Not checked
    * - GDS
      - KLayout: one top cell of the level's name, its extent equal to the
@@ -123,11 +131,13 @@ inputs, where each must fail.
      - Antenna data, which the abstract does not hold. The pins against the
        GDS.
    * - Liberty
-     - OpenROAD, with two copies of ``bf_top`` from the LEF and the view of
-       one corner linked in a wrapper and placed side by side. Ten arcs of
-       the first copy are compared with the flat timing of the same corner
-       from ``bf_top.v``, ``bf_partition.v`` and their SPEF, both sides
-       nominal and within 10 ps wanted. Results in table 2.
+     - OpenROAD, with two copies of ``bf_top`` from the LEF and the setup
+       and hold views of one corner linked in a wrapper and placed side by
+       side. Ten arcs of the first copy are compared with the flat timing
+       of the same corner from ``bf_top.v``, ``bf_partition.v`` and their
+       SPEF, both sides nominal, with the port loads of the top's base
+       constraints (5 fF, 10 fF at the front-end outputs) and within 10 ps
+       wanted. Results in table 2.
      - Every other arc, the views' pin capacitances, leakage and power,
        and shift mode, which has no view.
    * - Netlist and SPEF
@@ -144,7 +154,8 @@ inputs, where each must fail.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r21).
+less the flat slack, in ps, at zero delay outside the block (scratch run
+on the r21 layout).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -183,78 +194,104 @@ less the flat slack, in ps, at zero delay outside the block (run r21).
      - 0.0
    * - ``scan_in[2]``
      - ``core_clk``
-     - +0.9
-     - +0.4
-     - +2.4
-     - -1.2
-     - +2.5
-     - -1.6
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
    * - ``scan_in[5]``
      - ``dfe_clk0``
-     - +39.4
-     - -37.0
-     - +33.7
-     - -26.9
-     - +25.4
-     - -17.9
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
-     - 0.0
-     - +104.6
-     - 0.0
-     - +76.7
-     - 0.0
-     - +62.7
+     - +1.3
+     - -1.5
+     - +1.5
+     - -1.5
+     - +1.8
+     - -1.8
    * - ``stat_overflow[0]``
      - ``core_clk``
-     - 0.0
-     - +23.0
-     - 0.0
-     - +14.9
-     - 0.0
-     - +10.7
+     - +1.5
+     - -1.3
+     - +1.2
+     - -1.0
+     - +1.1
+     - -1.2
    * - ``scan_out[2]``
      - ``core_clk``
-     - +50.3
-     - -20.2
-     - +48.7
-     - -20.0
-     - +43.3
-     - -19.3
+     - +8.1
+     - -8.2
+     - +8.5
+     - -8.5
+     - +8.8
+     - -8.7
    * - ``fe0_data[0]``
      - ``dfe_clk0``
-     - -12.2
-     - +33.3
-     - -8.6
-     - +21.9
-     - -7.0
-     - +16.4
+     - +0.6
+     - -0.7
+     - +0.6
+     - -0.7
+     - +0.6
+     - -0.7
    * - ``fe3_valid``
      - ``dfe_clk3``
-     - -14.4
-     - +27.9
-     - -8.5
-     - +19.1
-     - -6.1
-     - +14.4
+     - +0.7
+     - -0.6
+     - +0.6
+     - -0.7
+     - +0.6
+     - -0.7
 
-Inputs into the top's own registers and into the partitions' core side
-agree within 2 ps at every corner. The other arcs miss the 10 ps wanted,
-each by the largest amount at SS:
+Every arc agrees within 10 ps at every corner. The inputs agree to the
+report's 0.1 ps, and the outputs within 1.8 ps except ``scan_out[2]``,
+whose views are up to 8.8 ps optimistic for setup and pessimistic for
+hold. That port
+lies 61.7 ps of wire (SS) beyond its last buffer (``wire936``), and a view
+applies an external load at the buffer's output, where 5 fF adds 2.4 ps
+at SS, while flat timing applies it at the far end of the wire, where it
+adds 10.4 ps. For the same reason the view gives that port an edge of
+under 50 ps where flat timing gives 200 ps.
 
-- Hold at the outputs is optimistic in the views, by up to 104.6 ps at
-  ``s_axis_tready``, because a view holds one clock-to-output value for
-  both checks. ``scan_out[2]`` alone is pessimistic, by up to 20.2 ps.
-- Setup at ``scan_out[2]``, from partition 0's first core chain, is
-  optimistic by up to 50.3 ps. Setup at the front-end outputs is
-  pessimistic by up to 14.4 ps.
-- ``scan_in[5]``, the input of partition 0's front-end chain, is off by
-  up to 39.4 ps in both checks, setup optimistic and hold pessimistic.
-  The top drives that partition pin over a long wire, and the partition's
-  view gives its input checks as single values for a sharp edge, so it
-  does not see the slow edge. This cause was read from one flat path at SS
-  of run r18 and has not been confirmed by a view written with input
-  slews.
+The views of run r21 were written from the top's netlist with each
+partition as its own view, and six arcs missed by more than 10 ps at every
+corner. The causes below were timed at SS in scratch sessions on the r21
+layout.
+
+- Output hold was up to 104.6 ps optimistic at ``s_axis_tready``,
+  because the view held the latest clock-to-output value for both checks
+  (806.3 ps rising, where flat timing reaches the pin at 701.7 ps from
+  ``u_stream_in.tready_q_reg``).
+- Setup at ``scan_out[2]`` was 50.3 ps optimistic. The partition's view
+  gives ``scan_out[0]`` the 40.4 ps edge of its last buffer at the pin, so
+  the top's wire reached ``wire936`` at 679.8 ps with an 88.6 ps edge. In
+  flat timing the one net from ``u_part0/wire3260`` reaches it at 706.6 ps
+  with a 235.8 ps edge, and ``wire936`` then takes 71.9 ps instead of
+  48.3 ps.
+- ``scan_in[5]`` was 39.4 ps optimistic for setup and 37.0 ps pessimistic
+  for hold. The partition's view takes its input checks for a sharp edge
+  at the pin, while the top's wire delivers a 161.3 ps edge, with which
+  the first hold buffer behind the pin (``u_part0/hold4515``) takes
+  66.4 ps against 32 to 35 ps for its twins further along the chain.
+- The front-end outputs were up to 14.4 ps pessimistic for setup and
+  33.3 ps optimistic for hold. The partition's views keep the 10 fF port
+  load of the partition's constraints in their ``fe_data`` and
+  ``fe_valid`` arcs (14.9 ps at SS), because the parasitics reduced while
+  the constraints are read keep the load that ``write_timing_model``
+  moves aside. The hold figure adds the single clock-to-output value.
+
+The top's r21 views kept their own port loads in the same way, 7.5 ps at
+``s_axis_tready`` and 14.5 ps at ``fe0_data[0]``, which the check then
+hid by loading only the flat design. The partition's views are still
+written so, and the top's sign-off reads them. Their arcs at the
+partition's outputs are late by the delay of their port load, 9.5 ps at
+``scan_out[0]`` and 14.9 ps at ``fe_data[0]`` (SS).
 
 No port of ``bf_top`` reaches an SRAM pin before its first register or
 after its last one (checked at each corner), so no arc of the views rests

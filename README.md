@@ -35,7 +35,10 @@ The release is not signed off, because two items stay open:
   starts each such gate at its fence's edge (commit 0bd3a86, after the
   release), which a clean build has passed only through the top's global
   route, with a skew estimate of 94.0 ps at the tree stage.
-- `make views-check` fails on 6 of its 10 Liberty arcs (see Open).
+- `make views-check` failed on 6 of its 10 Liberty arcs in run r21. The
+  top's views have since been rewritten (commit ac8e5b2, after the
+  release), and every arc passes in a scratch run on the r21 layout
+  (see Open).
 
 Figures are from the runs named; r21's sign-off and own checks ran on
 r19's layout. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
@@ -116,8 +119,9 @@ timed flat.
   damaged input: gated-flop and SLVT share, channels, scan shift through
   every chain, a four-state reset simulation, clock insertion, skew and
   pin arrivals, flat timing with the regional gates' enable paths, and
-  the clock tree report. The views' own check fails (see Open), while its
-  fault target passes.
+  the clock tree report. The views' own check failed in r21 and passes
+  with the views of commit ac8e5b2 in a scratch run on the r21 layout
+  (see Open), and its fault target passes.
 
 ### Open
 
@@ -135,13 +139,18 @@ timed flat.
   core_clk pin at SS (clock tree report), outside the 25 ps window that
   the partition's constraints allow for; flat timing still meets hold in
   shift mode with 6.1 ps at SS.
-- `make views-check` fails on 6 of its 10 Liberty arcs at every corner
-  (run r21): the top's view holds one clock-to-output value for setup and
-  hold, so output hold at `s_axis_tready` reads up to 104.6 ps better than
-  flat timing, `scan_out[2]` setup up to 50.3 ps better, and partition 0's
-  front-end scan input differs by up to 39.4 ps. The 10 ps tolerance is
-  the project's own; doc/integration.rst says how far the views can be
-  used. The row stands in signoff/pending.
+- `make views-check` failed on 6 of its 10 Liberty arcs at every corner
+  in run r21, by up to 104.6 ps at the output hold of `s_axis_tready`.
+  The top's views are now written from both levels' netlists and SPEF
+  timed flat, without port loads, with a hold view beside each setup
+  view, and the check loads the wrapper's ports as it loads the flat
+  design (commits f68a8e7 and ac8e5b2). In a scratch run on the r21
+  layout every arc agrees within 8.8 ps at SS, TT and FF, `scan_out[2]`
+  the furthest. No `make signoff` run has built these views yet, so the
+  row stands in signoff/pending. The partition's views still keep their
+  port loads in their output arcs (up to 14.9 ps at SS), and the top's
+  sign-off reads them. The integration notes (section 2.3) give the
+  causes and figures.
 - Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
   idle symbols, which costs power only, and sit inside `bf_top`, which no
   bench may read. Partition 1 needs a front-end reset shorter than one
@@ -180,8 +189,8 @@ The project needs the installed tools below, used where they lie.
 | `make route-partition`, `make route-top` | Both levels through the final stage, with extraction |
 | `make gds-partition`, `make gds-top`, `make abstract-partition` | GDS of each level, and the partition's LEF and one Liberty view per corner from its routed database |
 | `make signoff` | Both levels to GDS, the sign-off run of each, the hand-off views, every own check with its fault target, and the clock tree report; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, in `build/LEVEL/views/` |
-| `make views-check`, `make views-check-fault` | Each view read back (GDS in KLayout, LEF against the database, SDC onto netlist and SPEF, Liberty arcs of two placed tops against flat timing), and the same on four damaged views |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF (a setup and a hold view of each at the top), netlist, SPEF and SDC of both levels, in `build/LEVEL/views/` |
+| `make views-check`, `make views-check-fault` | Each view read back (GDS in KLayout, LEF against the database, SDC onto netlist and SPEF, the arcs of both Liberty views of two placed tops against flat timing), and the same on four damaged views |
 | `make clock-tree-report` | Latency at every regional gate and partition pin, and each domain's insertion and skew, in both modes at SS, TT and FF |
 | `make check-cells`, `check-channels`, `check-clocks`, `flat-timing`, `scan-shift-sim`, `reset-sim` | One own check each; every one has a `-fault` twin |
 | `make check-floorplan` | The floorplan and scan rules on the placed databases |
