@@ -70,6 +70,7 @@ write_timing_model -library_name bf_top_$corner -cell_name bf_top $setup_view
 # so they are taken out again before the earliest arrivals are read.
 unset_timing_derate
 
+# Clock of each clock pin
 set clock_of_pin [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -110,12 +111,14 @@ set handle [open $setup_view]
 set lines [split [read $handle] "\n"]
 close $handle
 
+# Clock-to-output tables moved
 set kept    {}
 set port    ""
 set related ""
 set type    ""
 set edge    ""
 set shifted 0
+set groups  0
 foreach line $lines {
   if {[regexp {^(\s*)library \((\S+)\) \{$} $line -> indent name]} {
     set line "${indent}library (${name}_min) \{"
@@ -126,6 +129,9 @@ foreach line $lines {
     set type    ""
   } elseif {[regexp {^\s*related_pin : "(.+)";$} $line -> related]} {
   } elseif {[regexp {^\s*timing_type : (\S+);$} $line -> type]} {
+    if {$type eq "rising_edge"} {
+      incr groups
+    }
   } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
   } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
     set edge ""
@@ -141,14 +147,16 @@ foreach line $lines {
   }
   lappend kept $line
 }
-if {$shifted == 0} {
-  error "no clock-to-output table in $setup_view"
+if {$groups == 0 || $shifted != 2 * $groups} {
+  error "$shifted clock-to-output tables moved for $groups rising_edge groups in $setup_view"
 }
+
+# Hold view written
 set handle [open $hold_view w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle
 
-# The setup view names its script too.
+# Script named in the setup view
 set named {}
 foreach line $lines {
   if {[regexp {^(\s*)comment(\s*): "";$} $line -> indent gap]} {
@@ -159,5 +167,5 @@ foreach line $lines {
 set handle [open $setup_view w]
 puts -nonewline $handle [join $named "\n"]
 close $handle
-verdict hold_view 1 "$shifted clock-to-output tables moved to the earliest arrival in [file tail $hold_view]"
+verdict hold_view 1 "$shifted clock-to-output tables of $groups arcs moved to the earliest arrival in [file tail $hold_view]"
 finish
