@@ -276,9 +276,11 @@ layout.
   48.3 ps.
 - ``scan_in[5]`` was 39.4 ps optimistic for setup and 37.0 ps pessimistic
   for hold. The partition's view takes its input checks for a sharp edge
-  at the pin, while the top's wire delivers a 161.3 ps edge, with which
-  the first hold buffer behind the pin (``u_part0/hold4515``) takes
-  66.4 ps against 32 to 35 ps for its twins further along the chain.
+  at the pin, while the top's wire delivers a 161.3 ps edge. The first
+  hold buffer behind the pin (``u_part0/hold4515``) takes 66.4 ps with
+  that edge in flat timing and 31.7 ps with the sharp edge of the
+  partition's own session, where the path from the pin to
+  ``fe_valid_reg/SI`` takes 240.4 ps.
 - The front-end outputs were up to 14.4 ps pessimistic for setup and
   33.3 ps optimistic for hold. The partition's views keep the 10 fF port
   load of the partition's constraints in their ``fe_data`` and
