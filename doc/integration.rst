@@ -138,8 +138,8 @@ repeats four of the checks on damaged inputs, where each must fail.
        SPEF, both sides nominal, with the port loads of the top's base
        constraints (5 fF, 10 fF at the front-end outputs) and within 10 ps
        wanted. Results in table 2.
-     - Every other arc, the views' pin capacitances, leakage and power,
-       and shift mode, which has no view.
+     - Every other arc, the edges at the outputs, the views' pin
+       capacitances, leakage and power, and shift mode, which has no view.
    * - Netlist and SPEF
      - OpenSTA in the flat comparison above: every leaf cell linked to a
        model, every loaded driver of each corner annotated.
