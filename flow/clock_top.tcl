@@ -949,6 +949,17 @@ fence_clock_cells
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
+# Legalization brings the tree's cells back into their fences, which
+# spread the top's leaves from within the trim tolerance to 495.7 to
+# 580.2 ps (run r23). The leaves are trimmed once more on the legal
+# placement, and only the new delay buffers then move. On r23's placement
+# that lifted 11 leaves and took the domain's estimate from 100.3 to
+# 93.6 ps.
+trim_top_leaves $top_target
+fence_clock_cells
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
 # Each term of the domain's skew budget at SS (plan, section 5.3), as this
 # stage estimates it with the late derate
 set top_arrivals  [lmap pin [top_registers] {pin_arrival $pin}]
