@@ -13,13 +13,15 @@ set_timing_derate -cell_delay -net_delay -late  1.05
 # Drive and load
 # ============================================================================
 
-# The timing views are written without drivers, because write_timing_model
-# would count the driving cell into every arc of the view.
+# The timing views are written without drivers or loads. write_timing_model
+# would count the driving cell into every arc, and a port load stays in the
+# output arcs (14.9 ps at fe_data[0] in run r21), since the parasitics are
+# reduced with it at the first timing.
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5  [all_outputs]
+  set_load 10 [get_ports {fe_data[*] fe_valid}]
 }
-set_load 5  [all_outputs]
-set_load 10 [get_ports {fe_data[*] fe_valid}]
 
 # ============================================================================
 # Asynchronous resets

@@ -290,10 +290,11 @@ layout.
 
 The top's r21 views kept their own port loads in the same way, 7.5 ps at
 ``s_axis_tready`` and 14.5 ps at ``fe0_data[0]``, which the check then
-hid by loading only the flat design. The partition's views are still
-written so, and the top's sign-off reads them. Their arcs at the
-partition's outputs are late by the delay of their port load, 9.5 ps at
-``scan_out[0]`` and 14.9 ps at ``fe_data[0]`` (SS).
+hid by loading only the flat design. The partition's r21 views were
+written so as well, and their arcs at the partition's outputs are late by
+the delay of their port load, 9.5 ps at ``scan_out[0]`` and 14.9 ps at
+``fe_data[0]`` (SS). The partition's constraints now set their port loads
+only outside the view sessions, as they do the driving cells.
 
 No port of ``bf_top`` reaches an SRAM pin before its first register or
 after its last one (checked at each corner), so no arc of the views rests

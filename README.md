@@ -147,10 +147,11 @@ timed flat.
   design (commits f68a8e7 and ac8e5b2). In a scratch run on the r21
   layout every arc agrees within 8.8 ps at SS, TT and FF, `scan_out[2]`
   the furthest. No `make signoff` run has built these views yet, so the
-  row stands in signoff/pending. The partition's views still keep their
-  port loads in their output arcs (up to 14.9 ps at SS), and the top's
-  sign-off reads them. The integration notes (section 2.3) give the
-  causes and figures.
+  row stands in signoff/pending. The partition's views kept their port
+  loads in their output arcs in the same way (up to 14.9 ps at SS); its
+  constraints now set the loads only outside the view sessions, which no
+  run has yet built. The integration notes (section 2.3) give the causes
+  and figures.
 - Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
   idle symbols, which costs power only, and sit inside `bf_top`, which no
   bench may read. Partition 1 needs a front-end reset shorter than one
