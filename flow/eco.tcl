@@ -339,17 +339,74 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
 }
 
 # ============================================================================
-# Partition scan_clk pins
+# Clock pin trims
 # ============================================================================
 
+# Buffers ahead of a clock pin, one at a time and up to three, each the
+# size and flavour whose extracted arrival at SS brings the pin nearest its
+# target. A buffer that brings the pin no nearer is taken out again. The
+# cells go to the ECO's list with the hold cells.
+set trim_cells {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+}
+proc trim_clock_pin {pin_name gap_command tolerance} {
+  global trim_cells hold_fixes
+  set block [ord::get_db_block]
+  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set term_name [lindex [split $pin_name /] end]
+  set gap   [{*}$gap_command]
+  set cells {}
+  while {$gap < -$tolerance && [llength $cells] < 3} {
+    set index [llength $cells]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -buffer_name eco_hold_[llength $hold_fixes]_$index -net_name eco_hold_net_[llength $hold_fixes]_$index
+    set pin  [[$block findInst $inst_name] findITerm $term_name]
+    set buffer ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set best_cell ""
+    set best_gap  ""
+    foreach cell $trim_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set trial [{*}$gap_command]
+      if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
+        set best_cell $cell
+        set best_gap  $trial
+      }
+    }
+    # Taken out through the timer's own netlist edits, since odb's
+    # destroy calls left the timer with freed objects (a crash later on).
+    if {abs($best_gap) >= abs($gap)} {
+      set in_net  [get_nets -of_objects [get_pins [$buffer getName]/A]]
+      set out_net [get_nets -of_objects [get_pins $pin_name]]
+      disconnect_pin $out_net [get_pins $pin_name]
+      delete_instance [get_cells [$buffer getName]]
+      delete_net $out_net
+      connect_pin $in_net [get_pins $pin_name]
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    lappend cells $best_cell
+    set gap $best_gap
+  }
+  if {[llength $cells] > 0} {
+    lappend hold_fixes [list $pin_name $cells]
+  }
+  return [list $gap $cells]
+}
+
+# Partition scan_clk pins
 # In shift mode each partition's scan_clk pin must arrive within 25 ps of
 # its core_clk pin, or the partition's own hold window no longer covers the
 # paths between its two sides. The tree step matches the pins at placement,
 # and routing moved a pin by up to 20 ps from there (run r19). A pin that
-# arrives early here takes a buffer ahead of it, the flavour and size whose
-# extracted arrival at SS comes nearest the core_clk pin. A hold cell there
-# added over 80 ps. In functional mode the pin is held low, so the cells
-# change shift timing only.
+# leads by more than 8 ps here is trimmed. In functional mode the pin is
+# held low, so its buffers change shift timing only. A hold cell there
+# added over 80 ps.
 proc scan_pin_gap {part} {
   set scan [get_property [get_pins u_part$part/scan_clk] arrival_max_rise]
   set core [get_property [get_pins u_part$part/core_clk] arrival_max_rise]
@@ -357,56 +414,9 @@ proc scan_pin_gap {part} {
 }
 
 if {$level eq "bf_top"} {
-  set scan_pin_tolerance 8.0
-  set scan_pin_cells {
-    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
-    BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-  }
   foreach part {0 1 2 3} {
-    set gap   [scan_pin_gap $part]
-    set first $gap
-    set cells {}
-    while {$gap < -$scan_pin_tolerance && [llength $cells] < 3} {
-      set index [llength $cells]
-      set name  eco_hold_[llength $hold_fixes]_$index
-      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins u_part$part/scan_clk] \
-        -buffer_name $name -net_name eco_hold_net_[llength $hold_fixes]_$index
-      set inst ""
-      foreach iterm [[[[[ord::get_db_block] findInst u_part$part] findITerm scan_clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set inst [$iterm getInst]
-        }
-      }
-      set best_cell ""
-      set best_gap  ""
-      foreach cell $scan_pin_cells {
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        set trial [scan_pin_gap $part]
-        if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
-          set best_cell $cell
-          set best_gap  $trial
-        }
-      }
-      # A buffer that brings the pins no nearer is taken out again.
-      if {abs($best_gap) >= abs($gap)} {
-        set scan_pin [[[ord::get_db_block] findInst u_part$part] findITerm scan_clk]
-        set in_net   [[$inst findITerm A] getNet]
-        set out_net  [$scan_pin getNet]
-        $scan_pin disconnect
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out_net
-        $scan_pin connect $in_net
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $best_cell]
-      lappend cells $best_cell
-      set gap $best_gap
-    }
-    if {[llength $cells] > 0} {
-      lappend hold_fixes [list u_part$part/scan_clk $cells]
-    }
+    set first [scan_pin_gap $part]
+    lassign [trim_clock_pin u_part$part/scan_clk [list scan_pin_gap $part] 8.0] gap cells
     utl::info FLW 71 [format "ECO: partition %d scan_clk pin %.1f ps from its core_clk pin, %.1f ps with %d buffers ahead of it." \
       $part $first $gap [llength $cells]]
   }
