@@ -285,3 +285,41 @@ runs rather than bench runs, so the status column names the run.
      - sign-off mutants at both levels
      - 29 of 30 caught at the partition
 
+   * - C5
+     - The port buffer stage left the port's name on the net of the old
+       driver when that net already bore it, so the written netlist drove
+       the top's ``scan_out[0]`` from both the old driver and the new
+       buffer, and the flat checks found 7 drivers without parasitics
+       (run r22).
+     - high
+     - The old net is renamed and the port's name goes to the new net.
+     - check-clocks on r22's routed top, sign-off LVS and equivalence
+     - netlist mended on r22's database
+   * - C6
+     - The legalization that brings the tree's cells back into their
+       fences came after the last trim of the top's leaves and spread them
+       from within 12 ps of their target to 84.4 ps, putting the domain's
+       tree estimate at 100.3 ps (run r23).
+     - medium
+     - The leaves are trimmed once more on the legal placement.
+     - the tree step's skew terms (FLW-0068)
+     - 93.6 ps on r23's placement
+   * - C7
+     - Routing added about 18 ps to the domain's skew estimate of the tree
+       step, with an SRAM clock pin earliest, and r22 read 112.7 ps at SS
+       against the limit of 100 ps. Holding the SRAM pins back to the
+       planned lead left 20 hold misses at their inputs.
+     - medium
+     - Open. The SRAM lead is what their inputs' hold needs at FF, so the
+       remaining room lies in the top's late leaves.
+     - check-clocks
+     - open
+   * - C8
+     - Partition 3's ``scan_clk`` pin arrived 32.0 ps before its
+       ``core_clk`` pin in shift mode at SS after routing, outside the
+       partition's 25 ps hold window (run r19).
+     - low
+     - The top's ECO puts the buffer that brings the pins nearest ahead of
+       a ``scan_clk`` pin that leads by more than 8 ps (plan, section 5.2).
+     - the clock tree report, shift mode
+     - 0.5 to 6.3 ps on r19's routed top

@@ -235,6 +235,26 @@ threads.
      - partition 0; top 0
      - 0
      - partition PASS; top PASS; release PASS at both
+   * - r22
+     - top
+     - 0bd3a86
+     - tree to final database on r20's placement and partition, by hand; check-clocks after the port buffer fix
+     - +30.1
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - domain skew 112.7 ps at SS (FAIL)
+   * - r23
+     - both
+     - e6a2681
+     - make signoff from a clean clone; partition to GDS, stopped with the top in global routing (tree estimate of the domain 100.3 ps)
+     -
+     -
+     -
+     -
+     -
+     - not run
 
 2 Records
 =========
@@ -262,3 +282,5 @@ threads.
    r19_make_signoff
    r20_make_signoff
    r21_release
+   r22_top_on_r20
+   r23_make_signoff

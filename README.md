@@ -36,7 +36,7 @@ The release is not signed off, because two items stay open:
   release), which a clean build has passed only through the top's global
   route, with a skew estimate of 94.0 ps at the tree stage.
 - `make views-check` failed on 6 of its 10 Liberty arcs in run r21. The
-  top's views have since been rewritten (commit ac8e5b2, after the
+  top's views have since been rewritten (commit effe901, after the
   release), and every arc passes in a scratch run on the r21 layout
   (see Open).
 
@@ -120,7 +120,7 @@ timed flat.
   every chain, a four-state reset simulation, clock insertion, skew and
   pin arrivals, flat timing with the regional gates' enable paths, and
   the clock tree report. The views' own check failed in r21 and passes
-  with the views of commit ac8e5b2 in a scratch run on the r21 layout
+  with the views of commit effe901 in a scratch run on the r21 layout
   (see Open), and its fault target passes.
 
 ### Open
@@ -144,7 +144,7 @@ timed flat.
   The top's views are now written from both levels' netlists and SPEF
   timed flat, without port loads, with a hold view beside each setup
   view, and the check loads the wrapper's ports as it loads the flat
-  design (commits f68a8e7 and ac8e5b2). In a scratch run on the r21
+  design (commits 163f96b and effe901). In a scratch run on the r21
   layout every arc agrees within 8.8 ps at SS, TT and FF, `scan_out[2]`
   the furthest. No `make signoff` run has built these views yet, so the
   row stands in signoff/pending. The partition's views kept their port
