@@ -279,6 +279,16 @@ layout. The tree step reports each term (FLW-0068) with placement
 parasitics and the late derate, which puts its figures about 5% above those
 of the routed check.
 
+Routing took more than those 20 ps. In run r22 the tree step estimated
+94.0 ps and the routed layout read 112.7 ps at SS, because the branches of
+the SRAM pairs 0 and 3 came out about 30 ps before the top's other
+registers, with their SRAM clock pins, still 40 ps ahead of them, the
+earliest sinks. The top's timing ECO therefore measures each regional
+gate of the SRAM pairs and the configuration on the extracted design and
+puts a buffer ahead of a gate whose registers lie more than 8 ps before
+the top's mean, which moves the whole branch and keeps the SRAM lead. Its
+setup and hold repairs follow.
+
 .. list-table::
    :header-rows: 1
 

@@ -22,6 +22,158 @@ source $flow_dir/report.tcl
 report_stage 5_3_eco_before
 
 # ============================================================================
+# Clock pin trims
+# ============================================================================
+
+set hold_fixes {}
+
+# Buffers ahead of a clock pin, one at a time and up to three, each the
+# size and flavour whose extracted arrival at SS brings the pin nearest its
+# target. A buffer that brings the pin no nearer is taken out again. The
+# cells go to the ECO's list with the hold cells.
+set trim_cells {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+}
+proc trim_clock_pin {pin_name gap_command tolerance} {
+  global trim_cells hold_fixes
+  set block [ord::get_db_block]
+  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set term_name [lindex [split $pin_name /] end]
+  set gap   [{*}$gap_command]
+  set cells {}
+  while {$gap < -$tolerance && [llength $cells] < 3} {
+    set index [llength $cells]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -buffer_name eco_hold_[llength $hold_fixes]_$index -net_name eco_hold_net_[llength $hold_fixes]_$index
+    set pin  [[$block findInst $inst_name] findITerm $term_name]
+    set buffer ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set best_cell ""
+    set best_gap  ""
+    foreach cell $trim_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set trial [{*}$gap_command]
+      if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
+        set best_cell $cell
+        set best_gap  $trial
+      }
+    }
+    # Taken out through the timer's own netlist edits, since odb's
+    # destroy calls left the timer with freed objects (a crash later on).
+    if {abs($best_gap) >= abs($gap)} {
+      set in_net  [get_nets -of_objects [get_pins [$buffer getName]/A]]
+      set out_net [get_nets -of_objects [get_pins $pin_name]]
+      disconnect_pin $out_net [get_pins $pin_name]
+      delete_instance [get_cells [$buffer getName]]
+      delete_net $out_net
+      connect_pin $in_net [get_pins $pin_name]
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    lappend cells $best_cell
+    set gap $best_gap
+  }
+  if {[llength $cells] > 0} {
+    lappend hold_fixes [list $pin_name $cells]
+  }
+  return [list $gap $cells]
+}
+
+# Partition scan_clk pins
+# In shift mode each partition's scan_clk pin must arrive within 25 ps of
+# its core_clk pin, or the partition's own hold window no longer covers the
+# paths between its two sides. The tree step matches the pins at placement,
+# and routing moved a pin by up to 20 ps from there (run r19). A pin that
+# leads by more than 8 ps here is trimmed. In functional mode the pin is
+# held low, so its buffers change shift timing only. A hold cell there
+# added over 80 ps.
+proc scan_pin_gap {part} {
+  set scan [get_property [get_pins u_part$part/scan_clk] arrival_max_rise]
+  set core [get_property [get_pins u_part$part/core_clk] arrival_max_rise]
+  return [expr {$scan - $core}]
+}
+
+if {$level eq "bf_top"} {
+  foreach part {0 1 2 3} {
+    set first [scan_pin_gap $part]
+    lassign [trim_clock_pin u_part$part/scan_clk [list scan_pin_gap $part] 8.0] gap cells
+    utl::info FLW 71 [format "ECO: partition %d scan_clk pin %.1f ps from its core_clk pin, %.1f ps with %d buffers ahead of it." \
+      $part $first $gap [llength $cells]]
+  }
+}
+
+# Regional gates of the SRAM pairs and configuration
+# Routing moved whole branches: the registers of the stores 0 and 3, their
+# SRAM clock pins with them, came out 30 ps before the top's others, and
+# the domain's skew read 112.7 ps at SS with those SRAM pins earliest (run
+# r22). A regional gate whose registers lie more than 8 ps before the top's
+# mean is trimmed at its clock pin, which moves its SRAMs' pins with them
+# and keeps their lead. The setup and hold repairs below follow.
+proc branch_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach branch $nets {
+      foreach iterm [$branch getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set term   [[$iterm getMTerm] getName]
+        if {[string match ICG* $master] && $term eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {$term eq "CLK"} {
+          lappend pins [$inst getName]/CLK
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+proc branch_gap {pins target} {
+  return [expr {[mean_arrival $pins] - $target}]
+}
+
+if {$level eq "bf_top"} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  set top_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match u_part* $name] && ![string match *u_macro* $name]} {
+      lappend top_pins $name
+    }
+  }
+  set top_mean [mean_arrival $top_pins]
+  foreach gate {u_gate_sram0 u_gate_sram1 u_gate_sram2 u_gate_sram3 u_gate_cfg} {
+    set gate_inst [[ord::get_db_block] findInst $gate.u_icg]
+    set pins  [branch_clock_pins [[$gate_inst findITerm GCLK] getNet]]
+    set first [branch_gap $pins $top_mean]
+    lassign [trim_clock_pin $gate.u_icg/CLK [list branch_gap $pins $top_mean] 8.0] gap cells
+    utl::info FLW 72 [format "ECO: %s, %d registers %.1f ps from the top's mean, %.1f ps with %d buffers ahead of its gate." \
+      $gate [llength $pins] $first $gap [llength $cells]]
+  }
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set trimmed_pins [llength $hold_fixes]
+
+# ============================================================================
 # Setup repair by threshold flavour only
 # ============================================================================
 
@@ -269,7 +421,6 @@ proc worst_slack_at {pin delay} {
 }
 
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
-set hold_fixes {}
 
 # A flop that still captures a failing path, and whose own paths have room,
 # takes its clock through a delay buffer of its own at its clock pin.
@@ -336,90 +487,6 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
     lappend hold_fixes [list $input [list $cell]]
   }
   utl::info FLW 34 "ECO: $name clocked through a $skew_buffer, its own paths [format %.1f $room] ps from setup."
-}
-
-# ============================================================================
-# Clock pin trims
-# ============================================================================
-
-# Buffers ahead of a clock pin, one at a time and up to three, each the
-# size and flavour whose extracted arrival at SS brings the pin nearest its
-# target. A buffer that brings the pin no nearer is taken out again. The
-# cells go to the ECO's list with the hold cells.
-set trim_cells {
-  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
-  BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-}
-proc trim_clock_pin {pin_name gap_command tolerance} {
-  global trim_cells hold_fixes
-  set block [ord::get_db_block]
-  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set term_name [lindex [split $pin_name /] end]
-  set gap   [{*}$gap_command]
-  set cells {}
-  while {$gap < -$tolerance && [llength $cells] < 3} {
-    set index [llength $cells]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-      -buffer_name eco_hold_[llength $hold_fixes]_$index -net_name eco_hold_net_[llength $hold_fixes]_$index
-    set pin  [[$block findInst $inst_name] findITerm $term_name]
-    set buffer ""
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    set best_cell ""
-    set best_gap  ""
-    foreach cell $trim_cells {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
-      set trial [{*}$gap_command]
-      if {$best_gap eq "" || abs($trial) < abs($best_gap)} {
-        set best_cell $cell
-        set best_gap  $trial
-      }
-    }
-    # Taken out through the timer's own netlist edits, since odb's
-    # destroy calls left the timer with freed objects (a crash later on).
-    if {abs($best_gap) >= abs($gap)} {
-      set in_net  [get_nets -of_objects [get_pins [$buffer getName]/A]]
-      set out_net [get_nets -of_objects [get_pins $pin_name]]
-      disconnect_pin $out_net [get_pins $pin_name]
-      delete_instance [get_cells [$buffer getName]]
-      delete_net $out_net
-      connect_pin $in_net [get_pins $pin_name]
-      break
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
-    lappend cells $best_cell
-    set gap $best_gap
-  }
-  if {[llength $cells] > 0} {
-    lappend hold_fixes [list $pin_name $cells]
-  }
-  return [list $gap $cells]
-}
-
-# Partition scan_clk pins
-# In shift mode each partition's scan_clk pin must arrive within 25 ps of
-# its core_clk pin, or the partition's own hold window no longer covers the
-# paths between its two sides. The tree step matches the pins at placement,
-# and routing moved a pin by up to 20 ps from there (run r19). A pin that
-# leads by more than 8 ps here is trimmed. In functional mode the pin is
-# held low, so its buffers change shift timing only. A hold cell there
-# added over 80 ps.
-proc scan_pin_gap {part} {
-  set scan [get_property [get_pins u_part$part/scan_clk] arrival_max_rise]
-  set core [get_property [get_pins u_part$part/core_clk] arrival_max_rise]
-  return [expr {$scan - $core}]
-}
-
-if {$level eq "bf_top"} {
-  foreach part {0 1 2 3} {
-    set first [scan_pin_gap $part]
-    lassign [trim_clock_pin u_part$part/scan_clk [list scan_pin_gap $part] 8.0] gap cells
-    utl::info FLW 71 [format "ECO: partition %d scan_clk pin %.1f ps from its core_clk pin, %.1f ps with %d buffers ahead of it." \
-      $part $first $gap [llength $cells]]
-  }
 }
 
 # Hold misses at either corner, where setup has room to spare. The swaps
@@ -518,7 +585,7 @@ foreach {pin_name load} [concat {*}$hold_pins] {
   }
 }
 set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10]
-utl::info FLW 27 "ECO: hold cells at [llength $hold_fixes] endpoints, [llength $hold_paths] hold misses left."
+utl::info FLW 27 "ECO: hold cells at [expr {[llength $hold_fixes] - $trimmed_pins}] endpoints, [llength $hold_paths] hold misses left."
 
 report_stage 5_3_eco
 
