@@ -255,6 +255,16 @@ threads.
      -
      -
      - not run
+   * - r24
+     - both
+     - bc7c1b9
+     - make signoff from a clean clone, stopped in the partition's detailed route for the regional gate trim
+     -
+     -
+     -
+     -
+     -
+     - not run
 
 2 Records
 =========
@@ -284,3 +294,4 @@ threads.
    r21_release
    r22_top_on_r20
    r23_make_signoff
+   r24_make_signoff
