@@ -23,22 +23,25 @@ bars too, every own check passes with its fault target, check-clocks and
 flat timing in both modes included, and the command ended with
 "signoff: every step passed" (run r21). runs/signoff.csv holds r21's
 figures, written by its `--record` runs on the layout they judged. The
-landing checks of commit 425d579 passed on a clean clone with an empty
-HOME (ci: 5 passed, 21 min 15 s).
+landing checks of commit a6b77f5 passed on a clean clone with an empty
+HOME (ci: 5 passed, 0 failed, about 22 min).
 
-The release is not signed off, because two items stay open:
+The release is not signed off. A clean `make signoff` of commit 104394c
+(run r25), with `SIGNOFF_FLAGS=--record` and then `signoff run --release`
+at both levels, was started to replace it and had not ended when this
+text was written. The items it is to close:
 
-- A clean `make signoff` of the release's scripts stops in the top's tree
-  stage (run r20, DPL-0017): the tree builder moves the SRAM pairs'
-  regional gates out of their fence, and with the partition of a new
-  build the legalizer found no room to bring them back. The tree step now
-  starts each such gate at its fence's edge (commit 0bd3a86, after the
-  release), which a clean build has passed only through the top's global
-  route, with a skew estimate of 94.0 ps at the tree stage.
+- A clean build of the release's scripts stopped in the top's tree stage
+  (run r20). The fix (commit 0bd3a86) was routed on r20's placement in
+  run r22, with no overflow, no routing violation, setup +30.1 ps and hold
+  +4.3 ps at the top's final stage.
+- Routed, r22's domain skew read 112.7 ps at SS, over the limit, with the
+  branches of SRAM pairs 0 and 3 about 30 ps early. The top's ECO now
+  trims each early regional gate (commit 104394c), which took r22's
+  layout to 72.9 ps.
 - `make views-check` failed on 6 of its 10 Liberty arcs in run r21. The
-  top's views have since been rewritten (commit effe901, after the
-  release), and every arc passes in a scratch run on the r21 layout
-  (see Open).
+  top's views have since been rewritten (commit effe901), and every arc
+  passes in a scratch run on the r21 layout (see Open).
 
 Figures are from the runs named; r21's sign-off and own checks ran on
 r19's layout. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
@@ -125,20 +128,21 @@ timed flat.
 
 ### Open
 
-- A clean rebuild of the release stops in the top's tree stage (run r20,
-  DPL-0017). The fix (commit 0bd3a86, FLW-0069) has been run on r20's
-  placement only through global route, where it legalized and had no
-  overflow, with core_clk setup at -3.0 ps and a tree-stage skew estimate
-  of 94.0 ps; it has not been routed or signed off.
-- The domain's core_clk skew meets its limit by 1.2 ps (98.8 ps at SS).
-  Its earliest sink is an SRAM clock pin, whose load comes from the
-  SRAM's typical-only model, so the figure is an estimate. The top's own
-  registers span 52.3 ps at the tree stage against the 25 ps of the plan's
-  budget.
-- In shift mode partition 3's scan_clk pin arrives 32.0 ps before its
-  core_clk pin at SS (clock tree report), outside the 25 ps window that
-  the partition's constraints allow for; flat timing still meets hold in
-  shift mode with 6.1 ps at SS.
+- The domain's core_clk skew: r19 met the limit by 1.2 ps (98.8 ps at SS)
+  and r22 missed it (112.7 ps), each with an SRAM clock pin earliest. The
+  regional gate trim of the top's ECO took r22's layout to 72.9 ps at SS,
+  59.7 ps at FF and 59.1 ps at TT (check-clocks on a scratch run of the
+  ECO and final stages); no clean build has yet been signed off with it.
+  The SRAM's clock pin load comes from its typical-only model, so these
+  figures are estimates.
+- In shift mode partition 3's scan_clk pin arrived 32.0 ps before its
+  core_clk pin at SS in r19, outside the 25 ps window that the partition's
+  constraints allow for. The top's ECO now trims such a pin; on r19's
+  routed top it then arrived 0.5 to 6.3 ps after its core_clk pin at SS,
+  TT and FF, with flat timing unchanged.
+- The port buffer stage left the port's name on the old driver's net when
+  that net bore it, which joined two drivers to the top's `scan_out[0]` in
+  r22's netlist. Fixed in commit c51eb40 and checked on r22's database.
 - `make views-check` failed on 6 of its 10 Liberty arcs at every corner
   in run r21, by up to 104.6 ps at the output hold of `s_axis_tready`.
   The top's views are now written from both levels' netlists and SPEF
