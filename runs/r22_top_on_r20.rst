@@ -71,6 +71,29 @@ still left 20 hold misses, against 40 swaps, 3 endpoints and none left
 without the trim. The lead that the routed top gives the SRAMs is what
 their inputs' hold needs at FF, so the trim was dropped.
 
+The distribution of the routed arrivals at SS showed the cause. Each SRAM
+pin led its own input registers by about 37 ps, as planned, but the whole
+branches of the SRAM pairs 0 and 3, registers and SRAM pins together, lay
+about 30 ps before the top's other registers (``u_store0.a_wd_q`` at 441
+to 448 ps, the partitions' registers at 458 to 503 ps, the configuration
+registers up to 517 ps). The top's ECO now measures each regional gate of
+the SRAM pairs and the configuration on the extracted design and puts the
+buffer that brings its registers nearest the top's mean ahead of a gate
+whose registers are more than 8 ps early, before its setup and hold
+repairs (commit 104394c, FLW-0072):
+
+.. code-block:: text
+
+   [INFO FLW-0072] ECO: u_gate_sram0, 172 registers -37.5 ps from the top's mean, -2.0 ps with 1 buffers ahead of its gate.
+   [INFO FLW-0072] ECO: u_gate_sram1, 172 registers -9.0 ps from the top's mean, 7.6 ps with 1 buffers ahead of its gate.
+   [INFO FLW-0072] ECO: u_gate_sram3, 172 registers -36.8 ps from the top's mean, -1.5 ps with 1 buffers ahead of its gate.
+   [INFO FLW-0021] ECO: 7 setup and 32 hold threshold swaps, 0 setup misses left.
+   PASS core_clk_skew   ss 72.9, ff 59.7, tt 59.1 ps, limit 100 ps; at ss earliest
+        u_store2.u_sram_b.u_macro/clk 443.6, latest u_cfg_decoder.pair_q[37]_reg/CLK 516.5
+
+The ECO, its routing and the final stage were rerun on r22's routed
+database at 4 threads, then check-clocks and flat timing.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,10 +103,16 @@ their inputs' hold needs at FF, so the trim was dropped.
    * - Drivers without parasitics
      - 7
      - 0
-   * - Domain skew at SS
+   * - Domain skew at SS, FF, TT
+     - 112.7, 80.2, 86.8 ps (limit 100)
+     - 72.9, 59.7, 59.1 ps
+   * - Flat timing, functional mode at SS: setup, hold
      - not read
-     - 112.7 ps (limit 100)
-   * - SRAM lead trim, hold misses left by the ECO
+     - +2.7 ps, +1.0 ps
+   * - Flat timing, hold at FF and TT (both modes)
+     - not read
+     - +4.2 ps, +3.3 ps
+   * - SRAM lead trim alone, hold misses left by the ECO
      - 0
      - 20 (trim dropped)
 
@@ -101,4 +130,4 @@ the smallest buffer would take them further off. Partition 0's pin was
 =========
 
 The sign-off runs, the views and the landing checks other than check-clocks
-were not run on r22's layout.
+and flat timing were not run on r22's layout.
