@@ -34,6 +34,44 @@ proc bare_output_ports {} {
   return $bare
 }
 
+# The router can stop on a pin that it finds without an access point
+# (DRT-1231), on a net that the ECO did not touch (partition, run r25).
+# That net loses its wires as well and the routing starts again, at most
+# three times.
+proc eco_route_retry {new_cells nets drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {eco_route_finish $new_cells $nets $drc_report} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin_name} $pins {
+      set pin_name  [string map {\\ ""} $pin_name]
+      set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+      set inst      [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+      }
+      if {$inst eq "NULL"} {
+        error "$message: no instance $inst_name"
+      }
+      set net [[$inst findITerm [lindex [split $pin_name /] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets $net
+      utl::warn FLW 73 "ECO route: $pin_name had no access point, its net [$net getName] is routed again."
+    }
+    eco_route_start
+  }
+}
+
 set bare [bare_output_ports]
 if {[llength $bare] > 0} {
   set buffer_master [$db findMaster $port_buffer]
@@ -62,7 +100,7 @@ if {[llength $bare] > 0} {
     lappend touched $old_net $new_net
     utl::info FLW 24 "ECO: port buffer [$inst getName] on $name."
   }
-  eco_route_finish $new_cells $touched $build_dir/5_3_ports_route_drc.rpt
+  eco_route_retry $new_cells $touched $build_dir/5_3_ports_route_drc.rpt
 }
 utl::info FLW 25 "ECO: [llength $bare] port buffers added."
 
