@@ -265,6 +265,16 @@ threads.
      -
      -
      - not run
+   * - r25
+     - both
+     - 104394c, e16886a
+     - make signoff from a clean clone; resumed on e16886a from the partition's port buffer stage (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     - running
 
 2 Records
 =========
@@ -295,3 +305,4 @@ threads.
    r22_top_on_r20
    r23_make_signoff
    r24_make_signoff
+   r25_make_signoff

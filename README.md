@@ -26,10 +26,12 @@ figures, written by its `--record` runs on the layout they judged. The
 landing checks of commit a6b77f5 passed on a clean clone with an empty
 HOME (ci: 5 passed, 0 failed, about 22 min).
 
-The release is not signed off. A clean `make signoff` of commit 104394c
-(run r25), with `SIGNOFF_FLAGS=--record` and then `signoff run --release`
-at both levels, was started to replace it and had not ended when this
-text was written. The items it is to close:
+The release is not signed off. Run r25 was started to replace it: a
+clean `make signoff` of commit 104394c with `SIGNOFF_FLAGS=--record`, to
+be followed by `signoff run --release` at both levels. Its partition
+stopped in the port buffer stage (DRT-1231), and the run was resumed on
+commit e16886a in the same build from that stage; it had not ended when
+this text was written. The items it is to close:
 
 - A clean build of the release's scripts stopped in the top's tree stage
   (run r20). The fix (commit 0bd3a86) was routed on r20's placement in
