@@ -32,3 +32,71 @@ on e16886a at 12 threads.
 
    [ERROR DRT-1231] Pin result\[43\]_reg/SE does not have access point
    [WARNING FLW-0073] ECO route: result[43]_reg/SE had no access point, its net net3191 is routed again.
+
+2 Results
+=========
+
+Both levels were built to GDS. The partition's port buffer stage routed
+clean after the retry (10,199 violations at the retry's first pass, none
+after its last). The top's tree stage estimated the domain at 103.8 ps; its
+ECO then trimmed three pins:
+
+.. code-block:: text
+
+   [INFO FLW-0068] Skew terms: inside a partition 41.0 ps (budget 40), partition pins 20.0 ps (15),
+     top leaves 474.7 to 527.3 ps, 52.7 ps (25), SRAM clock pins 41.7 ps ahead of the top's mean (40),
+     domain 103.8 ps (100).
+   [INFO FLW-0071] ECO: partition 3 scan_clk pin -29.8 ps from its core_clk pin, -3.3 ps with 1 buffers ahead of it.
+   [INFO FLW-0072] ECO: u_gate_sram0, 172 registers -40.5 ps from the top's mean, 4.3 ps with 1 buffers ahead of its gate.
+   [INFO FLW-0072] ECO: u_gate_sram3, 172 registers -40.2 ps from the top's mean, -5.0 ps with 1 buffers ahead of its gate.
+   [INFO FLW-0021] ECO: 9 setup and 51 hold threshold swaps, 0 setup misses left.
+   SIGNOFF PASS bf_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS core_clk_skew   ss 73.8, ff 51.7, tt 54.4 ps, limit 100 ps; at ss earliest
+        u_store3.u_sram_b.u_macro/clk 437.5, latest u_store3.wr_req_reg/CLK 511.3
+
+The top's detailed route ended with no violation after 1,301 s at 12
+threads. check-clocks above was run from the same build into a folder of
+its own while the make run went on with its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup at SS, functional mode
+     - +4.8 ps
+     - +11.5 ps
+   * - Setup at SS, shift mode
+     - +464.1 ps
+     - +756.2 ps
+   * - Hold at FF, both modes
+     - +3.2 ps
+     - +0.05 ps
+   * - Hold at SS, both modes
+     - +16.1 ps
+     - +5.0 ps
+   * - Static IR drop
+     - 0.35%
+     - 0.97%
+   * - Power
+     - 13.13 mW
+     - 79.61 mW
+   * - Cells synthesized, placed
+     - 25,583, 28,459
+     - 6,333, 8,544
+   * - Mutants caught (control)
+     - 29 of 30 (19 of 20)
+     - 27 of 30 (18 of 20)
+   * - core_clk skew at SS, FF, TT
+     - 39.1, 24.9, 29.4 ps
+     - 73.8, 51.7, 54.4 ps (domain)
+   * - Partition pins at SS, FF, TT
+     -
+     - 8.2, 16.2, 13.0 ps apart
+
+The top's hold at FF is met by 0.05 ps, at ``hold_data[59]_reg`` from
+``beat_data[59]_reg``. The ECO had left 4 ps on that path with its own
+extraction, and the routing of its three buffers and the final extraction
+took the rest.
