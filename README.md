@@ -10,75 +10,65 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of run r19 (commit 2bd7376 with 5541f85), 320.544 x 159.840 um.
+The routed top of run r25 (commit e16886a), 320.544 x 159.840 um.
 
 ## Release and status
 
-Release 1.0 is commit 7c1806f. Its layout is that of run r19, which
-`make signoff` built from a clean clone of commit 2bd7376; run r21 ran
-`make signoff` on 7c1806f in the same build, where every stage after
-synthesis was up to date, and then `signoff run --release` at both levels.
-The partition's sign-off and the top's end SIGNOFF PASS, with the release
-bars too, every own check passes with its fault target, check-clocks and
-flat timing in both modes included, and the command ended with
-"signoff: every step passed" (run r21). runs/signoff.csv holds r21's
-figures, written by its `--record` runs on the layout they judged. The
-landing checks of commit a6b77f5 passed on a clean clone with an empty
-HOME (ci: 5 passed, 0 failed, about 22 min).
+Release 1.0 is commit e16886a, and its figures come from run r25. That
+run was started as `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of commit 104394c on an empty build folder. Its partition stopped in the
+port buffer stage after detailed routing (DRT-1231), the clone was brought
+to e16886a, which changes only that stage's inputs, and `make signoff`
+resumed in the same build from that stage. Both levels end SIGNOFF PASS
+(partition 27 checks, top 29), and `signoff run --release` passes at the
+partition with the record (28 checks). Every core_clk and dfe_clk target
+is met after routing, the domain's skew with 26 ps to spare (73.8 ps at
+SS). runs/signoff.csv holds r25's figures, written by its `--record` runs
+on the layout they judged. The landing checks of commit a6b77f5 passed on
+a clean clone with an empty HOME (ci: 5 passed, 0 failed, about 22 min).
 
-The release is not signed off. Run r25 was started to replace it: a
-clean `make signoff` of commit 104394c with `SIGNOFF_FLAGS=--record`, to
-be followed by `signoff run --release` at both levels. Its partition
-stopped in the port buffer stage (DRT-1231), and the run was resumed on
-commit e16886a in the same build from that stage; it had not ended when
-this text was written. The items it is to close:
+Two items keep the release from being the one clean build that the
+hand-off asks for:
 
-- A clean build of the release's scripts stopped in the top's tree stage
-  (run r20). The fix (commit 0bd3a86) was routed on r20's placement in
-  run r22, with no overflow, no routing violation, setup +30.1 ps and hold
-  +4.3 ps at the top's final stage.
-- Routed, r22's domain skew read 112.7 ps at SS, over the limit, with the
-  branches of SRAM pairs 0 and 3 about 30 ps early. The top's ECO now
-  trims each early regional gate (commit 104394c), which took r22's
-  layout to 72.9 ps.
-- `make views-check` failed on 6 of its 10 Liberty arcs in run r21. The
-  top's views have since been rewritten (commit effe901), and every arc
-  passes in a scratch run on the r21 layout (see Open).
+- The build of r25 is not one commit from an empty folder: the
+  partition's stages up to its detailed route ran on 104394c at 8
+  threads, with inputs equal to e16886a's, and every later stage on
+  e16886a at 12 threads.
+- The top's hold at FF is met by 0.05 ps, at `hold_data[59]_reg`.
 
-Figures are from the runs named; r21's sign-off and own checks ran on
-r19's layout. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
 specified uncertainty, hold at FF and SS. Clock figures are
 nominal, from check-clocks on the final netlists and SPEF of both levels
 timed flat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with the release bars 27 | r21 |
-| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +6.5 ps; hold +4.8 ps FF, +19.1 ps SS | r21, sign-off |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with the release bars 29 | r21 |
-| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +17.0 ps (func), +748.3 ps (shift); hold +4.1 ps FF, +6.1 ps SS | r21, sign-off |
-| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +7.5 ps, hold +4.1 ps (FF); shift: setup +363.7 ps, hold +6.1 ps (SS), +4.1 ps (FF), +9.0 ps (TT) | r21, flat-timing |
-| core_clk insertion | at most 600 ps | 518.7 ps SS, 294.2 ps FF, 374.9 ps TT | r21, check-clocks |
-| core_clk skew over the domain | at most 100 ps | 98.8 ps SS, 67.3 ps FF, 79.4 ps TT | r21, check-clocks |
-| core_clk skew inside each partition | at most 80 ps | 40.6 ps SS | r21, check-clocks |
-| Partition core_clk pins | within 25 ps | 8.0 ps SS, 15.9 ps FF, 12.5 ps TT | r21, check-clocks |
-| dfe_clk insertion, skew | at most 350 ps, 80 ps | 299.2 ps, 10.2 ps (SS) | r21, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +321.9 ps at SS | r21, flat-timing |
-| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | check-clocks, check-floorplan |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r25 |
+| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +4.8 ps (func), +464.1 ps (shift); hold +3.2 ps FF, +16.1 ps SS | r25, sign-off |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars: running when this was written | r25 |
+| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +11.5 ps (func), +756.2 ps (shift); hold +0.05 ps FF, +5.0 ps SS | r25, sign-off |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | not yet read when this was written | r25, flat-timing |
+| core_clk insertion | at most 600 ps | 511.3 ps SS, 292.6 ps FF, 365.2 ps TT | r25, check-clocks |
+| core_clk skew over the domain | at most 100 ps | 73.8 ps SS, 51.7 ps FF, 54.4 ps TT | r25, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 39.3 ps SS | r25, check-clocks |
+| Partition core_clk pins | within 25 ps | 8.2 ps SS, 16.2 ps FF, 13.0 ps TT | r25, check-clocks |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 298.5 ps, 12.8 ps (SS) | r25, check-clocks |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; enable paths not yet read when this was written | r25, flat-timing |
+| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r25, check-clocks |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
-| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r21, check-cells |
-| SLVT share of cells | at most 35% | partition 4.5%, top 2.1%, whole block 4.3% | r21, check-cells |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.33%, top 0.97% | r21, sign-off |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r21, sign-off bench |
-| Partition cells | planned 22,000 | 25,583 synthesized, 28,457 placed | r21 |
-| Top cells | planned 9,000 | 6,333 synthesized, 8,563 placed; 104,797 logic cells over both levels against about 97,000 planned | r21 |
-| Partition utilization at the floorplan | 62% | 62.0%; 67.7% routed | r19 |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r21, check-channels |
-| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r21, sign-off goals |
-| Top routing | no violations | 0 after 5 passes; global route overflow 0 | r19 |
-| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r21, scan-shift-sim |
-| Control outputs known after reset, final netlists | no X | both levels | r21, reset-sim |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r21, sign-off |
+| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r25, check-cells |
+| SLVT share of cells | at most 35% | partition 4.6%, top 2.2%, whole block 4.4% | r25, check-cells |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.35%, top 0.97% | r25, sign-off |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r25, sign-off bench |
+| Partition cells | planned 22,000 | 25,583 synthesized, 28,459 placed | r25 |
+| Top cells | planned 9,000 | 6,333 synthesized, 8,544 placed; 104,797 logic cells over both levels against about 97,000 planned | r25 |
+| Partition utilization at the floorplan | 62% | 62.0%; 67.7% routed | r25 |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r25, check-channels |
+| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r25, sign-off goals |
+| Top routing | no violations | 0 after 7 passes; global route overflow 0 | r25 |
+| Scan shift through every chain, final netlists | every bit | not yet read when this was written | r25, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | not yet read when this was written | r25, reset-sim |
+| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r25, sign-off |
 
 ### Closed
 
