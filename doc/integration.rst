@@ -103,9 +103,8 @@ arcs, so its figures for paths through an SRAM are estimates.
 2.3 Read back
 -------------
 
-``make views-check`` reads every view back. The results on the release
-layout are below, those of the Liberty views from a scratch run on the
-r21 layout and the others from run r21. ``make views-check-fault``
+``make views-check`` reads every view back. The results below are those
+of the release layout (run r25). ``make views-check-fault``
 repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
@@ -150,12 +149,11 @@ repeats four of the checks on damaged inputs, where each must fail.
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
        files pass. In run r18 the worst slack read with them equalled that
-       run's sign-off at both levels; run r21 did not compare it.
+       run's sign-off at both levels; run r25 did not compare it.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (scratch run
-on the r21 layout).
+less the flat slack, in ps, at zero delay outside the block (run r25).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -210,54 +208,54 @@ on the r21 layout).
      - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
-     - +1.3
-     - -1.5
-     - +1.5
-     - -1.5
-     - +1.8
-     - -1.8
+     - +1.9
+     - -2.1
+     - +1.9
+     - -1.9
+     - +2.2
+     - -2.1
    * - ``stat_overflow[0]``
      - ``core_clk``
-     - +1.5
-     - -1.3
-     - +1.2
-     - -1.0
-     - +1.1
-     - -1.2
+     - +2.1
+     - -1.9
+     - +1.9
+     - -1.8
+     - +2.2
+     - -2.2
    * - ``scan_out[2]``
      - ``core_clk``
-     - +8.1
-     - -8.2
-     - +8.5
-     - -8.5
-     - +8.8
-     - -8.7
+     - +12.0
+     - -11.9
+     - +12.4
+     - -12.4
+     - +12.7
+     - -12.8
    * - ``fe0_data[0]``
      - ``dfe_clk0``
      - +0.6
      - -0.7
      - +0.6
-     - -0.7
+     - -0.6
      - +0.6
      - -0.7
    * - ``fe3_valid``
      - ``dfe_clk3``
-     - +0.7
+     - +0.5
      - -0.6
-     - +0.6
-     - -0.7
-     - +0.6
-     - -0.7
+     - +0.5
+     - -0.5
+     - +0.5
+     - -0.6
 
-Every arc agrees within 10 ps at every corner. The inputs agree to the
-report's 0.1 ps, and the outputs within 1.8 ps except ``scan_out[2]``,
-whose views are up to 8.8 ps optimistic for setup and pessimistic for
-hold. That port
-lies 61.7 ps of wire (SS) beyond its last buffer (``wire936``), and a view
-applies an external load at the buffer's output, where 5 fF adds 2.4 ps
-at SS, while flat timing applies it at the far end of the wire, where it
-adds 10.4 ps. For the same reason the view gives that port an edge of
-under 50 ps where flat timing gives 200 ps.
+Nine arcs agree within 10 ps at every corner: the inputs to the report's
+0.1 ps, and the outputs within 2.2 ps. ``scan_out[2]`` does not: its views
+are 12.0 to 12.7 ps optimistic for setup and as much pessimistic for
+hold, against 8.1 to 8.8 ps on the r21 layout. That port lies on a long
+wire beyond its last buffer (61.7 ps at SS on the r21 layout), and a view
+applies an external load at the buffer's output, while flat timing
+applies it at the far end of the wire. For the same reason the view gives
+that port a much sharper edge than flat timing does. The SoC should add
+that wire's delay to ``scan_out[2]``, or time the chain outputs flat.
 
 The views of run r21 were written from the top's netlist with each
 partition as its own view, and six arcs missed by more than 10 ps at every
