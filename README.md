@@ -20,8 +20,8 @@ of commit 104394c on an empty build folder. Its partition stopped in the
 port buffer stage after detailed routing (DRT-1231), the clone was brought
 to e16886a, which changes only that stage's inputs, and `make signoff`
 resumed in the same build from that stage. Both levels end SIGNOFF PASS
-(partition 27 checks, top 29), and `signoff run --release` passes at the
-partition with the record (28 checks). Every core_clk and dfe_clk target
+(partition 27 checks, top 29), and `signoff run --release` passes at both
+with the record (partition 28 checks, top 30). Every core_clk and dfe_clk target
 is met after routing, the domain's skew with 26 ps to spare (73.8 ps at
 SS). runs/signoff.csv holds r25's figures, written by its `--record` runs
 on the layout they judged. The landing checks of commit a6b77f5 passed on
@@ -45,15 +45,15 @@ timed flat.
 | --- | --- | --- | --- |
 | Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r25 |
 | Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +4.8 ps (func), +464.1 ps (shift); hold +3.2 ps FF, +16.1 ps SS | r25, sign-off |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars: running when this was written | r25 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r25 |
 | Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +11.5 ps (func), +756.2 ps (shift); hold +0.05 ps FF, +5.0 ps SS | r25, sign-off |
-| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | not yet read when this was written | r25, flat-timing |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +4.8 ps, hold +0.0 ps (FF), +5.0 ps (SS); shift: setup +382.5 ps, hold +0.0 ps (FF), +5.0 ps (SS), +7.8 ps (TT) | r25, flat-timing |
 | core_clk insertion | at most 600 ps | 511.3 ps SS, 292.6 ps FF, 365.2 ps TT | r25, check-clocks |
 | core_clk skew over the domain | at most 100 ps | 73.8 ps SS, 51.7 ps FF, 54.4 ps TT | r25, check-clocks |
 | core_clk skew inside each partition | at most 80 ps | 39.3 ps SS | r25, check-clocks |
 | Partition core_clk pins | within 25 ps | 8.2 ps SS, 16.2 ps FF, 13.0 ps TT | r25, check-clocks |
 | dfe_clk insertion, skew | at most 350 ps, 80 ps | 298.5 ps, 12.8 ps (SS) | r25, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; enable paths not yet read when this was written | r25, flat-timing |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +360.5 ps | r25, flat-timing |
 | Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r25, check-clocks |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
 | Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r25, check-cells |
@@ -88,66 +88,63 @@ timed flat.
   frozen sizes.
 - core_clk: the tree step stops each lifted gate at the top's root buffer,
   chooses each partition's scan_clk gate net with the core_clk pins'
-  spread counted, trims the top's leaves again at its end, and reports
-  each term of the skew budget (FLW-0068). check-clocks passes at SS, FF
-  and TT (r19, r21).
+  spread counted, trims the top's leaves again after the last
+  legalization, and reports each term of the skew budget (FLW-0068). The
+  top's ECO trims, on the extracted design, each regional gate of the SRAM
+  pairs or configuration whose registers are early (FLW-0072) and each
+  partition scan_clk pin that leads its core_clk pin (FLW-0071).
+  check-clocks passes at SS, FF and TT, the domain at 73.8 ps (r25).
 - Shift mode: `core_rst_n` is timed as a tester input on `scan_clk` at
   both levels, with the one-period bound kept in functional mode, and the
   partition gives paths between its core and front-end sides a 25 ps hold
-  window. Flat timing passes in both modes at every corner (r19, r21).
+  window. Flat timing passes in both modes at every corner (r19, r21,
+  r25).
 - The shared logic fence takes every gate fed only from it; the top's
-  global route has no overflow and its detailed route took 5 passes (r19).
+  global route has no overflow (r19, r22, r25).
+- The port buffer stage gives the port's name to the new net where the old
+  driver's net bore it (r22), and an ECO route that stops on a pin without
+  an access point (DRT-1231) routes that pin's net again (r25).
 - Mutants: partition 23 is caught by the overflow run, and partition 7
   and 99 by the partition's own bench (tb/bf_partition_tb.sv), an extra
-  bench of its sign-off: 29 of 30 caught (19 of 20 control) in r21's
-  sign-off, against 27 of 30 in r14.
+  bench of its sign-off: 29 of 30 caught (19 of 20 control) in r21's and
+  r25's sign-off, against 27 of 30 in r14.
 - `make lint`: no Verilator warnings; the RTL changes for it leave both
   levels' synthesized netlists byte for byte as they were.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and SDC of each mode for both levels, and
   `make clock-tree-report` the latency at every regional gate and
   partition pin in both modes at three corners; both ran in `make signoff`
-  of the release (r21), and the integration notes give the SoC team the
+  of the release (r25), and the integration notes give the SoC team the
   views' use, the clock latencies, port budgets, supply, IR drop, resets
   and scan setup.
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift through
   every chain, a four-state reset simulation, clock insertion, skew and
   pin arrivals, flat timing with the regional gates' enable paths, and
-  the clock tree report. The views' own check failed in r21 and passes
-  with the views of commit effe901 in a scratch run on the r21 layout
+  the clock tree report. The views' own check fails on one arc in r25
   (see Open), and its fault target passes.
 
 ### Open
 
-- The domain's core_clk skew: r19 met the limit by 1.2 ps (98.8 ps at SS)
-  and r22 missed it (112.7 ps), each with an SRAM clock pin earliest. The
-  regional gate trim of the top's ECO took r22's layout to 72.9 ps at SS,
-  59.7 ps at FF and 59.1 ps at TT (check-clocks on a scratch run of the
-  ECO and final stages); no clean build has yet been signed off with it.
-  The SRAM's clock pin load comes from its typical-only model, so these
-  figures are estimates.
-- In shift mode partition 3's scan_clk pin arrived 32.0 ps before its
-  core_clk pin at SS in r19, outside the 25 ps window that the partition's
-  constraints allow for. The top's ECO now trims such a pin; on r19's
-  routed top it then arrived 0.5 to 6.3 ps after its core_clk pin at SS,
-  TT and FF, with flat timing unchanged.
-- The port buffer stage left the port's name on the old driver's net when
-  that net bore it, which joined two drivers to the top's `scan_out[0]` in
-  r22's netlist. Fixed in commit c51eb40 and checked on r22's database.
-- `make views-check` failed on 6 of its 10 Liberty arcs at every corner
-  in run r21, by up to 104.6 ps at the output hold of `s_axis_tready`.
-  The top's views are now written from both levels' netlists and SPEF
-  timed flat, without port loads, with a hold view beside each setup
-  view, and the check loads the wrapper's ports as it loads the flat
-  design (commits 163f96b and effe901). In a scratch run on the r21
-  layout every arc agrees within 8.8 ps at SS, TT and FF, `scan_out[2]`
-  the furthest. No `make signoff` run has built these views yet, so the
-  row stands in signoff/pending. The partition's views kept their port
-  loads in their output arcs in the same way (up to 14.9 ps at SS); its
-  constraints now set the loads only outside the view sessions, which no
-  run has yet built. The integration notes (section 2.3) give the causes
-  and figures.
+- The release run r25 is not one build of one commit from an empty
+  folder. Its partition stopped in the port buffer stage, the fix changed
+  only that stage's inputs, and the run resumed in the same build from
+  there on the release commit (see Release and status).
+- The top's hold at FF is met by 0.05 ps in r25's sign-off, at
+  `hold_data[59]_reg` from `beat_data[59]_reg`: the ECO left 4 ps on its
+  own extraction, and routing its three clock buffers took the rest.
+- Clean runs of the flow at the same thread count do not repeat exactly:
+  r20's and r23's partitions had equal synthesis and placement reports,
+  but detailed placement swapped a few pairs of cells, and the routes and
+  final netlists differ.
+- `make views-check` fails on one of its ten Liberty arcs at every corner
+  in r25: `scan_out[2]` is 12.0 to 12.7 ps optimistic for setup and as much
+  pessimistic for hold, because a view applies the external load at the
+  port's last buffer and flat timing at the far end of its long wire. The
+  other nine agree within 2.2 ps. The top's views are written from both
+  levels' netlists and SPEF timed flat, with a hold view beside each setup
+  view, and the partition's without port loads. The row stands in
+  signoff/pending; the integration notes (section 2.3) give the figures.
 - Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
   idle symbols, which costs power only, and sit inside `bf_top`, which no
   bench may read. Partition 1 needs a front-end reset shorter than one
