@@ -268,13 +268,13 @@ threads.
    * - r25
      - both
      - 104394c, e16886a
-     - make signoff from a clean clone; resumed on e16886a from the partition's port buffer stage (DRT-1231)
-     -
-     -
-     -
-     -
-     -
-     - running
+     - make signoff from a clean clone, resumed on e16886a from the partition's port buffer stage (DRT-1231); signoff --release at both levels
+     - partition +4.8; top +11.5
+     - 0.0
+     - partition +3.2; top +0.05
+     - partition 0; top 0
+     - 0
+     - partition PASS; top PASS; release PASS at both; domain skew 73.8 ps
 
 2 Records
 =========

@@ -56,8 +56,9 @@ ECO then trimmed three pins:
         u_store3.u_sram_b.u_macro/clk 437.5, latest u_store3.wr_req_reg/CLK 511.3
 
 The top's detailed route ended with no violation after 1,301 s at 12
-threads. check-clocks above was run from the same build into a folder of
-its own while the make run went on with its views.
+threads. check-clocks above was first run from the same build into a
+folder of its own while the make run went on with its views; the make
+run's own check-clocks read the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,32 @@ The top's hold at FF is met by 0.05 ps, at ``hold_data[59]_reg`` from
 ``beat_data[59]_reg``. The ECO had left 4 ps on that path with its own
 extraction, and the routing of its three buffers and the final extraction
 took the rest.
+
+3 Release runs and own checks
+=============================
+
+``signoff run --release`` ran at each level from the same clone and build,
+each into a folder of its own, after that level's ``--record`` run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bf_partition: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release the partition's own bench does not count, so its mutants
+stand at 28 of 30 (18 of 20 control) there.
+
+.. code-block:: text
+
+   check-cells      partition 99.2% gated, 4.6% SLVT; top 89.3%, 2.2%; whole block 98.3%, 4.4%
+   check-channels   8.064, 8.016, 7.968 um
+   flat-timing      PASS in both modes at SS, FF and TT: func setup +4.8 ps (SS),
+                    hold +0.0 ps (FF, hold_data[59]_reg), +5.0 ps (SS); shift setup
+                    +382.5 ps; regional gate enables +360.5 ps at SS
+   views-check      GDS, LEF and the twelve SDC files pass; 9 of 10 Liberty arcs
+                    within 10 ps at every corner, scan_out[2] 12.0 to 12.7 ps off
+   views-check-fault  fails on each of its four damaged views, as it must
+
+``make views-check`` and its fault target are not part of make signoff
+and were run from the same build after the views were written, beside
+the make run's own checks.
