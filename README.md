@@ -66,8 +66,8 @@ timed flat.
 | Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r25, check-channels |
 | Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r25, sign-off goals |
 | Top routing | no violations | 0 after 7 passes; global route overflow 0 | r25 |
-| Scan shift through every chain, final netlists | every bit | not yet read when this was written | r25, scan-shift-sim |
-| Control outputs known after reset, final netlists | no X | not yet read when this was written | r25, reset-sim |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r25, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | both levels | r25, reset-sim |
 | Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r25, sign-off |
 
 ### Closed
