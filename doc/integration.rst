@@ -333,12 +333,12 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from the release layout (run r21):
+The block's clock latencies below come from the release layout (run r25):
 both levels' final netlists and SPEF timed flat, one session for each mode
 and corner (``make clock-tree-report``). They are nominal delays without
 the OCV derates, in ps from the clock's edge at the block's port, the
 latest rising arrival at each point. The earliest arrival lies at most
-18.8 ps before it. A partition pin has no timing node of its own in the
+18.2 ps before it. A partition pin has no timing node of its own in the
 flat netlist, so it is timed at the first cells behind it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
@@ -354,96 +354,96 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 89.4
-     - 63.1
-     - 48.7
+     - 91.8
+     - 64.8
+     - 49.9
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 89.5
-     - 63.2
-     - 48.8
+     - 91.9
+     - 64.9
+     - 50.0
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 88.9
-     - 62.6
-     - 48.2
+     - 91.7
+     - 64.8
+     - 49.8
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 88.9
-     - 62.5
-     - 48.2
+     - 91.8
+     - 64.8
+     - 49.9
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 213.0
-     - 154.5
-     - 121.5
+     - 235.6
+     - 167.8
+     - 129.5
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 273.2
-     - 199.2
-     - 156.9
+     - 278.3
+     - 202.4
+     - 158.8
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 288.4
-     - 210.0
-     - 165.2
+     - 279.5
+     - 203.3
+     - 159.6
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 211.8
-     - 153.4
-     - 120.4
+     - 237.9
+     - 171.3
+     - 133.3
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 239.3
-     - 173.9
-     - 136.9
+     - 228.5
+     - 165.7
+     - 130.0
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 249.5
-     - 183.6
-     - 147.0
+     - 250.5
+     - 184.3
+     - 147.3
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 28.3
-     - 19.2
-     - 14.8
+     - 25.6
+     - 17.4
+     - 13.4
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 242.3
-     - 171.1
+     - 242.8
+     - 171.3
      - 131.1
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 28.3
-     - 19.3
-     - 14.8
+     - 25.6
+     - 17.4
+     - 13.4
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 246.9
-     - 173.7
-     - 132.5
+     - 251.0
+     - 176.6
+     - 134.5
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 28.3
-     - 19.3
-     - 14.8
+     - 25.6
+     - 17.4
+     - 13.4
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 241.5
-     - 176.4
-     - 139.9
+     - 244.2
+     - 178.8
+     - 142.2
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 28.3
-     - 19.2
-     - 14.8
+     - 25.6
+     - 17.4
+     - 13.4
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
-``scan_clk`` pins as follows. Partition 3's ``scan_clk`` pin arrives
-32.0 ps before its ``core_clk`` pin at SS, outside the 25 ps window that
-the partition's shift constraints allow for (design plan, section 5.2);
-the flat timing of both levels still meets hold in shift mode with
-6.1 ps to spare at SS.
+``scan_clk`` pins as follows. Each partition's ``scan_clk`` pin arrives
+between 6.9 ps before and 11.1 ps after its ``core_clk`` pin at SS, TT
+and FF, inside the 25 ps window that the partition's shift constraints
+allow for (design plan, section 5.2). The top's ECO put one buffer ahead
+of partition 3's ``scan_clk`` pin for this.
 
 .. list-table::
    :header-rows: 1
@@ -455,44 +455,44 @@ the flat timing of both levels still meets hold in shift mode with
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 385.7
-     - 281.1
-     - 222.3
+     - 384.2
+     - 280.0
+     - 221.5
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 384.2
-     - 285.9
-     - 230.2
+     - 387.2
+     - 288.4
+     - 232.6
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 378.5
-     - 268.5
-     - 206.4
+     - 376.5
+     - 267.0
+     - 205.2
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 372.5
-     - 266.8
-     - 207.5
+     - 370.6
+     - 265.3
+     - 206.3
    * - ``u_part2/core_clk``
      - ``scan_clk``
-     - 383.1
-     - 271.1
-     - 207.8
+     - 384.7
+     - 272.2
+     - 208.7
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 378.6
-     - 270.5
-     - 209.8
+     - 377.8
+     - 269.8
+     - 209.2
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 377.7
-     - 273.9
-     - 215.3
+     - 377.9
+     - 274.4
+     - 216.4
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 345.7
-     - 251.5
-     - 198.2
+     - 382.0
+     - 277.1
+     - 217.3
 
 Insertion and skew of each domain are taken over every register and SRAM
 clock pin that the clock reaches, at each one's latest arrival. Figures
@@ -514,72 +514,72 @@ clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk`` and
      - Skew FF
    * - ``core_clk`` (e)
      - 21721
-     - 518.7
-     - 98.8
-     - 374.9
-     - 79.4
-     - 294.2
-     - 67.3
+     - 511.3
+     - 73.8
+     - 365.2
+     - 54.4
+     - 292.6
+     - 51.7
    * - ``dfe_clk0``
      - 104
-     - 299.2
-     - 10.2
-     - 207.9
-     - 8.3
-     - 158.0
-     - 8.7
+     - 298.5
+     - 12.8
+     - 208.6
+     - 11.4
+     - 159.3
+     - 11.8
    * - ``dfe_clk1``
      - 104
-     - 299.2
-     - 10.2
-     - 207.9
-     - 8.3
-     - 158.0
-     - 8.7
+     - 298.5
+     - 12.8
+     - 208.6
+     - 11.4
+     - 159.3
+     - 11.8
    * - ``dfe_clk2``
      - 104
-     - 299.2
-     - 10.2
-     - 207.9
-     - 8.3
-     - 158.0
-     - 8.7
+     - 298.5
+     - 12.8
+     - 208.6
+     - 11.4
+     - 159.3
+     - 11.8
    * - ``dfe_clk3``
      - 104
-     - 299.2
-     - 10.2
-     - 207.9
-     - 8.3
-     - 158.0
-     - 8.7
+     - 298.5
+     - 12.8
+     - 208.6
+     - 11.4
+     - 159.3
+     - 11.8
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 465.4
-     - 45.6
-     - 332.6
-     - 37.0
-     - 257.0
-     - 30.2
+     - 475.8
+     - 38.3
+     - 333.1
+     - 22.2
+     - 253.7
+     - 12.8
    * - ``scan_clk`` (e)
      - 22137
-     - 702.4
-     - 146.4
-     - 506.6
-     - 113.6
-     - 397.3
-     - 95.1
+     - 708.5
+     - 137.4
+     - 512.2
+     - 105.7
+     - 402.7
+     - 87.6
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 601.6
-     - 45.6
-     - 430.0
-     - 37.0
-     - 332.4
-     - 30.2
+     - 609.5
+     - 38.3
+     - 428.7
+     - 22.2
+     - 327.9
+     - 12.8
 
 The skew of ``core_clk`` over the whole domain meets its 100 ps target by
-1.2 ps at SS, between that SRAM clock pin, placed early on purpose, and
-the top's ``hold_data`` registers.
+26.2 ps at SS, between that SRAM clock pin, placed early on purpose, and
+the top's ``u_store3.wr_req_reg``.
 
 4 Port budgets
 ==============
@@ -716,11 +716,11 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r21
+     - Measured, r25
    * - ``bf_partition``
      - 1%
-     - 0.33%
-   * - ``bf_top``, with each partition at its own 13.12 mW
+     - 0.35%
+   * - ``bf_top``, with each partition at its own 13.13 mW
      - 2%
      - 0.97%
 
@@ -771,7 +771,7 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (run r21) are listed
+and are in no chain. The chains of the release layout (run r25) are listed
 below.
 
 .. list-table::

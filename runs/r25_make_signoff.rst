@@ -130,3 +130,38 @@ stand at 28 of 30 (18 of 20 control) there.
 ``make views-check`` and its fault target are not part of make signoff
 and were run from the same build after the views were written, beside
 the make run's own checks.
+
+4 Clock tree report
+===================
+
+An excerpt of the clock tree report of r25's final layout, nominal latest
+rising arrivals in ps. It was written from the same build into a folder
+of its own while the make run went on with its own checks, with the same
+script and inputs as the make run's report.
+
+.. code-block:: text
+
+   Functional mode, latest rising arrival
+   Point                        Clock            ss       tt       ff
+   u_gate_part0.u_icg/CLK       core_clk       91.8     64.8     49.9
+   u_gate_sram0.u_icg/CLK       core_clk      235.6    167.8    129.5
+   u_gate_sram3.u_icg/CLK       core_clk      237.9    171.3    133.3
+   u_gate_cfg.u_icg/CLK         core_clk      228.5    165.7    130.0
+   u_part0/core_clk             core_clk      250.5    184.3    147.3
+   u_part0/dfe_clk              dfe_clk0       25.6     17.4     13.4
+   u_part3/core_clk             core_clk      244.2    178.8    142.2
+   Shift mode, latest rising arrival
+   u_part0/core_clk             scan_clk      384.2    280.0    221.5
+   u_part3/core_clk             scan_clk      377.9    274.4    216.4
+   u_part3/scan_clk             scan_clk      382.0    277.1    217.3
+   Clock          Corner   Sinks      Min  Insertion    Skew  Earliest, latest
+   core_clk       ss       21721    437.5      511.3    73.8  u_store3.u_sram_b.u_macro/clk, u_store3.wr_req_reg/CLK
+   core_clk       ff       21721    240.9      292.6    51.7  u_store3.u_sram_b.u_macro/clk, u_part0/u_fifo.entry[6][49]_reg/CLK
+   dfe_clk0       ss         104    285.7      298.5    12.8  u_part0/u_fifo.u_write_pointer_sync.stage[1]_reg/CLK, u_part0/fe_data[38]_reg/CLK
+   core_clk@sram  ss           8    437.5      475.8    38.3  u_store3.u_sram_b.u_macro/clk, u_store0.u_sram_a.u_macro/clk
+   scan_clk       ss       22137    571.2      708.5   137.4  u_store3.u_sram_b.u_macro/clk, u_part0/fe_data[38]_reg/CLK
+
+The regional gates of the SRAM pairs 0 and 3 now read later than in r21
+(213.0 and 211.8 ps at SS there), by the ECO's buffer ahead of each.
+Each partition's ``scan_clk`` pin arrives between 6.9 ps before and
+11.1 ps after its ``core_clk`` pin at SS, TT and FF.
