@@ -27,14 +27,12 @@ SS). runs/signoff.csv holds r25's figures, written by its `--record` runs
 on the layout they judged. The landing checks of commit a6b77f5 passed on
 a clean clone with an empty HOME (ci: 5 passed, 0 failed, about 22 min).
 
-Two items keep the release from being the one clean build that the
-hand-off asks for:
-
-- The build of r25 is not one commit from an empty folder: the
-  partition's stages up to its detailed route ran on 104394c at 8
-  threads, with inputs equal to e16886a's, and every later stage on
-  e16886a at 12 threads.
-- The top's hold at FF is met by 0.05 ps, at `hold_data[59]_reg`.
+The release is signed off at both levels, with every clock target met,
+but it is not the single clean build that the hand-off asks for: the
+partition's stages up to its detailed route ran on 104394c at 8 threads,
+with inputs equal to e16886a's, and every later stage of both levels on
+e16886a at 12 threads. The top's hold at FF is met by 0.05 ps, and the
+views' own check fails on one arc (see Open).
 
 Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
 specified uncertainty, hold at FF and SS. Clock figures are
