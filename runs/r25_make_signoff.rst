@@ -165,3 +165,22 @@ The regional gates of the SRAM pairs 0 and 3 now read later than in r21
 (213.0 and 211.8 ps at SS there), by the ECO's buffer ahead of each.
 Each partition's ``scan_clk`` pin arrives between 6.9 ps before and
 11.1 ps after its ``core_clk`` pin at SS, TT and FF.
+
+The make run's own clock tree report and check-clocks read the same
+figures as the copies above. The resumed make run took 2 h 56 min (17:30
+to 20:26), after 50 min for the first start, and ended with:
+
+.. code-block:: text
+
+   clock-tree-report-fault: the report failed on the missing gate, as it must
+   signoff: every step passed
+
+5 Not checked
+=============
+
+The run is not one build of one commit from an empty folder (section 1).
+No second clean run of e16886a was made, and clean runs of this flow do
+not repeat exactly at the same thread count, so a rebuild from an empty
+folder may reach a layout with other figures. Flat timing at the top's
+FF hold path ``hold_data[59]_reg`` has 0.0 ps to spare at the report's
+precision.

@@ -20,8 +20,10 @@ of commit 104394c on an empty build folder. Its partition stopped in the
 port buffer stage after detailed routing (DRT-1231), the clone was brought
 to e16886a, which changes only that stage's inputs, and `make signoff`
 resumed in the same build from that stage. Both levels end SIGNOFF PASS
-(partition 27 checks, top 29), and `signoff run --release` passes at both
-with the record (partition 28 checks, top 30). Every core_clk and dfe_clk target
+(partition 27 checks, top 29), `signoff run --release` passes at both
+with the record (partition 28 checks, top 30), every own check passes with
+its fault target, and the command ended with "signoff: every step
+passed". Every core_clk and dfe_clk target
 is met after routing, the domain's skew with 26 ps to spare (73.8 ps at
 SS). runs/signoff.csv holds r25's figures, written by its `--record` runs
 on the layout they judged. The landing checks of commit a6b77f5 passed on
