@@ -23,11 +23,11 @@ resumed in the same build from that stage. Both levels end SIGNOFF PASS
 (partition 27 checks, top 29), `signoff run --release` passes at both
 with the record (partition 28 checks, top 30), every own check passes with
 its fault target, and the command ended with "signoff: every step
-passed". Every core_clk and dfe_clk target
-is met after routing, the domain's skew with 26 ps to spare (73.8 ps at
-SS). runs/signoff.csv holds r25's figures, written by its `--record` runs
-on the layout they judged. The landing checks of commit a6b77f5 passed on
-a clean clone with an empty HOME (ci: 5 passed, 0 failed, about 22 min).
+passed". Every core_clk and dfe_clk target is met after routing, the
+domain's skew with 26 ps to spare (73.8 ps at SS). runs/signoff.csv holds
+r25's figures, written by its `--record` runs on the layout they judged.
+The landing checks of commit 77acc47 passed on a clean clone with an
+empty HOME (ci: 5 passed, 0 failed, about 23 min).
 
 The release is signed off at both levels, with every clock target met,
 but it is not the single clean build that the hand-off asks for: the
@@ -36,8 +36,8 @@ with inputs equal to e16886a's, and every later stage of both levels on
 e16886a at 12 threads. The top's hold at FF is met by 0.05 ps, and the
 views' own check fails on one arc (see Open).
 
-Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
-specified uncertainty, hold at FF and SS. Clock figures are
+Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
+OCV and the specified uncertainty, hold at FF and SS. Clock figures are
 nominal, from check-clocks on the final netlists and SPEF of both levels
 timed flat.
 
