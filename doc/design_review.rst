@@ -310,10 +310,12 @@ runs rather than bench runs, so the status column names the run.
        against the limit of 100 ps. Holding the SRAM pins back to the
        planned lead left 20 hold misses at their inputs.
      - medium
-     - Open. The SRAM lead is what their inputs' hold needs at FF, so the
-       remaining room lies in the top's late leaves.
+     - The top's ECO trims, on the extracted design, each regional gate of
+       the SRAM pairs or configuration whose registers come early against
+       the top's mean (FLW-0072, plan, section 5.3); the SRAM lead itself
+       is kept, since their inputs' hold at FF needs it.
      - check-clocks
-     - open
+     - 73.8 ps at SS in run r25
    * - C8
      - Partition 3's ``scan_clk`` pin arrived 32.0 ps before its
        ``core_clk`` pin in shift mode at SS after routing, outside the

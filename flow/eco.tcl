@@ -544,8 +544,11 @@ proc hold_load_pin {name} {
   utl::warn FLW 30 "ECO: no hold cell at port $name, which has no buffer ahead of it."
   return ""
 }
+# Every endpoint within the margin is named, not only those that fail: the
+# swaps can leave paths between 0 and the margin (r25: the top's core_clk
+# hold at FF read +0.4 ps here and +0.05 ps after the ECO's routing).
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
   set pin_name [get_full_name [get_property $path endpoint]]
   set load     [hold_load_pin $pin_name]
   if {$load ne ""} {

@@ -18,8 +18,15 @@ set block [ord::get_db_block]
 # name, it is renamed and the port's name goes to the new net. Otherwise the
 # written netlist joins the old driver to the port as well, through an
 # assign from the new net (top scan_out[0], run r22).
+# A port whose one buffer stands further than port_buffer_reach from it gets
+# a buffer beside it too. A timing view applies the external load at the
+# port's driver, and flat timing at the far end of the driver's wire: with
+# the top's scan_out[2] driven from 139 um away the two differed by 12.4 ps
+# (run r25), and placement had left drivers up to 222 um from their ports.
+set port_buffer_reach 20.0
 proc bare_output_ports {} {
   set bare {}
+  set reach [expr {round($::port_buffer_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
@@ -28,6 +35,14 @@ proc bare_output_ports {} {
     set iterms [$net getITerms]
     if {[llength $iterms] != 1 ||
         ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend bare $bterm
+      continue
+    }
+    set port   [$bterm getBBox]
+    set driver [[[lindex $iterms 0] getInst] getBBox]
+    set distance [expr {abs(([$port xMin] + [$port xMax] - [$driver xMin] - [$driver xMax]) / 2) +
+                        abs(([$port yMin] + [$port yMax] - [$driver yMin] - [$driver yMax]) / 2)}]
+    if {$distance > $reach} {
       lappend bare $bterm
     }
   }
