@@ -287,7 +287,12 @@ earliest sinks. The top's timing ECO therefore measures each regional
 gate of the SRAM pairs and the configuration on the extracted design and
 puts a buffer ahead of a gate whose registers lie more than 8 ps before
 the top's mean, which moves the whole branch and keeps the SRAM lead. Its
-setup and hold repairs follow.
+setup and hold repairs follow. Routing those buffers changes the load of
+the nets they sit on, and with them the arrival of other branches: on
+run r25's database the first round's hold at FF read +4.0 ps on its own
+timing and -1.7 ps once its cells were routed, with one branch 4.5 ps
+later. A second ECO round therefore extracts the routed result again and
+repairs setup and hold only, with no further trims.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,20 @@
 
 source [file dirname [info script]]/config.tcl
 
+# The ECO runs in two rounds on the routed database. The first reads the
+# database with its port buffers, trims clock pins and repairs; the second
+# reads the first one's routed result, extracted again, and repairs only.
+# Routing the first round's clock trims moved other branches of the same
+# nets: the top's hold at FF read +4.0 ps on the first round's timing and
+# -1.7 ps once its cells were routed (probe on r25's database).
+set eco_in    [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_3_ports"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+# Names of the round's new cells and nets: eco_ in the first, eco2_ in the second.
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+set eco_trims [expr {[info exists ::env(ECO_TRIMS)] ? $::env(ECO_TRIMS) : 1}]
+
 set ::clock_tree_built 1
-open_stage 5_3_ports.odb
+open_stage $eco_in.odb
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -14,12 +26,12 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
+write_spef $build_dir/${eco_stage}_before.spef
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/5_3_eco_before.spef
+  read_spef -corner $corner $build_dir/${eco_stage}_before.spef
 }
 source $flow_dir/report.tcl
-report_stage 5_3_eco_before
+report_stage ${eco_stage}_before
 
 # ============================================================================
 # Clock pin trims
@@ -45,7 +57,7 @@ proc trim_clock_pin {pin_name gap_command tolerance} {
   while {$gap < -$tolerance && [llength $cells] < 3} {
     set index [llength $cells]
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-      -buffer_name eco_hold_[llength $hold_fixes]_$index -net_name eco_hold_net_[llength $hold_fixes]_$index
+      -buffer_name ${::eco_prefix}_hold_[llength $hold_fixes]_$index -net_name ${::eco_prefix}_hold_net_[llength $hold_fixes]_$index
     set pin  [[$block findInst $inst_name] findITerm $term_name]
     set buffer ""
     foreach iterm [[$pin getNet] getITerms] {
@@ -98,7 +110,7 @@ proc scan_pin_gap {part} {
   return [expr {$scan - $core}]
 }
 
-if {$level eq "bf_top"} {
+if {$level eq "bf_top" && $eco_trims} {
   foreach part {0 1 2 3} {
     set first [scan_pin_gap $part]
     lassign [trim_clock_pin u_part$part/scan_clk [list scan_pin_gap $part] 8.0] gap cells
@@ -151,7 +163,7 @@ proc branch_gap {pins target} {
   return [expr {[mean_arrival $pins] - $target}]
 }
 
-if {$level eq "bf_top"} {
+if {$level eq "bf_top" && $eco_trims} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   set top_pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -254,8 +266,8 @@ proc swap_paths {paths table with_flops} {
 
 # The pins over the slew limit at any corner
 proc slew_pins {} {
-  global build_dir
-  set report $build_dir/5_3_eco_slew.rpt
+  global build_dir eco_stage
+  set report $build_dir/${eco_stage}_slew.rpt
   report_check_types -max_slew -violators > $report
   set handle [open $report]
   set lines [split [read $handle] "\n"]
@@ -342,7 +354,7 @@ dict for {net_name pins} $split_loads {
   set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
   set index [llength $slew_splits]
   insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    -buffer_name ${::eco_prefix}_slew_$index -net_name ${::eco_prefix}_slew_net_$index
   lappend slew_splits [list $pins $slew_buffer $x $y]
 }
 utl::info FLW 32 "ECO: [llength $slew_splits] nets split for slew."
@@ -401,7 +413,7 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
     set y [ord::dbu_to_microns $y]
     set index [llength $slew_splits]
     insert_buffer -buffer_cell $launch_buffer -load_pins $loads -location [list $x $y] \
-      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      -buffer_name ${::eco_prefix}_slew_$index -net_name ${::eco_prefix}_slew_net_$index
     lappend slew_splits [list $pins $launch_buffer $x $y]
     utl::info FLW 33 "ECO: [$flop getName] drives its [llength $pins] loads through a $launch_buffer."
   }
@@ -478,12 +490,12 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
   set y [ord::dbu_to_microns $y]
   set index [llength $slew_splits]
   insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    -buffer_name ${::eco_prefix}_slew_$index -net_name ${::eco_prefix}_slew_net_$index
   lappend slew_splits [list [list $name] $skew_buffer $x $y]
   foreach guard $guards {
     lassign $guard input cell
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -buffer_name eco_hold_[llength $hold_fixes]_0 \
-      -net_name eco_hold_net_[llength $hold_fixes]_0
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -buffer_name ${::eco_prefix}_hold_[llength $hold_fixes]_0 \
+      -net_name ${::eco_prefix}_hold_net_[llength $hold_fixes]_0
     lappend hold_fixes [list $input [list $cell]]
   }
   utl::info FLW 34 "ECO: $name clocked through a $skew_buffer, its own paths [format %.1f $room] ps from setup."
@@ -579,8 +591,8 @@ foreach {pin_name load} [concat {*}$hold_pins] {
       utl::warn FLW 26 "ECO: no hold cell at [get_full_name $pin]: setup slack $setup ps."
       break
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name eco_hold_[llength $hold_fixes]_$count \
-      -net_name eco_hold_net_[llength $hold_fixes]_$count
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name ${::eco_prefix}_hold_[llength $hold_fixes]_$count \
+      -net_name ${::eco_prefix}_hold_net_[llength $hold_fixes]_$count
     lappend cells $cell
   }
   if {[llength $cells] > 0} {
@@ -590,23 +602,23 @@ foreach {pin_name load} [concat {*}$hold_pins] {
 set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10]
 utl::info FLW 27 "ECO: hold cells at [expr {[llength $hold_fixes] - $trimmed_pins}] endpoints, [llength $hold_paths] hold misses left."
 
-report_stage 5_3_eco
+report_stage $eco_stage
 
 # Extraction drops the router's patches from the database in memory, so the
 # swaps are applied to the routed database in a session of its own.
-set handle [open $build_dir/5_3_eco.swaps w]
+set handle [open $build_dir/$eco_stage.swaps w]
 foreach swap $swap_list {
   puts $handle $swap
 }
 close $handle
 
-set handle [open $build_dir/5_3_eco.split w]
+set handle [open $build_dir/$eco_stage.split w]
 foreach split $slew_splits {
   puts $handle $split
 }
 close $handle
 
-set handle [open $build_dir/5_3_eco.hold w]
+set handle [open $build_dir/$eco_stage.hold w]
 foreach fix $hold_fixes {
   puts $handle $fix
 }

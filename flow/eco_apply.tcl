@@ -4,10 +4,16 @@
 
 source [file dirname [info script]]/config.tcl
 
-read_db $build_dir/5_3_ports.odb
+# The round's input and output, as in eco.tcl.
+set eco_in    [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_3_ports"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+# Names of the round's new cells and nets: eco_ in the first, eco2_ in the second.
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+
+read_db $build_dir/$eco_in.odb
 set db     [ord::get_db]
 set block  [ord::get_db_block]
-set handle [open $build_dir/5_3_eco.swaps]
+set handle [open $build_dir/$eco_stage.swaps]
 set count  0
 foreach line [split [read $handle] "\n"] {
   if {$line eq ""} {
@@ -59,10 +65,10 @@ proc eco_route_retry {new_cells nets drc_report} {
 }
 
 # Slew buffers and hold cells
-set handle    [open $build_dir/5_3_eco.split]
+set handle    [open $build_dir/$eco_stage.split]
 set slew_splits [split [string trim [read $handle]] "\n"]
 close $handle
-set handle    [open $build_dir/5_3_eco.hold]
+set handle    [open $build_dir/$eco_stage.hold]
 set hold_fixes [split [string trim [read $handle]] "\n"]
 close $handle
 if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
@@ -78,7 +84,7 @@ if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
     lassign $split pins cell x y
     lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
-      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      -buffer_name ${::eco_prefix}_slew_$index -net_name ${::eco_prefix}_slew_net_$index
     lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
     incr index
   }
@@ -89,8 +95,8 @@ if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
     set count 0
     foreach cell $cells {
       lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_${fix_index}_$count \
-        -net_name eco_hold_net_${fix_index}_$count
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${::eco_prefix}_hold_${fix_index}_$count \
+        -net_name ${::eco_prefix}_hold_net_${fix_index}_$count
       lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
       incr count
     }
@@ -102,9 +108,9 @@ if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
       lappend new_cells $inst
     }
   }
-  eco_route_retry $new_cells [lsort -unique $touched] $build_dir/5_3_eco_route_drc.rpt
+  eco_route_retry $new_cells [lsort -unique $touched] $build_dir/${eco_stage}_route_drc.rpt
   utl::info FLW 28 "ECO: [llength $new_cells] new cells, [llength $slew_splits] slew buffers and hold cells at [llength $hold_fixes] endpoints."
 }
 
 # Fill placed here needs its supply pins joined as well.
-save_stage 5_3_eco.odb
+save_stage $eco_stage.odb

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/config.tcl
 
 set ::clock_tree_built 1
-open_stage 5_3_eco.odb
+open_stage 5_4_eco.odb
 set_propagated_clock [all_clocks]
 
 # ============================================================================

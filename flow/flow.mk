@@ -174,13 +174,18 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $$(call inputs,$(1).5_1_grt,f
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $$(call inputs,$(1).5_2_route,flow/detail_route.tcl $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $$(call inputs,$(1).5_3_eco,flow/port_buffers.tcl flow/eco.tcl \
+# Port buffers, then two ECO rounds on the routed database: the first
+# trims clock pins and repairs, the second repairs what routing the first
+# one's cells left.
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_2_route.odb $$(call inputs,$(1).5_3_eco,flow/port_buffers.tcl flow/eco.tcl \
                             flow/eco_apply.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/port_buffers.tcl,5_3_ports)
 	$$(call stage,$(1),$(OPENROAD) flow/eco.tcl,5_3_eco)
 	$$(call stage,$(1),$(OPENROAD) flow/eco_apply.tcl,5_3_eco_apply)
+	$$(call stage,$(1),env ECO_IN=5_3_eco ECO_STAGE=5_4_eco ECO_PREFIX=eco2 ECO_TRIMS=0 $(OPENROAD) flow/eco.tcl,5_4_eco)
+	$$(call stage,$(1),env ECO_IN=5_3_eco ECO_STAGE=5_4_eco ECO_PREFIX=eco2 $(OPENROAD) flow/eco_apply.tcl,5_4_eco_apply)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb $$(call inputs,$(1).6_final,flow/final.tcl flow/report.tcl $(4) $(OR_COMMON))
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_4_eco.odb $$(call inputs,$(1).6_final,flow/final.tcl flow/report.tcl $(4) $(OR_COMMON))
 	$$(call stage,$(1),$(OPENROAD) flow/final.tcl,6_final)
 
 # The technology file lists its LEFs relative to the DEF's folder, or the
