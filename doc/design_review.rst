@@ -325,3 +325,34 @@ runs rather than bench runs, so the status column names the run.
        a ``scan_clk`` pin that leads by more than 8 ps (plan, section 5.2).
      - the clock tree report, shift mode
      - 0.5 to 6.3 ps on r19's routed top
+   * - C9
+     - The ECO's hold cell pass named only failing endpoints, so paths
+       that the threshold swaps left between 0 and the hold margin got no
+       cell: the top's hold at FF read +0.4 ps on the ECO's own timing,
+       against a margin of 4 ps, and +0.05 ps at sign-off (run r25).
+     - medium
+     - Every endpoint within the margin is named.
+     - the ECO's report (FLW-0027) and sign-off hold at FF
+     - +4.0 ps on the ECO's timing of r25's routed top (probe r26)
+   * - C10
+     - Placement left the last buffer of some output ports far from the
+       port (222 um at the top's ``scan_out[5]``). A timing view applies
+       the external load at that buffer, flat timing at the far end of
+       its wire, and the top's view of ``scan_out[2]``, driven from
+       139 um away, was 12.0 to 12.7 ps optimistic (run r25).
+     - medium
+     - Each output whose driver stands more than 20 um from the port gets
+       a buffer beside the port in the port buffer stage.
+     - views-check
+     - every arc within 2 ps on r25's top with the new port buffers
+       (probe r26)
+   * - C11
+     - Routing the ECO's clock trims changed the load of the clock nets
+       they sit on and moved other branches: one branch came 4.5 ps later,
+       and the top's hold at FF went from +4.0 ps on the ECO's timing to
+       -1.7 ps after its routing (probe r26).
+     - high
+     - A second ECO round extracts the routed result again and repairs
+       setup and hold only (plan, section 5.3).
+     - sign-off hold at FF and SS
+     - +4.3 ps at FF after the second round (probe r26)

@@ -8,8 +8,8 @@ Mataranka-BF runs
 Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty on ``core_clk``, hold
 at FF with 10 ps, ideal clocks before the clock tree and propagated after it.
-Routing columns stay empty until a level is routed. All flow runs used 8
-threads.
+Routing columns stay empty until a level is routed. Flow runs used 8
+threads unless their record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +275,16 @@ threads.
      - partition 0; top 0
      - 0
      - partition PASS; top PASS; release PASS at both; domain skew 73.8 ps
+   * - r26
+     - both
+     - 9fe2334, f1b07bc
+     - probes on r25's routed databases: port buffers beside far outputs, hold cells within the margin, a second ECO round (top); final stage, no sign-off
+     - partition +3.6; top +10.3
+     - 0.0
+     - partition +3.8; top +4.3 (-1.7 after the first round alone)
+     - partition 0; top 0
+     - 0
+     - top views-check: every arc within 2 ps
 
 2 Records
 =========
@@ -306,3 +316,4 @@ threads.
    r23_make_signoff
    r24_make_signoff
    r25_make_signoff
+   r26_eco_probe
