@@ -125,11 +125,20 @@ proc port_input_net {port} {
   return $net
 }
 
-# The load that carries a constant to an output port: the port itself or
-# the input of its port buffer.
+# The load that carries the chain's end to an output port: the input of
+# the port's buffer, or the port itself where the port's net has loads of
+# its own. Repair can hang logic on the port's net behind a shared buffer:
+# in run r27 a slew buffer feeding the configuration decoder sat on the
+# top's scan_out[1] net, and moving the buffer's input to the new chain
+# end took that logic with it, which broke u_cfg_decoder.pair_q[93].
 proc port_output_load {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net   [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $bterm
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -145,6 +154,11 @@ proc move_load {load net} {
   set old_net [$load getNet]
   $load disconnect
   $load connect $net
+  # A port that leaves a net bearing its name leaves that name too, or the
+  # written netlist drives the port from both nets (design review C5).
+  if {[string match *dbBTerm $load] && [$old_net getName] eq [$load getName]} {
+    $old_net rename scan_source_[regsub -all {[^A-Za-z0-9_]} [$load getName] _]
+  }
   set loads 0
   foreach iterm [$old_net getITerms] {
     if {[$iterm isInputSignal]} {
