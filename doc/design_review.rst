@@ -356,3 +356,15 @@ runs rather than bench runs, so the status column names the run.
        setup and hold only (plan, section 5.3).
      - sign-off hold at FF and SS
      - +4.3 ps at FF after the second round (probe r26)
+   * - C12
+     - The scan restitch after the clock tree moved the input of a
+       scan_out port's buffer to the new chain end, and a slew buffer that
+       placement repair had hung on the port's net went with it: the top's
+       ``u_cfg_decoder.pair_q[93]_reg`` took ``beat_data[121]`` in place of
+       ``hold_data[121]``, and sign-off failed equivalence and every gate
+       simulation (run r27).
+     - high
+     - Where the port's net has loads of its own, the port itself moves and
+       the buffer keeps its logic (scan_stitch.tcl).
+     - sign-off equiv, rtl and gatesim
+     - see run r28

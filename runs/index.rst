@@ -285,6 +285,16 @@ threads unless their record says otherwise.
      - partition 0; top 0
      - 0
      - top views-check: every arc within 2 ps
+   * - r27
+     - both
+     - f1b07bc
+     - make signoff from a clean clone on an empty build; stopped in its own checks after the top's sign-off failed
+     - partition +4.5; top +7.3
+     - 0.0
+     - partition +3.6; top +4.2
+     - partition 0; top 0
+     - 0
+     - partition PASS, release PASS; top FAIL (gatesim, equiv, rtl, power, ir): the scan restitch moved logic off u_cfg_decoder.pair_q[93]
 
 2 Records
 =========
@@ -317,3 +327,4 @@ threads unless their record says otherwise.
    r24_make_signoff
    r25_make_signoff
    r26_eco_probe
+   r27_make_signoff
