@@ -29,6 +29,18 @@ r25's figures, written by its `--record` runs on the layout they judged.
 The landing checks of commit 77acc47 passed on a clean clone with an
 empty HOME (ci: 5 passed, 0 failed, about 23 min).
 
+A later commit, f1b07bc, puts a buffer beside every output port whose
+driver stands more than 20 um away, gives hold cells to every endpoint
+within the ECO's margin and adds a second ECO round on the routed
+database (probe r26). It was run as one `make signoff` from a clean clone
+on an empty build folder (r27): the partition signed off (27 checks, 28
+with the release bars), but the top failed equivalence and every gate
+simulation, because the scan restitch after the clock tree carried a
+slew buffer, and the logic behind it, from one register to another with
+a scan_out port (design review C12). Commit 779b16b fixes the restitch,
+and run r28 rebuilds the top on r27's partition. Release 1.0 stays
+e16886a until one clean build of a later commit signs off.
+
 The release is signed off at both levels, with every clock target met,
 but it is not the single clean build that the hand-off asks for: the
 partition's stages up to its detailed route ran on 104394c at 8 threads,
@@ -126,6 +138,8 @@ timed flat.
 
 ### Open
 
+- No later commit has yet signed off from one clean build: r27 (f1b07bc)
+  failed at the top through the scan restitch, fixed in 779b16b.
 - The release run r25 is not one build of one commit from an empty
   folder. Its partition stopped in the port buffer stage, the fix changed
   only that stage's inputs, and the run resumed in the same build from
