@@ -345,7 +345,7 @@ runs rather than bench runs, so the status column names the run.
        a buffer beside the port in the port buffer stage.
      - views-check
      - every arc within 2 ps on r25's top with the new port buffers
-       (probe r26)
+       (probe r26), within 2.4 ps in run r28
    * - C11
      - Routing the ECO's clock trims changed the load of the clock nets
        they sit on and moved other branches: one branch came 4.5 ps later,
@@ -355,7 +355,8 @@ runs rather than bench runs, so the status column names the run.
      - A second ECO round extracts the routed result again and repairs
        setup and hold only (plan, section 5.3).
      - sign-off hold at FF and SS
-     - +4.3 ps at FF after the second round (probe r26)
+     - +4.3 ps at FF after the second round (probe r26); +4.2 ps at FF
+       in run r28's sign-off
    * - C12
      - The scan restitch after the clock tree moved the input of a
        scan_out port's buffer to the new chain end, and a slew buffer that
@@ -367,4 +368,4 @@ runs rather than bench runs, so the status column names the run.
      - Where the port's net has loads of its own, the port itself moves and
        the buffer keeps its logic (scan_stitch.tcl).
      - sign-off equiv, rtl and gatesim
-     - see run r28
+     - pass in run r28

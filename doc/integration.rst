@@ -104,7 +104,7 @@ arcs, so its figures for paths through an SRAM are estimates.
 -------------
 
 ``make views-check`` reads every view back. The results below are those
-of the release layout (run r25). ``make views-check-fault``
+of the release layout (runs r27 and r28). ``make views-check-fault``
 repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
@@ -149,11 +149,11 @@ repeats four of the checks on damaged inputs, where each must fail.
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
        files pass. In run r18 the worst slack read with them equalled that
-       run's sign-off at both levels; run r25 did not compare it.
+       run's sign-off at both levels; runs r25 and r28 did not compare it.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r25).
+less the flat slack, in ps, at zero delay outside the block (run r28).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -208,54 +208,55 @@ less the flat slack, in ps, at zero delay outside the block (run r25).
      - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
-     - +1.9
-     - -2.1
+     - +1.6
+     - -1.6
+     - +1.6
+     - -1.5
      - +1.9
      - -1.9
-     - +2.2
-     - -2.1
    * - ``stat_overflow[0]``
      - ``core_clk``
      - +2.1
-     - -1.9
-     - +1.9
-     - -1.8
-     - +2.2
-     - -2.2
+     - -2.1
+     - +2.1
+     - -2.1
+     - +2.4
+     - -2.3
    * - ``scan_out[2]``
      - ``core_clk``
-     - +12.0
-     - -11.9
-     - +12.4
-     - -12.4
-     - +12.7
-     - -12.8
+     - +1.1
+     - -1.1
+     - +1.0
+     - -1.0
+     - +1.0
+     - -1.1
    * - ``fe0_data[0]``
      - ``dfe_clk0``
      - +0.6
      - -0.7
      - +0.6
-     - -0.6
+     - -0.7
      - +0.6
      - -0.7
    * - ``fe3_valid``
      - ``dfe_clk3``
-     - +0.5
+     - +0.7
      - -0.6
-     - +0.5
-     - -0.5
-     - +0.5
-     - -0.6
+     - +0.6
+     - -0.7
+     - +0.7
+     - -0.7
 
-Nine arcs agree within 10 ps at every corner: the inputs to the report's
-0.1 ps, and the outputs within 2.2 ps. ``scan_out[2]`` does not: its views
-are 12.0 to 12.7 ps optimistic for setup and as much pessimistic for
-hold, against 8.1 to 8.8 ps on the r21 layout. That port lies on a long
-wire beyond its last buffer (61.7 ps at SS on the r21 layout), and a view
-applies an external load at the buffer's output, while flat timing
-applies it at the far end of the wire. For the same reason the view gives
-that port a much sharper edge than flat timing does. The SoC should add
-that wire's delay to ``scan_out[2]``, or time the chain outputs flat.
+All ten arcs agree within 10 ps at every corner: the inputs to the
+report's 0.1 ps, and the outputs within 2.4 ps. In run r25 ``scan_out[2]``
+did not: its views were 12.0 to 12.7 ps optimistic for setup and as much
+pessimistic for hold, because the port lay on a 139 um wire beyond its last
+buffer, and a view applies an external load at the buffer's output while
+flat timing applies it at the far end of the wire. The port buffer stage
+now puts a buffer beside every output port whose driver stands more than
+20 um away (design review C10), and the same arc reads +1.1 ps in r28. The
+check compares ten arcs; every other output's driver now also stands
+within 20 um of its pin, but their arcs were not compared.
 
 The views of run r21 were written from the top's netlist with each
 partition as its own view, and six arcs missed by more than 10 ps at every
@@ -716,13 +717,13 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r25
+     - Measured, r27 and r28
    * - ``bf_partition``
      - 1%
-     - 0.35%
-   * - ``bf_top``, with each partition at its own 13.13 mW
+     - 0.31% (r27)
+   * - ``bf_top``, with each partition at its own 13.16 mW
      - 2%
-     - 0.97%
+     - 0.98% (r28)
 
 The top's figure counts each SRAM at 3 mW while accessed, which is the
 plan's figure, not the SRAM model's.
@@ -771,7 +772,7 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (run r25) are listed
+and are in no chain. The chains of the release layout (runs r27 and r28) are listed
 below.
 
 .. list-table::

@@ -295,6 +295,16 @@ threads unless their record says otherwise.
      - partition 0; top 0
      - 0
      - partition PASS, release PASS; top FAIL (gatesim, equiv, rtl, power, ir): the scan restitch moved logic off u_cfg_decoder.pair_q[93]
+   * - r28
+     - top
+     - 779b16b (partition of r27)
+     - the steps of make signoff one by one, the top rebuilt from global placement on r27's partition; signoff --release for the top
+     - top +6.0
+     - 0.0
+     - top +4.2
+     - 0
+     - 0
+     - top PASS, release PASS; domain skew 86.9 ps; views-check every arc within 2.4 ps
 
 2 Records
 =========
@@ -328,3 +338,4 @@ threads unless their record says otherwise.
    r25_make_signoff
    r26_eco_probe
    r27_make_signoff
+   r28_top_on_r27

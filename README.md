@@ -10,43 +10,36 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of run r25 (commit e16886a), 320.544 x 159.840 um.
+The routed top of run r28 (commit 779b16b), 320.544 x 159.840 um.
 
 ## Release and status
 
-Release 1.0 is commit e16886a, and its figures come from run r25. That
-run was started as `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit 104394c on an empty build folder. Its partition stopped in the
-port buffer stage after detailed routing (DRT-1231), the clone was brought
-to e16886a, which changes only that stage's inputs, and `make signoff`
-resumed in the same build from that stage. Both levels end SIGNOFF PASS
-(partition 27 checks, top 29), `signoff run --release` passes at both
-with the record (partition 28 checks, top 30), every own check passes with
-its fault target, and the command ended with "signoff: every step
-passed". Every core_clk and dfe_clk target is met after routing, the
-domain's skew with 26 ps to spare (73.8 ps at SS). runs/signoff.csv holds
-r25's figures, written by its `--record` runs on the layout they judged.
-The landing checks of commit 77acc47 passed on a clean clone with an
-empty HOME (ci: 5 passed, 0 failed, about 23 min).
+Release 1.0 is commit 779b16b. Its figures come from run r27 for the
+partition and run r28 for the top. Both levels are signed off, with every
+clock target met, but not as the single clean build of one commit that
+the hand-off asks for:
 
-A later commit, f1b07bc, puts a buffer beside every output port whose
-driver stands more than 20 um away, gives hold cells to every endpoint
-within the ECO's margin and adds a second ECO round on the routed
-database (probe r26). It was run as one `make signoff` from a clean clone
-on an empty build folder (r27): the partition signed off (27 checks, 28
-with the release bars), but the top failed equivalence and every gate
-simulation, because the scan restitch after the clock tree carried a
-slew buffer, and the logic behind it, from one register to another with
-a scan_out port (design review C12). Commit 779b16b fixes the restitch,
-and run r28 rebuilds the top on r27's partition. Release 1.0 stays
-e16886a until one clean build of a later commit signs off.
+- r27 was `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+  commit f1b07bc on an empty build folder, at 10 threads. Its partition
+  signed off (SIGNOFF PASS, 27 checks; 28 with `signoff run --release`).
+  Its top failed equivalence and every gate simulation, because the scan
+  restitch after the clock tree carried a slew buffer, and the logic
+  behind it, from one register to another with a scan_out port (design
+  review C12).
+- Commit 779b16b fixes the restitch, which is an input of both levels'
+  placement and clock tree stages. r28 kept r27's partition, whose netlist
+  the old restitch had not faulted (it passed equivalence and every gate
+  simulation in r27), and ran the steps of `make signoff` one by one on
+  779b16b in the same build, rebuilding the top from its global
+  placement: SIGNOFF PASS (29 checks), the views, every own check with its
+  fault target, and the clock tree report.
 
-The release is signed off at both levels, with every clock target met,
-but it is not the single clean build that the hand-off asks for: the
-partition's stages up to its detailed route ran on 104394c at 8 threads,
-with inputs equal to e16886a's, and every later stage of both levels on
-e16886a at 12 threads. The top's hold at FF is met by 0.05 ps, and the
-views' own check fails on one arc (see Open).
+runs/signoff.csv holds r27's partition figures and r28's top figures,
+each written by its `--record` run on the layout it judged. The release
+before this one was commit e16886a (run r25), whose top met hold at FF by
+0.05 ps and whose views missed one arc by 12.7 ps; both are mended here
+(design review C9 to C11). The landing checks of commit 5facff3 passed
+on a clean clone with an empty HOME (ci: 5 passed, 0 failed, 22 min).
 
 Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
 OCV and the specified uncertainty, hold at FF and SS. Clock figures are
@@ -55,32 +48,32 @@ timed flat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r25 |
-| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +4.8 ps (func), +464.1 ps (shift); hold +3.2 ps FF, +16.1 ps SS | r25, sign-off |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r25 |
-| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +11.5 ps (func), +756.2 ps (shift); hold +0.05 ps FF, +5.0 ps SS | r25, sign-off |
-| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +4.8 ps, hold +0.0 ps (FF), +5.0 ps (SS); shift: setup +382.5 ps, hold +0.0 ps (FF), +5.0 ps (SS), +7.8 ps (TT) | r25, flat-timing |
-| core_clk insertion | at most 600 ps | 511.3 ps SS, 292.6 ps FF, 365.2 ps TT | r25, check-clocks |
-| core_clk skew over the domain | at most 100 ps | 73.8 ps SS, 51.7 ps FF, 54.4 ps TT | r25, check-clocks |
-| core_clk skew inside each partition | at most 80 ps | 39.3 ps SS | r25, check-clocks |
-| Partition core_clk pins | within 25 ps | 8.2 ps SS, 16.2 ps FF, 13.0 ps TT | r25, check-clocks |
-| dfe_clk insertion, skew | at most 350 ps, 80 ps | 298.5 ps, 12.8 ps (SS) | r25, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +360.5 ps | r25, flat-timing |
-| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r25, check-clocks |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r27 |
+| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +4.5 ps (func), +456.1 ps (shift); hold +3.6 ps FF, +17.1 ps SS | r27, sign-off |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r28 |
+| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +6.0 ps (func), +761.5 ps (shift); hold +4.2 ps FF, +4.2 ps SS | r28, sign-off |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +4.5 ps, hold +3.6 ps (FF), +4.2 ps (SS), +6.7 ps (TT); shift: setup +368.8 ps, hold +3.6 ps (FF), +4.2 ps (SS), +6.7 ps (TT) | r28, flat-timing |
+| core_clk insertion | at most 600 ps | 523.1 ps SS, 298.2 ps FF, 373.5 ps TT | r28, check-clocks |
+| core_clk skew over the domain | at most 100 ps | 86.9 ps SS, 56.9 ps FF, 61.5 ps TT | r28, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 38.2 ps SS | r28, check-clocks |
+| Partition core_clk pins | within 25 ps | 5.5 ps SS, 15.2 ps FF, 11.6 ps TT | r28, check-clocks |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 303.7 ps, 11.0 ps (SS) | r28, check-clocks |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +337.4 ps | r28, flat-timing |
+| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r28, check-clocks |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
-| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r25, check-cells |
-| SLVT share of cells | at most 35% | partition 4.6%, top 2.2%, whole block 4.4% | r25, check-cells |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.35%, top 0.97% | r25, sign-off |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r25, sign-off bench |
-| Partition cells | planned 22,000 | 25,583 synthesized, 28,459 placed | r25 |
-| Top cells | planned 9,000 | 6,333 synthesized, 8,544 placed; 104,797 logic cells over both levels against about 97,000 planned | r25 |
-| Partition utilization at the floorplan | 62% | 62.0%; 67.7% routed | r25 |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r25, check-channels |
-| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r25, sign-off goals |
-| Top routing | no violations | 0 after 7 passes; global route overflow 0 | r25 |
-| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r25, scan-shift-sim |
-| Control outputs known after reset, final netlists | no X | both levels | r25, reset-sim |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r25, sign-off |
+| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r28, check-cells |
+| SLVT share of cells | at most 35% | partition 4.5%, top 2.0%, whole block 4.4% | r28, check-cells |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.31%, top 0.98% | r27, r28, sign-off |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r28, sign-off bench |
+| Partition cells | planned 22,000 | 25,583 synthesized, 28,534 placed | r27 |
+| Top cells | planned 9,000 | 6,333 synthesized, 8,554 placed; 104,797 logic cells over both levels against about 97,000 planned | r27, r28 |
+| Partition utilization at the floorplan | 62% | 62.0%; 67.9% routed | r27 |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r28, check-channels |
+| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r27, r28, sign-off goals |
+| Top routing | no violations | 0 at the end of detailed routing; global route overflow 0 | r28 |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r28, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | both levels | r28, reset-sim |
+| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r27, r28, sign-off |
 
 ### Closed
 
@@ -105,60 +98,62 @@ timed flat.
   top's ECO trims, on the extracted design, each regional gate of the SRAM
   pairs or configuration whose registers are early (FLW-0072) and each
   partition scan_clk pin that leads its core_clk pin (FLW-0071).
-  check-clocks passes at SS, FF and TT, the domain at 73.8 ps (r25).
+  check-clocks passes at SS, FF and TT, the domain at 73.8 ps (r25) and
+  86.9 ps (r28).
 - Shift mode: `core_rst_n` is timed as a tester input on `scan_clk` at
   both levels, with the one-period bound kept in functional mode, and the
   partition gives paths between its core and front-end sides a 25 ps hold
   window. Flat timing passes in both modes at every corner (r19, r21,
-  r25).
+  r25, r28).
 - The shared logic fence takes every gate fed only from it; the top's
-  global route has no overflow (r19, r22, r25).
+  global route has no overflow (r19, r22, r25, r28).
 - The port buffer stage gives the port's name to the new net where the old
-  driver's net bore it (r22), and an ECO route that stops on a pin without
-  an access point (DRT-1231) routes that pin's net again (r25).
+  driver's net bore it (r22), puts a buffer beside every output whose
+  driver stands more than 20 um from it (r27, r28), and an ECO route that
+  stops on a pin without an access point (DRT-1231) routes that pin's net
+  again (r25).
+- The ECO gives hold cells to every endpoint within its margin, and a
+  second ECO round extracts the routed result of the first and repairs
+  again, since routing the first round's clock trims moved other branches
+  (probe r26). The top's hold at FF is +4.2 ps at sign-off (r28), against
+  +0.05 ps in r25.
+- The scan restitch after the clock tree moves the port itself where a
+  scan_out port's net carries logic of its own; r27's top had lost that
+  logic to the new chain end (design review C12). The top's final netlist
+  passes equivalence and every gate simulation in r28.
 - Mutants: partition 23 is caught by the overflow run, and partition 7
   and 99 by the partition's own bench (tb/bf_partition_tb.sv), an extra
-  bench of its sign-off: 29 of 30 caught (19 of 20 control) in r21's and
-  r25's sign-off, against 27 of 30 in r14.
+  bench of its sign-off: 29 of 30 caught (19 of 20 control) in r21's,
+  r25's and r27's sign-off, against 27 of 30 in r14.
 - `make lint`: no Verilator warnings; the RTL changes for it leave both
   levels' synthesized netlists byte for byte as they were.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and SDC of each mode for both levels, and
   `make clock-tree-report` the latency at every regional gate and
-  partition pin in both modes at three corners; both ran in `make signoff`
-  of the release (r25), and the integration notes give the SoC team the
-  views' use, the clock latencies, port budgets, supply, IR drop, resets
+  partition pin in both modes at three corners; both ran in the release's
+  steps of `make signoff` (r28), and the integration notes give the SoC
+  team the views' use, the clock latencies, port budgets, supply, IR drop, resets
   and scan setup.
 - The project's own checks, each with a fault target that fails on a
   damaged input: gated-flop and SLVT share, channels, scan shift through
   every chain, a four-state reset simulation, clock insertion, skew and
   pin arrivals, flat timing with the regional gates' enable paths, and
-  the clock tree report. The views' own check fails on one arc in r25
-  (see Open), and its fault target passes.
+  the clock tree report. The views' own check passes on r28's views, every
+  Liberty arc within 2.4 ps of flat timing, and its fault target fails on
+  each damaged view, as it must.
 
 ### Open
 
-- No later commit has yet signed off from one clean build: r27 (f1b07bc)
-  failed at the top through the scan restitch, fixed in 779b16b.
-- The release run r25 is not one build of one commit from an empty
-  folder. Its partition stopped in the port buffer stage, the fix changed
-  only that stage's inputs, and the run resumed in the same build from
-  there on the release commit (see Release and status).
-- The top's hold at FF is met by 0.05 ps in r25's sign-off, at
-  `hold_data[59]_reg` from `beat_data[59]_reg`: the ECO left 4 ps on its
-  own extraction, and routing its three clock buffers took the rest.
+- Release 1.0 is not one build of one commit from an empty folder: r27
+  built the partition on f1b07bc, and r28 the top on 779b16b (see Release
+  and status). One uninterrupted `make signoff` of 779b16b or later from
+  an empty build folder is still to be run; r27 took 2 h 45 min at 10
+  threads to the top's sign-off, and the views and own checks add about
+  an hour.
 - Clean runs of the flow at the same thread count do not repeat exactly:
   r20's and r23's partitions had equal synthesis and placement reports,
   but detailed placement swapped a few pairs of cells, and the routes and
   final netlists differ.
-- `make views-check` fails on one of its ten Liberty arcs at every corner
-  in r25: `scan_out[2]` is 12.0 to 12.7 ps optimistic for setup and as much
-  pessimistic for hold, because a view applies the external load at the
-  port's last buffer and flat timing at the far end of its long wire. The
-  other nine agree within 2.2 ps. The top's views are written from both
-  levels' netlists and SPEF timed flat, with a hold view beside each setup
-  view, and the partition's without port loads. The row stands in
-  signoff/pending; the integration notes (section 2.3) give the figures.
 - Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
   idle symbols, which costs power only, and sit inside `bf_top`, which no
   bench may read. Partition 1 needs a front-end reset shorter than one
