@@ -334,12 +334,12 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from the release layout (run r25):
+The block's clock latencies below come from the release layout (run r28):
 both levels' final netlists and SPEF timed flat, one session for each mode
 and corner (``make clock-tree-report``). They are nominal delays without
 the OCV derates, in ps from the clock's edge at the block's port, the
 latest rising arrival at each point. The earliest arrival lies at most
-18.2 ps before it. A partition pin has no timing node of its own in the
+18.6 ps before it. A partition pin has no timing node of its own in the
 flat netlist, so it is timed at the first cells behind it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
@@ -355,96 +355,97 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 91.8
-     - 64.8
-     - 49.9
+     - 83.0
+     - 58.6
+     - 45.6
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 91.9
-     - 64.9
-     - 50.0
+     - 83.0
+     - 58.6
+     - 45.6
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 91.7
-     - 64.8
-     - 49.8
+     - 82.5
+     - 58.1
+     - 45.1
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 91.8
-     - 64.8
-     - 49.9
+     - 82.5
+     - 58.1
+     - 45.1
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 235.6
-     - 167.8
-     - 129.5
+     - 247.0
+     - 176.1
+     - 136.5
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 278.3
-     - 202.4
-     - 158.8
+     - 285.1
+     - 207.9
+     - 163.9
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 279.5
-     - 203.3
-     - 159.6
+     - 284.7
+     - 207.3
+     - 163.2
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 237.9
-     - 171.3
-     - 133.3
+     - 239.2
+     - 172.0
+     - 134.2
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 228.5
-     - 165.7
-     - 130.0
+     - 234.8
+     - 170.7
+     - 134.7
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 250.5
-     - 184.3
-     - 147.3
+     - 237.6
+     - 172.7
+     - 137.6
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 25.6
-     - 17.4
-     - 13.4
+     - 25.8
+     - 17.6
+     - 13.8
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 242.8
-     - 171.3
-     - 131.1
+     - 237.4
+     - 167.2
+     - 127.9
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 25.6
-     - 17.4
-     - 13.4
+     - 25.8
+     - 17.6
+     - 13.8
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 251.0
-     - 176.6
-     - 134.5
+     - 238.6
+     - 167.9
+     - 128.3
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 25.6
-     - 17.4
-     - 13.4
+     - 25.8
+     - 17.6
+     - 13.8
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 244.2
+     - 242.9
      - 178.8
-     - 142.2
+     - 143.1
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 25.6
-     - 17.4
-     - 13.4
+     - 25.8
+     - 17.6
+     - 13.8
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
 ``scan_clk`` pins as follows. Each partition's ``scan_clk`` pin arrives
-between 6.9 ps before and 11.1 ps after its ``core_clk`` pin at SS, TT
+between 6.4 ps before and 20.8 ps after its ``core_clk`` pin at SS, TT
 and FF, inside the 25 ps window that the partition's shift constraints
-allow for (design plan, section 5.2). The top's ECO put one buffer ahead
-of partition 3's ``scan_clk`` pin for this.
+allow for (design plan, section 5.2); partition 0's pin is the latest,
+20.8 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
+ahead of partition 3's ``scan_clk`` pin, which led by 23.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -456,51 +457,52 @@ of partition 3's ``scan_clk`` pin for this.
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 384.2
-     - 280.0
-     - 221.5
+     - 386.4
+     - 278.2
+     - 218.2
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 387.2
-     - 288.4
-     - 232.6
+     - 407.2
+     - 293.0
+     - 229.1
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 376.5
-     - 267.0
-     - 205.2
+     - 386.2
+     - 272.6
+     - 208.5
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 370.6
-     - 265.3
-     - 206.3
+     - 379.8
+     - 270.4
+     - 209.1
    * - ``u_part2/core_clk``
      - ``scan_clk``
-     - 384.7
-     - 272.2
-     - 208.7
+     - 387.4
+     - 273.3
+     - 208.9
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 377.8
-     - 269.8
-     - 209.2
+     - 382.2
+     - 272.0
+     - 210.2
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 377.9
-     - 274.4
-     - 216.4
+     - 391.7
+     - 284.2
+     - 223.7
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 382.0
-     - 277.1
-     - 217.3
+     - 396.1
+     - 290.3
+     - 230.1
 
 Insertion and skew of each domain are taken over every register and SRAM
 clock pin that the clock reaches, at each one's latest arrival. Figures
 marked (e) are estimates, because the load at the SRAMs' clock pins comes
 from the SRAM's typical model at every corner, and in this layout an SRAM
-clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk`` and
-``scan_clk`` at every corner, so the domains' skew rests on that model too.
+clock pin (``u_store1.u_sram_b`` at SS and TT, ``u_store3.u_sram_b`` at
+FF) is the earliest sink of ``core_clk`` and ``scan_clk`` at every
+corner, so the domains' skew rests on that model too.
 
 .. list-table::
    :header-rows: 1
@@ -515,72 +517,72 @@ clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk`` and
      - Skew FF
    * - ``core_clk`` (e)
      - 21721
-     - 511.3
-     - 73.8
-     - 365.2
-     - 54.4
-     - 292.6
-     - 51.7
+     - 523.1
+     - 86.9
+     - 373.5
+     - 61.5
+     - 298.2
+     - 56.9
    * - ``dfe_clk0``
      - 104
-     - 298.5
-     - 12.8
-     - 208.6
-     - 11.4
-     - 159.3
-     - 11.8
+     - 303.7
+     - 11.0
+     - 210.9
+     - 9.9
+     - 160.5
+     - 10.3
    * - ``dfe_clk1``
      - 104
-     - 298.5
-     - 12.8
-     - 208.6
-     - 11.4
-     - 159.3
-     - 11.8
+     - 303.7
+     - 11.0
+     - 210.9
+     - 9.9
+     - 160.5
+     - 10.3
    * - ``dfe_clk2``
      - 104
-     - 298.5
-     - 12.8
-     - 208.6
-     - 11.4
-     - 159.3
-     - 11.8
+     - 303.7
+     - 11.0
+     - 210.9
+     - 9.9
+     - 160.5
+     - 10.3
    * - ``dfe_clk3``
      - 104
-     - 298.5
-     - 12.8
-     - 208.6
-     - 11.4
-     - 159.3
-     - 11.8
+     - 303.7
+     - 11.0
+     - 210.9
+     - 9.9
+     - 160.5
+     - 10.3
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 475.8
-     - 38.3
-     - 333.1
-     - 22.2
-     - 253.7
-     - 12.8
+     - 470.5
+     - 34.2
+     - 327.8
+     - 15.8
+     - 249.5
+     - 8.2
    * - ``scan_clk`` (e)
      - 22137
-     - 708.5
-     - 137.4
-     - 512.2
-     - 105.7
-     - 402.7
-     - 87.6
+     - 729.5
+     - 144.4
+     - 516.3
+     - 98.8
+     - 398.1
+     - 76.2
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 609.5
-     - 38.3
-     - 428.7
-     - 22.2
-     - 327.9
-     - 12.8
+     - 619.3
+     - 34.2
+     - 433.3
+     - 15.8
+     - 330.1
+     - 8.2
 
 The skew of ``core_clk`` over the whole domain meets its 100 ps target by
-26.2 ps at SS, between that SRAM clock pin, placed early on purpose, and
-the top's ``u_store3.wr_req_reg``.
+13.1 ps at SS, between that SRAM clock pin, placed early on purpose, and
+``u_store0.wl_data[21]_reg`` behind the trimmed gate of SRAM pair 0.
 
 4 Port budgets
 ==============
@@ -772,8 +774,8 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (runs r27 and r28) are listed
-below.
+and are in no chain. The chains of the release layout (runs r27 and
+r28) are listed below.
 
 .. list-table::
    :header-rows: 1

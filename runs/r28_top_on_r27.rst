@@ -134,3 +134,40 @@ partition's is r27's:
 Every own check's fault target failed on its damaged input, as it must.
 ``make views-check`` and its fault target are not steps of make signoff
 and ran from the same build after the views were written.
+
+4 Clock tree report
+===================
+
+An excerpt of the clock tree report of r28's final layout
+(``make clock-tree-report``, both levels' final netlists and SPEF timed
+flat), nominal latest rising arrivals in ps:
+
+.. code-block:: text
+
+   Functional mode, latest rising arrival
+   Point                        Clock            ss       tt       ff
+   u_gate_part0.u_icg/CLK       core_clk       83.0     58.6     45.6
+   u_gate_sram0.u_icg/CLK       core_clk      247.0    176.1    136.5
+   u_gate_sram3.u_icg/CLK       core_clk      239.2    172.0    134.2
+   u_gate_cfg.u_icg/CLK         core_clk      234.8    170.7    134.7
+   u_part0/core_clk             core_clk      237.6    172.7    137.6
+   u_part0/dfe_clk              dfe_clk0       25.8     17.6     13.8
+   u_part3/core_clk             core_clk      242.9    178.8    143.1
+   Shift mode, latest rising arrival
+   u_part0/core_clk             scan_clk      386.4    278.2    218.2
+   u_part0/scan_clk             scan_clk      407.2    293.0    229.1
+   u_part3/core_clk             scan_clk      391.7    284.2    223.7
+   u_part3/scan_clk             scan_clk      396.1    290.3    230.1
+   Clock          Corner   Sinks      Min  Insertion    Skew  Earliest, latest
+   core_clk       ss       21721    436.3      523.1    86.9  u_store1.u_sram_b.u_macro/clk, u_store0.wl_data[21]_reg/CLK
+   core_clk       tt       21721    312.0      373.5    61.5  u_store1.u_sram_b.u_macro/clk, u_dfe_reset_sync0.stage[0]_reg/CLK
+   core_clk       ff       21721    241.3      298.2    56.9  u_store3.u_sram_b.u_macro/clk, u_dfe_reset_sync0.stage[0]_reg/CLK
+   dfe_clk0       ss         104    292.7      303.7    11.0  u_part0/u_fifo.u_write_pointer_sync.stage[1]_reg/CLK, u_part0/fe_data[38]_reg/CLK
+   core_clk@sram  ss           8    436.3      470.5    34.2  u_store1.u_sram_b.u_macro/clk, u_store0.u_sram_a.u_macro/clk
+   scan_clk       ss       22137    585.1      729.5   144.4  u_store1.u_sram_b.u_macro/clk, u_part0/fe_data[38]_reg/CLK
+
+Partition 0's ``scan_clk`` pin is the latest against its ``core_clk`` pin,
+20.8 ps after it at SS, inside the partition's 25 ps window; the ECO trims
+only a leading pin. The steps ran from 00:55 to 03:33 and ended with
+"r28: every step passed"; the top's release run took from 02:29 to 03:17
+at 6 threads beside them.

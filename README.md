@@ -150,6 +150,10 @@ timed flat.
   an empty build folder is still to be run; r27 took 2 h 45 min at 10
   threads to the top's sign-off, and the views and own checks add about
   an hour.
+- Partition 0's `scan_clk` pin trails its `core_clk` pin by 20.8 ps at
+  SS in r28, 4.2 ps inside the partition's 25 ps shift window. The ECO
+  trims only a leading pin, so a trailing one has no repair if routing
+  moves it further.
 - Clean runs of the flow at the same thread count do not repeat exactly:
   r20's and r23's partitions had equal synthesis and placement reports,
   but detailed placement swapped a few pairs of cells, and the routes and
