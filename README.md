@@ -38,8 +38,9 @@ runs/signoff.csv holds r27's partition figures and r28's top figures,
 each written by its `--record` run on the layout it judged. The release
 before this one was commit e16886a (run r25), whose top met hold at FF by
 0.05 ps and whose views missed one arc by 12.7 ps; both are mended here
-(design review C9 to C11). The landing checks of commit 5facff3 passed
-on a clean clone with an empty HOME (ci: 5 passed, 0 failed, 22 min).
+(design review C9 to C11). The landing checks of commit 897819a passed
+on a clean clone with an empty HOME (ci: 5 passed, 0 failed, 20 min);
+later commits change documents only.
 
 Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
 OCV and the specified uncertainty, hold at FF and SS. Clock figures are
