@@ -32,6 +32,14 @@ partition ran on f1b07bc, whose restitch differs from 779b16b's, and the
 top on 779b16b. The partition's final netlist passed equivalence and
 every gate simulation in r27, so the old restitch did not fault it.
 
+Between f1b07bc and 779b16b only ``flow/scan_stitch.tcl`` changes among
+the flow's files, and it is read by two of the partition's stages. Both
+were run again afterwards with 779b16b's script on r27's own inputs at 10
+threads (``global_place.tcl`` on ``2_floorplan.odb``, ``cts.tcl`` on
+``3_place.odb``), and a dump of every instance's master, location and
+connections, and every port's net, was identical to r27's databases at
+both stages. The later stages were not run again.
+
 2 Results
 =========
 

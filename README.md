@@ -29,9 +29,10 @@ the hand-off asks for:
 - Commit 779b16b fixes the restitch, which is an input of both levels'
   placement and clock tree stages. r28 kept r27's partition, whose netlist
   the old restitch had not faulted (it passed equivalence and every gate
-  simulation in r27), and ran the steps of `make signoff` one by one on
-  779b16b in the same build, rebuilding the top from its global
-  placement: SIGNOFF PASS (29 checks), the views, every own check with its
+  simulation in r27); run again with 779b16b's script on r27's inputs,
+  those two partition stages gave databases identical to r27's. r28 ran
+  the steps of `make signoff` one by one on 779b16b in the same build,
+  rebuilding the top from its global placement: SIGNOFF PASS (29 checks), the views, every own check with its
   fault target, and the clock tree report.
 
 runs/signoff.csv holds r27's partition figures and r28's top figures,
