@@ -8,8 +8,8 @@ r28 the top of commit 779b16b on r27's partition
 In r27's clone and build, the clone was brought to commit 779b16b, which
 fixes the scan restitch (design review C12). That change is an input of
 both levels' placement and clock tree stages, so a plain ``make signoff``
-would have rebuilt the partition from global placement as well. To fit
-the session, the steps of ``make signoff`` were run one by one from
+would have rebuilt the partition from global placement as well, about
+an hour and a half more. Instead the steps of ``make signoff`` were run one by one from
 00:55 at 10 threads, each as ``make -o build/bf_partition/3_1_place_gp.odb
 -o build/bf_partition/4_1_cts.odb THREADS=10 SIGNOFF_FLAGS=--record STEP``,
 which keeps r27's partition (built on f1b07bc with the old restitch) and
