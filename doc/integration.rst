@@ -104,7 +104,7 @@ arcs, so its figures for paths through an SRAM are estimates.
 -------------
 
 ``make views-check`` reads every view back. The results below are those
-of the release layout (runs r27 and r28). ``make views-check-fault``
+of the release layout (run r29). ``make views-check-fault``
 repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
@@ -149,11 +149,11 @@ repeats four of the checks on damaged inputs, where each must fail.
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
        files pass. In run r18 the worst slack read with them equalled that
-       run's sign-off at both levels; runs r25 and r28 did not compare it.
+       run's sign-off at both levels; runs r25, r28 and r29 did not compare it.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r28).
+less the flat slack, in ps, at zero delay outside the block (run r29).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -208,28 +208,28 @@ less the flat slack, in ps, at zero delay outside the block (run r28).
      - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
+     - +1.5
+     - -1.6
+     - +2.0
+     - -1.8
+     - +2.3
+     - -2.4
+   * - ``stat_overflow[0]``
+     - ``core_clk``
+     - +1.6
+     - -1.7
+     - +1.6
+     - -1.6
+     - +1.9
+     - -1.9
+   * - ``scan_out[2]``
+     - ``core_clk``
      - +1.6
      - -1.6
      - +1.6
-     - -1.5
-     - +1.9
-     - -1.9
-   * - ``stat_overflow[0]``
-     - ``core_clk``
-     - +2.1
-     - -2.1
-     - +2.1
-     - -2.1
-     - +2.4
-     - -2.3
-   * - ``scan_out[2]``
-     - ``core_clk``
-     - +1.1
-     - -1.1
-     - +1.0
-     - -1.0
-     - +1.0
-     - -1.1
+     - -1.6
+     - +1.7
+     - -1.6
    * - ``fe0_data[0]``
      - ``dfe_clk0``
      - +0.6
@@ -240,12 +240,12 @@ less the flat slack, in ps, at zero delay outside the block (run r28).
      - -0.7
    * - ``fe3_valid``
      - ``dfe_clk3``
-     - +0.7
+     - +0.6
+     - -0.6
+     - +0.5
      - -0.6
      - +0.6
-     - -0.7
-     - +0.7
-     - -0.7
+     - -0.6
 
 All ten arcs agree within 10 ps at every corner: the inputs to the
 report's 0.1 ps, and the outputs within 2.4 ps. In run r25 ``scan_out[2]``
@@ -254,9 +254,10 @@ pessimistic for hold, because the port lay on a 139 um wire beyond its last
 buffer, and a view applies an external load at the buffer's output while
 flat timing applies it at the far end of the wire. The port buffer stage
 now puts a buffer beside every output port whose driver stands more than
-20 um away (design review C10), and the same arc reads +1.1 ps in r28. The
-check compares ten arcs; every other output's driver now also stands
-within 20 um of its pin, but their arcs were not compared.
+20 um away (design review C10), and the same arc reads +1.1 ps at SS in
+r28 and +1.6 ps in r29. The check compares ten arcs; the port buffer
+stage puts every other output's driver within 20 um of its pin as well,
+but their arcs were not compared.
 
 The views of run r21 were written from the top's netlist with each
 partition as its own view, and six arcs missed by more than 10 ps at every
@@ -334,12 +335,12 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from the release layout (run r28):
+The block's clock latencies below come from the release layout (run r29):
 both levels' final netlists and SPEF timed flat, one session for each mode
 and corner (``make clock-tree-report``). They are nominal delays without
 the OCV derates, in ps from the clock's edge at the block's port, the
 latest rising arrival at each point. The earliest arrival lies at most
-18.6 ps before it. A partition pin has no timing node of its own in the
+18.4 ps before it. A partition pin has no timing node of its own in the
 flat netlist, so it is timed at the first cells behind it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
@@ -355,97 +356,98 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 83.0
-     - 58.6
-     - 45.6
+     - 83.4
+     - 59.1
+     - 46.0
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 83.0
-     - 58.6
-     - 45.6
+     - 83.4
+     - 59.0
+     - 45.9
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 82.5
-     - 58.1
-     - 45.1
+     - 83.2
+     - 58.8
+     - 45.7
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 82.5
-     - 58.1
-     - 45.1
+     - 83.1
+     - 58.8
+     - 45.7
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 247.0
-     - 176.1
-     - 136.5
+     - 236.2
+     - 171.9
+     - 135.3
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 285.1
-     - 207.9
-     - 163.9
+     - 291.4
+     - 212.8
+     - 167.8
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 284.7
-     - 207.3
-     - 163.2
+     - 283.5
+     - 206.5
+     - 162.5
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 239.2
-     - 172.0
-     - 134.2
+     - 230.6
+     - 168.3
+     - 133.1
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 234.8
-     - 170.7
-     - 134.7
+     - 232.9
+     - 169.4
+     - 133.4
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 237.6
-     - 172.7
-     - 137.6
+     - 245.2
+     - 178.0
+     - 141.7
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 25.8
-     - 17.6
-     - 13.8
+     - 34.3
+     - 23.7
+     - 18.8
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 237.4
-     - 167.2
-     - 127.9
+     - 240.4
+     - 169.5
+     - 129.7
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 25.8
-     - 17.6
-     - 13.8
+     - 34.3
+     - 23.7
+     - 18.8
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 238.6
-     - 167.9
-     - 128.3
+     - 235.5
+     - 166.4
+     - 127.8
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 25.8
-     - 17.6
-     - 13.8
+     - 34.3
+     - 23.7
+     - 18.8
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 242.9
-     - 178.8
-     - 143.1
+     - 250.0
+     - 184.8
+     - 148.8
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 25.8
-     - 17.6
-     - 13.8
+     - 34.3
+     - 23.7
+     - 18.8
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
 ``scan_clk`` pins as follows. Each partition's ``scan_clk`` pin arrives
-between 6.4 ps before and 20.8 ps after its ``core_clk`` pin at SS, TT
+between 5.3 ps before and 23.1 ps after its ``core_clk`` pin at SS, TT
 and FF, inside the 25 ps window that the partition's shift constraints
 allow for (design plan, section 5.2); partition 0's pin is the latest,
-20.8 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
-ahead of partition 3's ``scan_clk`` pin, which led by 23.3 ps.
+23.1 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
+ahead of the ``scan_clk`` pins of partitions 1 and 3, which led by 10.6
+and 16.0 ps; it trims no trailing pin.
 
 .. list-table::
    :header-rows: 1
@@ -457,52 +459,54 @@ ahead of partition 3's ``scan_clk`` pin, which led by 23.3 ps.
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 386.4
-     - 278.2
-     - 218.2
+     - 389.7
+     - 280.9
+     - 220.7
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 407.2
-     - 293.0
-     - 229.1
+     - 412.8
+     - 297.5
+     - 233.1
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 386.2
-     - 272.6
-     - 208.5
+     - 384.9
+     - 272.5
+     - 208.7
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 379.8
-     - 270.4
-     - 209.1
+     - 398.4
+     - 285.4
+     - 221.3
    * - ``u_part2/core_clk``
      - ``scan_clk``
-     - 387.4
-     - 273.3
-     - 208.9
+     - 380.0
+     - 269.4
+     - 206.8
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 382.2
-     - 272.0
-     - 210.2
+     - 374.7
+     - 267.9
+     - 208.0
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 391.7
-     - 284.2
-     - 223.7
+     - 394.5
+     - 287.7
+     - 227.8
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 396.1
-     - 290.3
-     - 230.1
+     - 405.5
+     - 301.4
+     - 242.0
 
 Insertion and skew of each domain are taken over every register and SRAM
 clock pin that the clock reaches, at each one's latest arrival. Figures
 marked (e) are estimates, because the load at the SRAMs' clock pins comes
 from the SRAM's typical model at every corner, and in this layout an SRAM
-clock pin (``u_store1.u_sram_b`` at SS and TT, ``u_store3.u_sram_b`` at
-FF) is the earliest sink of ``core_clk`` and ``scan_clk`` at every
-corner, so the domains' skew rests on that model too.
+clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk``
+and ``scan_clk`` at FF, so the domains' skew at FF rests on that model
+too. At SS the earliest sink is a register, 6.3 ps ahead of the earliest
+SRAM clock pin; at TT the earliest register and the earliest SRAM clock
+pin arrive within 0.1 ps of each other.
 
 .. list-table::
    :header-rows: 1
@@ -517,72 +521,73 @@ corner, so the domains' skew rests on that model too.
      - Skew FF
    * - ``core_clk`` (e)
      - 21721
-     - 523.1
-     - 86.9
-     - 373.5
-     - 61.5
-     - 298.2
-     - 56.9
+     - 529.2
+     - 85.0
+     - 372.2
+     - 53.2
+     - 297.0
+     - 50.8
    * - ``dfe_clk0``
      - 104
-     - 303.7
-     - 11.0
-     - 210.9
-     - 9.9
-     - 160.5
-     - 10.3
+     - 325.8
+     - 9.1
+     - 224.6
+     - 8.8
+     - 170.9
+     - 9.1
    * - ``dfe_clk1``
      - 104
-     - 303.7
-     - 11.0
-     - 210.9
-     - 9.9
-     - 160.5
-     - 10.3
+     - 325.8
+     - 9.1
+     - 224.6
+     - 8.8
+     - 170.9
+     - 9.1
    * - ``dfe_clk2``
      - 104
-     - 303.7
-     - 11.0
-     - 210.9
-     - 9.9
-     - 160.5
-     - 10.3
+     - 325.8
+     - 9.1
+     - 224.6
+     - 8.8
+     - 170.9
+     - 9.1
    * - ``dfe_clk3``
      - 104
-     - 303.7
-     - 11.0
-     - 210.9
-     - 9.9
-     - 160.5
-     - 10.3
+     - 325.8
+     - 9.1
+     - 224.6
+     - 8.8
+     - 170.9
+     - 9.1
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 470.5
-     - 34.2
-     - 327.8
-     - 15.8
-     - 249.5
-     - 8.2
+     - 459.9
+     - 9.5
+     - 328.9
+     - 9.9
+     - 255.9
+     - 9.7
    * - ``scan_clk`` (e)
      - 22137
-     - 729.5
-     - 144.4
-     - 516.3
-     - 98.8
-     - 398.1
-     - 76.2
+     - 746.2
+     - 157.6
+     - 527.1
+     - 105.2
+     - 411.5
+     - 86.3
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 619.3
-     - 34.2
-     - 433.3
-     - 15.8
-     - 330.1
-     - 8.2
+     - 604.4
+     - 9.5
+     - 431.9
+     - 9.9
+     - 334.9
+     - 9.7
 
 The skew of ``core_clk`` over the whole domain meets its 100 ps target by
-13.1 ps at SS, between that SRAM clock pin, placed early on purpose, and
-``u_store0.wl_data[21]_reg`` behind the trimmed gate of SRAM pair 0.
+15.0 ps at SS, between ``beat_data[100]_reg`` and
+``u_cfg_decoder.pair_q[14]_reg`` behind the configuration gate, whose
+registers the ECO found 11.7 ps after the top's mean and did not trim.
 
 4 Port budgets
 ==============
@@ -719,13 +724,13 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r27 and r28
+     - Measured, r29
    * - ``bf_partition``
      - 1%
-     - 0.31% (r27)
-   * - ``bf_top``, with each partition at its own 13.16 mW
+     - 0.31%
+   * - ``bf_top``, with each partition at its own 13.15 mW
      - 2%
-     - 0.98% (r28)
+     - 0.98%
 
 The top's figure counts each SRAM at 3 mW while accessed, which is the
 plan's figure, not the SRAM model's.
@@ -774,8 +779,8 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (runs r27 and
-r28) are listed below.
+and are in no chain. The chains of the release layout (run r29) are
+listed below.
 
 .. list-table::
    :header-rows: 1

@@ -305,6 +305,16 @@ threads unless their record says otherwise.
      - 0
      - 0
      - top PASS, release PASS; domain skew 86.9 ps; views-check every arc within 2.4 ps
+   * - r29
+     - both
+     - d931a6c
+     - make signoff from a clean clone on an empty build, every step to "signoff: every step passed"; signoff --release at both levels; views-check
+     - partition +3.9; top +6.2
+     - 0.0
+     - partition +2.1; top +4.3
+     - partition 0; top 0
+     - 0
+     - partition PASS, top PASS, release PASS at both; domain skew 85.0 ps; views-check every arc within 2.4 ps
 
 2 Records
 =========
@@ -339,3 +349,4 @@ threads unless their record says otherwise.
    r26_eco_probe
    r27_make_signoff
    r28_top_on_r27
+   r29_make_signoff
