@@ -32,7 +32,13 @@ Beside it, from the same clone and build, each into a folder of its own:
 - ``make layout-image`` after the end, which drew runs/bf_top_route.png.
 
 runs/signoff.csv is the one the two ``--record`` runs wrote, from the
-layouts they judged, which are the layouts of this build.
+layouts they judged, which are the layouts of this build. Each release
+run then compared its figures with that file:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s        (bf_partition, --release)
+   PASS  record       16 of 16 items passed, 0 s        (bf_top, --release)
 
 2 Flow
 ======

@@ -27,7 +27,9 @@ views, every own check with its fault target, and the clock tree report.
 runs/r29_make_signoff.rst).
 
 runs/signoff.csv is the one r29's two `--record` runs wrote from the
-layouts they judged, and every figure below is r29's. The design's and
+layouts they judged; the record check of both release runs compared the
+same layouts' figures with it and passed (16 of 16 items at each level).
+Every figure below is r29's. The design's and
 the flow's files of d931a6c are those of 779b16b; the commits after
 d931a6c change documents, runs/signoff.csv and the routed picture only.
 The release before this one was commit e16886a (run r25), whose top met
