@@ -53,7 +53,7 @@ timed flat.
 | core_clk skew inside each partition | at most 80 ps | 41.3 to 41.5 ps SS, 27.0 ps FF | r29, check-clocks |
 | Partition core_clk pins | within 25 ps | 14.5 ps SS, 21.0 ps FF, 18.4 ps TT | r29, check-clocks |
 | dfe_clk insertion, skew | at most 350 ps, 80 ps | 325.8 ps, 9.1 ps (SS) | r29, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register; worst enable path +340.4 ps | r29, flat-timing |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register, which flat timing names as the startpoint at ENA; worst enable path +340.4 ps at SS; no RTL assertion states it (see Open) | r29, flat-timing |
 | Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r29, check-clocks |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
 | Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r29, check-cells |
@@ -160,6 +160,12 @@ timed flat.
   can reach it. Top 106 leaves an unreset copy of `ctl_active` that feeds
   only logic held in reset. The partition's own bench does not count at a
   release, where the partition stands at 28 of 30.
+- The gate-enable target (one cycle from the symbol timer's register) has
+  no RTL assertion. It rests on the RTL's port connections from
+  `en_part_q`, `en_sram_q` and `en_cfg_q` to the gates' `enable` inputs,
+  on flat timing, which names each gate's enable register as the
+  startpoint of its ENA path, and on those paths' slack (+340.4 ps at SS
+  in r29).
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   SE is held high, so the top's shift constraints set no rising-edge
   latency on `scan_clk_fe0` to `scan_clk_fe3`. Flat timing holds SE at 0
