@@ -141,9 +141,8 @@ timed flat.
 
 - Partition 0's `scan_clk` pin trails its `core_clk` pin by 23.1 ps at
   SS in r29 (20.8 ps in r28), 1.9 ps inside the partition's 25 ps shift
-  window. The ECO
-  trims only a leading pin, so a trailing one has no repair if routing
-  moves it further.
+  window. The ECO trims only a leading pin, so a trailing one has no
+  repair if routing moves it further.
 - Clean runs of the flow at the same thread count do not repeat exactly:
   r20's and r23's partitions had equal synthesis and placement reports,
   but detailed placement swapped a few pairs of cells, and the routes and
