@@ -34,7 +34,10 @@ the flow's files of d931a6c are those of 779b16b; the commits after
 d931a6c change documents, runs/signoff.csv and the routed picture only.
 The release before this one was commit e16886a (run r25), whose top met
 hold at FF by 0.05 ps and whose views missed one arc by 12.7 ps; both are
-mended here (design review C9 to C12).
+mended here (design review C9 to C12). The landing checks of commit
+8421679 passed on a clean clone with an empty HOME (ci: 5 passed,
+0 failed, 24 min); later commits change the README and the r29 record
+only.
 
 Figures are from the runs named. Timing is at SS (0.63 V, 100 C) with 5%
 OCV and the specified uncertainty, hold at FF and SS. Clock figures are
