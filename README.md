@@ -29,12 +29,19 @@ runs/r29_make_signoff.rst).
 runs/signoff.csv is the one r29's two `--record` runs wrote from the
 layouts they judged; the record check of both release runs compared the
 same layouts' figures with it and passed (16 of 16 items at each level).
-Every figure below is r29's. The design's and
-the flow's files of d931a6c are those of 779b16b; the commits after
-d931a6c change documents, runs/signoff.csv and the routed picture only.
+Every figure below is r29's. The design's and the flow's files of d931a6c
+are those of 779b16b; the commits after d931a6c change documents,
+runs/signoff.csv and the routed picture only. The release before this one
+was commit e16886a (run r25), whose top met hold at FF by 0.05 ps and
+whose views missed one arc by 12.7 ps; both are mended here (design
+review C9 to C11), and C12 mends the scan restitch that r27's top failed
+on. The landing checks of commit 8421679 passed on a clean clone with an
+empty HOME (ci: 5 passed, 0 failed, 24 min); later commits change the
+README and the r29 record only.
 The release before this one was commit e16886a (run r25), whose top met
 hold at FF by 0.05 ps and whose views missed one arc by 12.7 ps; both are
-mended here (design review C9 to C12). The landing checks of commit
+mended here (design review C9 to C11), and C12 mends the scan restitch
+that r27's top failed on. The landing checks of commit
 8421679 passed on a clean clone with an empty HOME (ci: 5 passed,
 0 failed, 24 min); later commits change the README and the r29 record
 only.
