@@ -77,7 +77,7 @@ signoff:
 	echo "signoff: signoff-partition gds-top"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partition gds-top \
 	  || failed="$$failed signoff-partition/gds-top"; \
-	for step in signoff-top views $(CHECK_STEPS) clock-tree-report clock-tree-report-fault; do \
+	for step in signoff-top views $(CHECK_STEPS) clock-tree-report clock-tree-report-fault stage-sums; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -89,3 +89,35 @@ signoff-partition: gds-partition abstract-partition
 
 signoff-top: gds-top
 	signoff run signoff/bf_top.toml --out $(BUILD)/signoff/bf_top -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# =============================================================================
+# Repeatability of the build
+# =============================================================================
+.PHONY: stage-sums compare-builds compare-builds-fault
+
+# Every stage's database is written as DEF and summed, with the netlists,
+# SPEF, GDS and views, into build/stage_sums.txt.
+stage-sums:
+	python3 scripts/stage_sums.py --build $(BUILD) --dumps $(BUILD)/dumps \
+	    --output $(BUILD)/stage_sums.txt --jobs $(THREADS)
+
+# OTHER is the build folder of another clean build, summed the same way.
+compare-builds: stage-sums
+	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER, the other build folder"; exit 1; }
+	python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt $(OTHER)/stage_sums.txt
+
+# The comparison must fail on a copy of the sums with one placement changed.
+compare-builds-fault: stage-sums
+	@mkdir -p $(BUILD)/flow_scratch
+	@awk '$$1 == "bf_partition" && $$2 == "3_place" { $$4 = "0" } { print }' \
+	    $(BUILD)/stage_sums.txt > $(BUILD)/flow_scratch/stage_sums_damaged.txt
+	@if python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt \
+	     $(BUILD)/flow_scratch/stage_sums_damaged.txt > $(BUILD)/flow_scratch/compare_damaged.log; then \
+	  echo "compare-builds-fault: the comparison passed a changed placement"; exit 1; \
+	elif grep -q "^FAIL bf_partition: 1 of .* first 3_place def" $(BUILD)/flow_scratch/compare_damaged.log; then \
+	  grep FAIL $(BUILD)/flow_scratch/compare_damaged.log; \
+	  echo "compare-builds-fault: the comparison failed on the changed placement, as it must"; \
+	else \
+	  cat $(BUILD)/flow_scratch/compare_damaged.log; \
+	  echo "compare-builds-fault: the comparison failed without naming the changed placement"; exit 1; \
+	fi

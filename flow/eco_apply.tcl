@@ -108,7 +108,9 @@ if {[llength $hold_fixes] + [llength $slew_splits] > 0} {
       lappend new_cells $inst
     }
   }
-  eco_route_retry $new_cells [lsort -unique $touched] $build_dir/${eco_stage}_route_drc.rpt
+  # Nets in name order: a handle's text holds a memory address
+  set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
+  eco_route_retry $new_cells $touched $build_dir/${eco_stage}_route_drc.rpt
   utl::info FLW 28 "ECO: [llength $new_cells] new cells, [llength $slew_splits] slew buffers and hold cells at [llength $hold_fixes] endpoints."
 }
 

@@ -86,22 +86,30 @@ place_pins -hor_layers M4 -ver_layers $pin_layer {*}$pin_exclusions
 # outside, it packed against the band's edge and the vertical layers there
 # overflowed at global route. The band is sized for its members, as scan
 # flops, at the core's utilization.
-set south_members [get_cells {u_fifo.entry*}]
+#
+# The members are sorted by name, not by their handles, whose text holds a
+# memory address and so changes from run to run.
+set south_cells [get_cells {u_fifo.entry*}]
 set front_end_registers [all_registers -clock dfe_clk -cells]
 foreach register $front_end_registers {
-  lappend south_members $register
+  lappend south_cells $register
 }
 foreach cell [get_fanin -to [get_pins -of_objects $front_end_registers -filter "direction == input"] \
                 -only_cells -flat] {
-  if {[sta::sta_to_db_inst $cell] ne "NULL"} {
-    lappend south_members $cell
+  lappend south_cells $cell
+}
+set south_by_name [dict create]
+foreach cell $south_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set south_by_name [$inst getName] $inst
   }
 }
-set south_members [lsort -unique $south_members]
+set south_members [lmap name [lsort [dict keys $south_by_name]] {dict get $south_by_name $name}]
 
 set south_area 0.0
-foreach cell $south_members {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
+foreach inst $south_members {
+  set master [$inst getMaster]
   set twin   [scan_twin [$master getName]]
   if {$twin ne ""} {
     set master [$db findMaster $twin]
@@ -121,8 +129,8 @@ odb::dbBox_create $south_region \
   [ord::microns_to_dbu $core_lx] [ord::microns_to_dbu $core_ly] \
   [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu [expr {$core_ly + $band_height}]]
 set south_group [odb::dbGroup_create $south_region front_end]
-foreach cell $south_members {
-  $south_group addInst [sta::sta_to_db_inst $cell]
+foreach inst $south_members {
+  $south_group addInst $inst
 }
 
 # ============================================================================

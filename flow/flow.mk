@@ -4,6 +4,20 @@
 
 THREADS   ?= 8
 BUILD     ?= build
+
+# Every layout stage and timing view runs at this thread count, whatever
+# THREADS is given on the command line, so that one commit always builds
+# the same databases. THREADS sets only the jobs of the checks and
+# sign-off runs.
+override LAYOUT_THREADS := 8
+
+# The C library picks its exp, log, pow and trigonometric code by the
+# processor's FMA and AVX2 support, and the two paths differ in the last
+# bit. Every stage takes the path without them, which any x86-64 machine
+# has, so that a build does not depend on the machine's processor.
+LAYOUT_ENV := FLOW_THREADS=$(LAYOUT_THREADS) OMP_NUM_THREADS=$(LAYOUT_THREADS) \
+              GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4 TMPDIR=/tmp
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -11,7 +25,7 @@ PART_DIR := $(BUILD)/bf_partition
 TOP_DIR  := $(BUILD)/bf_top
 
 YOSYS    := yosys
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD := openroad -no_init -threads $(LAYOUT_THREADS) -exit
 
 # =============================================================================
 # Inputs of each stage
@@ -65,7 +79,7 @@ inputs = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).sum
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "flow: $(1) $(3)"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) TMPDIR=/tmp \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT_ENV) \
 	  /usr/bin/time -f "$(3): %e s elapsed, %M kB" -a -o $(BUILD)/$(1)/logs/runtime.txt \
 	  $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }

@@ -46,7 +46,12 @@ if {$level eq "bf_top"} {
 
   # Placement buffers left without loads go
   set removed 0
-  foreach net [lsort -unique $left_nets] {
+  # Nets in name order: a handle's text holds a memory address
+  foreach name [lsort -unique [lmap net $left_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     while {$net ne $reset_net && [llength [$net getITerms]] == 1} {
       set inst [[net_driver_iterm $net] getInst]
       set input_net [[$inst findITerm A] getNet]

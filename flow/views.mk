@@ -69,7 +69,7 @@ $(TOP_VIEW_DIR)/bf_top_$(1).lib $(TOP_VIEW_DIR)/bf_top_$(1)_min.lib &: $(TOP_DIR
     flow/timing_view_top.tcl scripts/timing_design.tcl $(TOP_SDC) constraints/bf_flat_crossings.sdc $(FLOW_COMMON)
 	@mkdir -p $(TOP_VIEW_DIR)
 	$$(call stage,bf_top,env VIEW=$(1) REPORT=$(TOP_DIR)/logs/7_view_$(1).rpt $(TOP_VIEW_INPUTS) \
-	  sta -no_init -no_splash -threads $(THREADS) -exit flow/timing_view_top.tcl,7_view_$(1))
+	  sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/timing_view_top.tcl,7_view_$(1))
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_views,$(corner))))
