@@ -39,6 +39,28 @@ foreach group {0 1 2 3} {
 }
 set_disable_timing $partition_clock_pins
 
+# Each partition's scan_clk pin is driven by a gate that scan_mode holds
+# low in functional mode. The timer's clock network, which is built while
+# the constraints take the mean clock arrival, does not follow that
+# constant, and listed core_clk beside dfe_clk<g> on all 416 front-end
+# registers (run r29). The gates are disabled in functional mode before
+# the constraints are read.
+if {$mode eq "func"} {
+  set scan_pin_gates {}
+  foreach group {0 1 2 3} {
+    foreach pin [get_pins -of_objects [get_nets u_scan_clk_mux_part$group.clk_out]] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend scan_pin_gates [get_cells -of_objects $pin]
+      }
+    }
+  }
+  if {[llength $scan_pin_gates] != 4} {
+    verdict scan_pin_gates_$tag 0 "found [llength $scan_pin_gates] of the four scan_clk pin gates"
+    finish
+  }
+  set_disable_timing $scan_pin_gates
+}
+
 # The partitions' crossings are bounded inside the partition's own
 # constraints, which the top's do not hold, so the flat design adds them.
 read_sdc $root_dir/constraints/bf_top_$mode.sdc
