@@ -1,6 +1,6 @@
-=========================
+==========================
 Mataranka-BF design review
-=========================
+==========================
 
 1 Findings
 ==========
@@ -10,9 +10,9 @@ before design work, the second from cases worked through the plan later,
 and the third from the closure of the routed design. Each finding below gives the failing case, its severity, the fix
 or the reason for none, and the bench run or flow run that covers it. The
 bench runs are those of the top-level testbench, named by their ``+test``
-argument. The status column says whether that run passes on the RTL; a run
-that passes covers the case only as far as its checks reach, and sign-off
-figures that need a routed layout are marked not run.
+argument. The status column says whether that run passes on the RTL, or
+names the latest flow or sign-off run that covers the case; a run that
+passes covers the case only as far as its checks reach.
 
 1.1 First review
 ----------------
@@ -58,14 +58,15 @@ figures that need a routed layout are marked not run.
      - high
      - SRAM clock pins lead their input registers by about 40 ps.
      - Top sign-off hold at FF
-     - not run
+     - passes in run r31 (top hold +1.5 ps at FF)
    * - R5
      - 80 ps inside a partition plus 25 ps between partition pins exceeded
        the 100 ps domain skew.
      - medium
      - Partitions built to 60 ps; SRAM pins count in the domain figure.
      - Clock tree script on the routed top
-     - not run
+     - passes in run r31 (domain 84.8 ps at SS, inside a partition
+       40.0 ps)
    * - R6
      - Only the Gray pointers were bounded; storage-to-register paths had
        shrinking windows and clock groups would remove every bound.
@@ -73,20 +74,21 @@ figures that need a routed layout are marked not run.
      - Every core-to-dfe path carries a one-period maximum delay with a hold
        false path and a reason.
      - Sign-off ``constrained``, ``exceptions``, ``crossings``
-     - early sign-off only
+     - passes in run r31's partition sign-off
    * - R7
      - The gate-enable budget counted the gate's own delay as lead.
      - low
      - Budget restated (plan, section 5.4).
      - Setup on enable paths at SS
-     - not run
+     - passes in run r31 (worst enable path +316.9 ps at SS)
    * - R8
      - Synthesized gates had their test-enable tied low, so chains skipped
        edges in shift.
      - medium
      - Every gate's test-enable is ``scan_en``.
      - Floorplan and scan check; scan shift simulation
-     - check passes (r03); shift simulation not written
+     - check passes in every landing check; shift simulation passes
+       through all 18 chains of the top and 4 of the partition in run r31
    * - R9
      - A beat transferred on the edge of a reset; the symbol index restarted
        wrongly after a mid-slot reset; a missing slot start indexed entry 14.
@@ -283,7 +285,7 @@ runs rather than bench runs, so the status column names the run.
        overflow run tests it. The top's clock-gate survivors keep a gate
        open inside ``bf_top``, which no bench may read, and stay listed.
      - sign-off mutants at both levels
-     - 29 of 30 caught at the partition
+     - 29 of 30 caught at the partition in run r31, 28 of 30 with the release bars, which leave out the partition's own bench
 
    * - C5
      - The port buffer stage left the port's name on the net of the old
@@ -369,3 +371,29 @@ runs rather than bench runs, so the status column names the run.
        the buffer keeps its logic (scan_stitch.tcl).
      - sign-off equiv, rtl and gatesim
      - pass in run r28
+   * - C13
+     - Two clean builds of one commit gave different layouts: a rebuild of
+       release 1.0 read the partition's setup 2.9 ps lower and the top's
+       wire length 4.8% under r29's, and failed the record check. The
+       partition's floorplan put the front-end fence's members in the
+       order of their handles' text, which holds memory addresses, and
+       every later stage follows that order (run r30).
+     - high
+     - Lists of design objects are sorted by name in the floorplan, the
+       top's reset repair and the ECO; every layout stage runs at a fixed
+       thread count and on the C library's generic maths path; make
+       stage-sums and compare-builds compare every stage of two builds.
+     - compare-builds between two clean builds
+     - every stage's database of both levels equal between two clean builds in run r31; the top's Liberty views at TT and FF still differ
+   * - C14
+     - Flat timing in functional mode listed all 416 front-end registers as
+       clocked by more than one clock (run r29). The only clock in the
+       timer's arrivals there is ``dfe_clk<g>``; the second came through
+       the ``scan_clk`` pin gates, which ``scan_mode`` holds low, and left
+       the list only when those gates were disabled before the constraints
+       were read.
+     - low
+     - Flat timing disables the four gates in functional mode before the
+       constraints (plan, section 7).
+     - flat-timing, functional mode
+     - no register listed twice in functional mode on the layouts of r29 and r31, slacks unchanged; shift mode still lists the 416

@@ -104,7 +104,7 @@ arcs, so its figures for paths through an SRAM are estimates.
 -------------
 
 ``make views-check`` reads every view back. The results below are those
-of the release layout (run r29). ``make views-check-fault``
+of the release layout (run r31). ``make views-check-fault``
 repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
@@ -149,11 +149,12 @@ repeats four of the checks on damaged inputs, where each must fail.
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
        files pass. In run r18 the worst slack read with them equalled that
-       run's sign-off at both levels; runs r25, r28 and r29 did not compare it.
+       run's sign-off at both levels; runs r25, r28, r29 and r31 did not
+       compare it.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r29).
+less the flat slack, in ps, at zero delay outside the block (run r31).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -208,27 +209,27 @@ less the flat slack, in ps, at zero delay outside the block (run r29).
      - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
-     - +1.5
+     - +1.2
+     - -1.3
+     - +1.6
      - -1.6
      - +2.0
-     - -1.8
-     - +2.3
-     - -2.4
+     - -2.0
    * - ``stat_overflow[0]``
      - ``core_clk``
-     - +1.6
-     - -1.7
-     - +1.6
-     - -1.6
-     - +1.9
-     - -1.9
+     - +3.5
+     - -3.5
+     - +4.0
+     - -3.9
+     - +4.4
+     - -4.3
    * - ``scan_out[2]``
      - ``core_clk``
      - +1.6
      - -1.6
-     - +1.6
-     - -1.6
-     - +1.7
+     - +1.5
+     - -1.5
+     - +1.5
      - -1.6
    * - ``fe0_data[0]``
      - ``dfe_clk0``
@@ -241,21 +242,21 @@ less the flat slack, in ps, at zero delay outside the block (run r29).
    * - ``fe3_valid``
      - ``dfe_clk3``
      - +0.6
-     - -0.6
-     - +0.5
-     - -0.6
+     - -0.7
      - +0.6
-     - -0.6
+     - -0.7
+     - +0.7
+     - -0.7
 
 All ten arcs agree within 10 ps at every corner: the inputs to the
-report's 0.1 ps, and the outputs within 2.4 ps. In run r25 ``scan_out[2]``
+report's 0.1 ps, and the outputs within 4.4 ps. In run r25 ``scan_out[2]``
 did not: its views were 12.0 to 12.7 ps optimistic for setup and as much
 pessimistic for hold, because the port lay on a 139 um wire beyond its last
 buffer, and a view applies an external load at the buffer's output while
 flat timing applies it at the far end of the wire. The port buffer stage
 now puts a buffer beside every output port whose driver stands more than
-20 um away (design review C10), and the same arc reads +1.1 ps at SS in
-r28 and +1.6 ps in r29. The check compares ten arcs; the port buffer
+20 um away (design review C10), and the same arc reads +1.6 ps at SS in
+r29 and r31. The check compares ten arcs; the port buffer
 stage puts every other output's driver within 20 um of its pin as well,
 but their arcs were not compared.
 
@@ -335,12 +336,13 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from the release layout (run r29):
+The block's clock latencies below come from the release layout (run r31):
 both levels' final netlists and SPEF timed flat, one session for each mode
 and corner (``make clock-tree-report``). They are nominal delays without
 the OCV derates, in ps from the clock's edge at the block's port, the
-latest rising arrival at each point. The earliest arrival lies at most
-18.4 ps before it. A partition pin has no timing node of its own in the
+latest rising arrival at each point. In run r29 the earliest arrival lay
+at most 18.4 ps before it; run r31's earliest arrivals were not
+tabulated. A partition pin has no timing node of its own in the
 flat netlist, so it is timed at the first cells behind it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
@@ -356,98 +358,98 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 83.4
-     - 59.1
-     - 46.0
+     - 86.7
+     - 61.2
+     - 47.4
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 83.4
-     - 59.0
-     - 45.9
+     - 86.7
+     - 61.2
+     - 47.3
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 83.2
-     - 58.8
-     - 45.7
+     - 86.7
+     - 61.3
+     - 47.4
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 83.1
-     - 58.8
-     - 45.7
+     - 86.7
+     - 61.2
+     - 47.4
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 236.2
-     - 171.9
-     - 135.3
+     - 233.6
+     - 169.4
+     - 133.1
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 291.4
-     - 212.8
-     - 167.8
+     - 291.2
+     - 213.1
+     - 168.5
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 283.5
-     - 206.5
-     - 162.5
+     - 293.2
+     - 214.7
+     - 169.9
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 230.6
-     - 168.3
-     - 133.1
+     - 251.7
+     - 182.5
+     - 143.4
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 232.9
-     - 169.4
-     - 133.4
+     - 242.1
+     - 177.0
+     - 140.2
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 245.2
-     - 178.0
-     - 141.7
+     - 247.9
+     - 179.8
+     - 142.8
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 34.3
-     - 23.7
-     - 18.8
+     - 30.8
+     - 21.1
+     - 16.6
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 240.4
-     - 169.5
-     - 129.7
+     - 243.8
+     - 171.6
+     - 130.9
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 34.3
-     - 23.7
-     - 18.8
+     - 30.8
+     - 21.1
+     - 16.6
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 235.5
-     - 166.4
-     - 127.8
+     - 243.5
+     - 171.4
+     - 130.8
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 34.3
-     - 23.7
-     - 18.8
+     - 30.8
+     - 21.1
+     - 16.6
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 250.0
-     - 184.8
-     - 148.8
+     - 245.3
+     - 179.2
+     - 142.6
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 34.3
-     - 23.7
-     - 18.8
+     - 30.8
+     - 21.1
+     - 16.6
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
 ``scan_clk`` pins as follows. Each partition's ``scan_clk`` pin arrives
-between 5.3 ps before and 23.1 ps after its ``core_clk`` pin at SS, TT
+between 6.2 ps before and 19.4 ps after its ``core_clk`` pin at SS, TT
 and FF, inside the 25 ps window that the partition's shift constraints
 allow for (design plan, section 5.2); partition 0's pin is the latest,
-23.1 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
-ahead of the ``scan_clk`` pins of partitions 1 and 3, which led by 10.6
-and 16.0 ps; it trims no trailing pin.
+19.4 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
+ahead of the ``scan_clk`` pins of partitions 2 and 3, which led by 10.2
+and 42.4 ps on the extracted design; it trims no trailing pin.
 
 .. list-table::
    :header-rows: 1
@@ -459,54 +461,52 @@ and 16.0 ps; it trims no trailing pin.
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 389.7
-     - 280.9
-     - 220.7
+     - 384.4
+     - 277.3
+     - 217.9
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 412.8
-     - 297.5
-     - 233.1
+     - 403.8
+     - 291.0
+     - 227.8
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 384.9
-     - 272.5
-     - 208.7
+     - 380.3
+     - 269.1
+     - 206.0
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 398.4
-     - 285.4
-     - 221.3
+     - 374.1
+     - 267.0
+     - 206.7
    * - ``u_part2/core_clk``
      - ``scan_clk``
      - 380.0
-     - 269.4
-     - 206.8
+     - 268.9
+     - 205.9
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 374.7
-     - 267.9
-     - 208.0
+     - 394.6
+     - 282.8
+     - 219.4
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 394.5
-     - 287.7
-     - 227.8
+     - 381.7
+     - 276.7
+     - 217.7
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 405.5
-     - 301.4
-     - 242.0
+     - 379.7
+     - 273.0
+     - 212.4
 
 Insertion and skew of each domain are taken over every register and SRAM
 clock pin that the clock reaches, at each one's latest arrival. Figures
 marked (e) are estimates, because the load at the SRAMs' clock pins comes
 from the SRAM's typical model at every corner, and in this layout an SRAM
-clock pin (``u_store3.u_sram_b``) is the earliest sink of ``core_clk``
-and ``scan_clk`` at FF, so the domains' skew at FF rests on that model
-too. At SS the earliest sink is a register, 6.3 ps ahead of the earliest
-SRAM clock pin; at TT the earliest register and the earliest SRAM clock
-pin arrive within 0.1 ps of each other.
+clock pin (``u_store2.u_sram_b``) is the earliest sink of ``core_clk``
+and ``scan_clk`` at SS, TT and FF, so the domains' skew rests on that
+model too.
 
 .. list-table::
    :header-rows: 1
@@ -521,73 +521,73 @@ pin arrive within 0.1 ps of each other.
      - Skew FF
    * - ``core_clk`` (e)
      - 21721
-     - 529.2
-     - 85.0
-     - 372.2
-     - 53.2
-     - 297.0
-     - 50.8
+     - 529.8
+     - 84.8
+     - 380.5
+     - 61.1
+     - 299.6
+     - 51.0
    * - ``dfe_clk0``
      - 104
-     - 325.8
-     - 9.1
-     - 224.6
-     - 8.8
-     - 170.9
-     - 9.1
+     - 295.9
+     - 10.5
+     - 206.3
+     - 8.3
+     - 157.6
+     - 8.6
    * - ``dfe_clk1``
      - 104
-     - 325.8
-     - 9.1
-     - 224.6
-     - 8.8
-     - 170.9
-     - 9.1
+     - 295.9
+     - 10.5
+     - 206.3
+     - 8.3
+     - 157.6
+     - 8.6
    * - ``dfe_clk2``
      - 104
-     - 325.8
-     - 9.1
-     - 224.6
-     - 8.8
-     - 170.9
-     - 9.1
+     - 295.9
+     - 10.5
+     - 206.3
+     - 8.3
+     - 157.6
+     - 8.6
    * - ``dfe_clk3``
      - 104
-     - 325.8
-     - 9.1
-     - 224.6
-     - 8.8
-     - 170.9
-     - 9.1
+     - 295.9
+     - 10.5
+     - 206.3
+     - 8.3
+     - 157.6
+     - 8.6
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 459.9
-     - 9.5
-     - 328.9
-     - 9.9
-     - 255.9
-     - 9.7
+     - 479.7
+     - 34.7
+     - 343.9
+     - 24.5
+     - 268.7
+     - 20.1
    * - ``scan_clk`` (e)
      - 22137
-     - 746.2
-     - 157.6
-     - 527.1
-     - 105.2
-     - 411.5
-     - 86.3
+     - 713.9
+     - 132.5
+     - 506.8
+     - 89.9
+     - 391.3
+     - 67.6
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 604.4
-     - 9.5
-     - 431.9
-     - 9.9
-     - 334.9
-     - 9.7
+     - 616.1
+     - 34.7
+     - 441.4
+     - 24.5
+     - 343.7
+     - 20.1
 
 The skew of ``core_clk`` over the whole domain meets its 100 ps target by
-15.0 ps at SS, between ``beat_data[100]_reg`` and
-``u_cfg_decoder.pair_q[14]_reg`` behind the configuration gate, whose
-registers the ECO found 11.7 ps after the top's mean and did not trim.
+15.2 ps at SS, between the clock pin of ``u_store2.u_sram_b`` and
+``u_store3.wr_req_reg``, which lies behind the configuration gate and
+a wire buffer of the resizer (design plan, section 5.3).
 
 4 Port budgets
 ==============
@@ -724,11 +724,11 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r29
+     - Measured, r31
    * - ``bf_partition``
      - 1%
-     - 0.31%
-   * - ``bf_top``, with each partition at its own 13.15 mW
+     - 0.35%
+   * - ``bf_top``, with each partition at its own 13.16 mW
      - 2%
      - 0.98%
 
@@ -779,7 +779,7 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (run r29) are
+and are in no chain. The chains of the release layout (run r31) are
 listed below.
 
 .. list-table::

@@ -316,6 +316,66 @@ repairs setup and hold only, with no further trims.
      - 80 ps
      - 100 ps
 
+The terms measured on the release layout (run r31) are set beside the
+budget below. The tree step's figures (FLW-0068) use placement
+parasitics and the late derate. The routed ones are nominal at SS, from
+check-clocks on both levels' final netlists and SPEF timed flat, and
+for the top's registers and the SRAM lead from the top's final database
+and SPEF alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at SS
+     - Budget
+     - Limit
+     - Tree step
+     - Routed
+   * - Registers inside one partition
+     - 40 ps
+     - 80 ps
+     - 41.9 ps
+     - 40.0 ps
+   * - The four partition ``core_clk`` pins
+     - 15 ps
+     - 25 ps
+     - 15.9 ps
+     - 4.4 ps
+   * - The top's registers
+     - 25 ps
+     -
+     - 69.8 ps (471.6 to 541.3 ps)
+     - 84.2 ps (445.6 to 529.8 ps)
+   * - Lead of the SRAM clock pins on the top's mean
+     - 40 ps
+     -
+     - 40.8 ps
+     - 15.1 to 49.9 ps (pins at 444.9 to 479.7 ps)
+   * - Domain, earliest sink to latest
+     - 80 ps
+     - 100 ps
+     - 90.8 ps
+     - 84.8 ps
+
+The top's own registers take more than three times their budget and
+set the domain's figure nearly alone: its latest sink is a top register
+(``u_store3.wr_req_reg``, 529.8 ps) and its earliest an SRAM clock pin
+(``u_store2.u_sram_b``, 444.9 ps), 0.7 ps before the top's earliest
+register (``beat_data[77]_reg``). Inside each leaf
+the registers lie within 2 ps of each other, so the spread lies between
+leaves. The last trim delays an early leaf only where its buffer drives
+registers alone, and 25 of the 34 leaves more than 12 ps before the
+top's mean also drive a dummy load that the tree builder adds for
+balance (``clkload``), so the trim leaves them early. At the late end, 17
+of the 25 leaves more than 12 ps after the mean lie below a synthesized
+gate inside a regional branch, where a lift stops at the nearest gate,
+and the latest is a single register behind the configuration gate,
+reached through a wire buffer of the resizer. The domain still meets
+100 ps because every partition register and SRAM pin lies inside the
+top's window: the partitions' registers arrive between 451.4 and
+494.5 ps at SS. No change to the tree was made for this
+release.
+
 5.4 Gate enable timing
 ----------------------
 
@@ -427,6 +487,34 @@ groups: the Gray pointers, the FIFO storage to the read-side register and
 every synchronizer input carry ``set_max_delay -ignore_clock_latency`` of one
 ``core_clk`` period with ``set_false_path -hold``.
 
+The FIFO storage paths, from ``u_fifo.entry`` to ``fe_data``, are held
+only by the one-period bound in both sign-off modes. Functional mode gives
+them a hold false path, and in shift mode, with ``scan_en`` held at 1,
+the capturing flop's checks at D are conditioned off and the timer finds
+no path. Their hold cells come from the flow's own constraints, which time
+both modes together with ``scan_en`` free. There the core side launches on
+``scan_clk`` through the ``core_clk`` pin and the front-end side captures
+on ``scan_clk_fe`` through the ``scan_clk`` pin and the front-end tree,
+about 47 ps later at FF on the paths below, with 35 ps of hold uncertainty (the clock's 10 ps
+and the 25 ps window of section 5.2). On the release layout (run r31) the
+worst bounded path, ``u_fifo.entry[3][43]_reg`` to ``fe_data[43]_reg``,
+carries five ``BUFx2`` hold cells and keeps 31.8 ps of the bound
+at SS in the partition's sign-off, while its hold in the flow's
+constraints reads +275.2 ps at FF, so the cells are more than that check
+needs on the final layout. Which repair stage placed them was not traced.
+A faster core clock shortens the bound, so this margin is the first that
+it takes on these paths.
+
+In flat timing of both levels in functional mode, the timer's check of
+register clocks listed all 416 front-end registers as clocked by more than
+one clock (run r29). Every arrival there is of ``dfe_clk<g>``: the second
+clock came through the gate that drives each partition's ``scan_clk`` pin,
+which ``scan_mode`` holds low in this mode. The count fell to none only
+when those four gates were disabled before the constraints were read,
+since the constraints take the mean clock arrival and so build the clock
+network early. Flat timing therefore disables them in functional mode,
+and its slacks are unchanged (run r29's layout).
+
 8 Floorplan
 ===========
 
@@ -532,6 +620,39 @@ figures against them.
      - 1% partition, 2% top (3% per rail)
    * - Partition utilization at start
      - 62%
+
+10.1 Setup limits
+-----------------
+
+The worst setup path of each level in functional mode at SS sets where a
+faster speed grade must start. The figures below are from the release
+layout (run r31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slack
+     - Worst path and what limits it
+   * - Partition
+     - +10.9 ps
+     - The CMAC's first multiplier stage, from an operand register
+       (``op_xi``) through two fanout buffers of 25 and 48 loads and 14
+       gates of the partial-product adder to ``pp_ii``: 867 ps of data in
+       the 941 ps period. The capture register's leaf arrives 28.8 ps
+       before the launch register's. A faster clock needs the
+       partial-product sum split over two stages or the operand's fanout
+       cut by duplicating the register.
+   * - Top
+     - +1.4 ps
+     - The enable of a synthesized clock gate of the symbol timer, from
+       ``u_symbol_timer.symbol_q[0]_reg`` through nine gates of the load
+       request logic to the gate's ``ENA``. The gate was lifted up the
+       trunk, so its clock pin arrives 159 ps before the launching leaf's
+       (354 against 514 ps), and the gate's own setup takes 78 ps more.
+       This is the hazard of section 5.4 on a synthesized gate. A faster
+       clock needs that enable registered beside the gate, or the gate
+       left lower in its tree.
 
 11 RTL freeze
 =============

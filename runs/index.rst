@@ -315,6 +315,26 @@ threads unless their record says otherwise.
      - partition 0; top 0
      - 0
      - partition PASS, top PASS, release PASS at both; domain skew 85.0 ps; views-check every arc within 2.4 ps
+   * - r30
+     - both
+     - d931a6c (flow files), r29's inputs
+     - each stage of both levels run again on r29's input database of that stage, at 10 threads, and compared with r29's result as DEF
+     -
+     -
+     -
+     -
+     -
+     - every stage repeats r29 but the partition floorplan, whose fence order followed handle addresses
+   * - r31
+     - both
+     - 3a3af55
+     - two clean builds side by side: A make signoff with --record, B to GDS and views; compare-builds A against B; signoff --release on B
+     - partition +10.9; top +1.4
+     - 0.0
+     - partition +4.2; top +1.5
+     - partition 0; top 0
+     - 0
+     - partition PASS, top PASS (A, --record); release PASS at both levels on B with record 16 of 16; every stage of A and B equal; domain skew 84.8 ps; views-check every arc within 4.4 ps
 
 2 Records
 =========
@@ -350,3 +370,5 @@ threads unless their record says otherwise.
    r27_make_signoff
    r28_top_on_r27
    r29_make_signoff
+   r30_stage_repeat
+   r31_release
