@@ -39,8 +39,10 @@ failed the top's record check. Run r30 ran each stage of both levels
 again on r29's inputs and found every other stage repeating exactly
 (design review C13). The commits after 3a3af55 change documents, runs/
 and the flat timing check (design review C14), whose functional mode was
-run again on r31's build with the same slacks at SS, TT and FF and no register
-listed with two clocks.
+run again on r31's build with the same slacks at SS, TT and FF and no
+register listed with two clocks. The landing checks of commit 8f0dcb0
+passed on a clean clone with an empty HOME (ci: 5 passed, 0 failed,
+28 min); the later commits change documents and runs/ only.
 
 Every layout stage and timing view runs at 8 threads (`LAYOUT_THREADS`
 in flow/flow.mk, which the command line cannot change), with
