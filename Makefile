@@ -101,18 +101,42 @@ stage-sums:
 	python3 scripts/stage_sums.py --build $(BUILD) --dumps $(BUILD)/dumps \
 	    --output $(BUILD)/stage_sums.txt --jobs $(THREADS)
 
-# OTHER is the build folder of another clean build, summed the same way.
-compare-builds: stage-sums
-	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER, the other build folder"; exit 1; }
-	python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt $(OTHER)/stage_sums.txt
+# The top's Liberty views of release 1.0.1 (run r31) came from OpenSTA
+# sessions at 8 threads, which do not repeat. Builds A and B of r31 wrote
+# different TT and FF views from equal netlists and SPEF: the same timing
+# groups with the same values, but scan_en's (and at TT dfe_rst_n0's) in
+# another order. flow/views.mk now writes them at one thread, and those
+# sessions on r31's build A wrote each corner's views again in another
+# order, the SS views too, where A and B had agreed. Against release
+# 1.0.1's committed sums these six files alone may differ, and are
+# reported as known differences; any other result that differs, every
+# stage's database, netlist, SPEF, GDS and every other view, fails. Two
+# builds of one commit are compared in full, ECO stages included.
+COMPARE_KNOWN := bf_top/views/bf_top_tt.lib bf_top/views/bf_top_tt_min.lib \
+                 bf_top/views/bf_top_ff.lib bf_top/views/bf_top_ff_min.lib \
+                 bf_top/views/bf_top_ss.lib bf_top/views/bf_top_ss_min.lib
+RELEASE_SUMS  := runs/r31_stage_sums.txt
 
-# The comparison must fail on a copy of the sums with one placement changed.
+# OTHER is the build folder of another clean build, summed the same way, or
+# a release's committed sums, such as runs/r31_stage_sums.txt of release
+# 1.0.1, which is compared at the release's two levels.
+compare-builds: stage-sums
+	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER, another build folder or a sums file"; exit 1; }
+	@other="$(OTHER)"; options=""; \
+	if [ -d "$$other" ]; then other="$$other/stage_sums.txt"; \
+	elif [ "$$other" = "$(RELEASE_SUMS)" ]; then options="--levels bf_partition,bf_top $(addprefix --known ,$(COMPARE_KNOWN))"; fi; \
+	echo "python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt $$other $$options"; \
+	python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt "$$other" $$options
+
+# The comparison, with the known differences above, must fail on a copy of
+# the sums with one placement changed.
 compare-builds-fault: stage-sums
 	@mkdir -p $(BUILD)/flow_scratch
 	@awk '$$1 == "bf_partition" && $$2 == "3_place" { $$4 = "0" } { print }' \
 	    $(BUILD)/stage_sums.txt > $(BUILD)/flow_scratch/stage_sums_damaged.txt
 	@if python3 scripts/stage_sums.py --compare $(BUILD)/stage_sums.txt \
-	     $(BUILD)/flow_scratch/stage_sums_damaged.txt > $(BUILD)/flow_scratch/compare_damaged.log; then \
+	     $(BUILD)/flow_scratch/stage_sums_damaged.txt $(addprefix --known ,$(COMPARE_KNOWN)) \
+	     > $(BUILD)/flow_scratch/compare_damaged.log; then \
 	  echo "compare-builds-fault: the comparison passed a changed placement"; exit 1; \
 	elif grep -q "^FAIL bf_partition: 1 of .* first 3_place def" $(BUILD)/flow_scratch/compare_damaged.log; then \
 	  grep FAIL $(BUILD)/flow_scratch/compare_damaged.log; \

@@ -44,8 +44,8 @@ files of ``bf_top`` are listed below.
        The supply pins keep their M9 straps alone.
    * - ``bf_top_ss.lib``, ``bf_top_tt.lib``, ``bf_top_ff.lib``
      - Setup view of one corner (``write_timing_model``). Both views of a
-       corner are written in one OpenSTA session with that corner alone,
-       from the final netlists and SPEF of both levels timed flat and the
+       corner are written in one OpenSTA session at one thread with that
+       corner alone, from the final netlists and SPEF of both levels timed flat and the
        SRAM's model. Written in functional mode with ``scan_en`` free,
        without driving cells, port loads or source latency.
    * - ``bf_top_ss_min.lib``, ``bf_top_tt_min.lib``, ``bf_top_ff_min.lib``
@@ -300,6 +300,97 @@ only outside the view sessions, as they do the driving cells.
 No port of ``bf_top`` reaches an SRAM pin before its first register or
 after its last one (checked at each corner), so no arc of the views rests
 on the SRAM's typical model.
+
+2.4 Checks of ``scan_en``
+-------------------------
+
+In each of the top's six Liberty views, ``bf_top_ss.lib``,
+``bf_top_tt.lib``, ``bf_top_ff.lib`` and their hold views
+``bf_top_<corner>_min.lib``, ``scan_en`` has one setup and one hold
+check against each functional clock: ``core_clk`` and ``dfe_clk0`` to
+``dfe_clk3``. None names ``scan_clk``. A hold view is its setup view with
+only the clock-to-output tables moved, so its checks at ``scan_en`` are
+those of the setup view. The views that ``flow/views.mk`` now writes at
+one thread hold the same timing groups with the same values as the views
+of run r31: on r31's build A they differed from the release's views, and
+from build B's, only in the order of ``scan_en``'s groups (and at TT of
+``dfe_rst_n0`` to ``dfe_rst_n3``'s). Every one of r31's views names all
+five clocks.
+
+The views are written in functional mode (``bf_top_func.sdc``, with
+``scan_mode`` held at 0), with ``scan_en`` left free so that the scan
+input checks stay in. In the final netlists of run r31, ``scan_en``
+reaches 22,225 endpoints, the ``SE`` pin of every scan flop and of every
+clock gate of both levels. With ``scan_mode`` at 0 the clock muxes pass
+``core_clk`` to the top and to each partition's core side and
+``dfe_clk<g>`` to partition g's front end, which gives the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Level
+     - ``scan_en`` reaches
+     - Clock in functional mode
+   * - ``bf_top``
+     - 1,983 scan flops and 26 clock gates (the nine regional gates and 17
+       synthesized ones)
+     - ``core_clk``
+   * - Each partition ``u_part<g>``, core side
+     - 4,930 scan flops and 21 clock gates
+     - ``core_clk``
+   * - Each partition ``u_part<g>``, front end
+     - 102 scan flops (chain 5 + 4g) and one clock gate
+     - ``dfe_clk<g>``
+
+In the view session the timer also lists the 408 front-end flops under
+``core_clk``, through the gate ahead of each partition's ``scan_clk`` pin
+that ``scan_mode`` holds low (design plan, section 7), but no path from
+``scan_en`` to their ``SE`` pins is captured by ``core_clk`` (probe on
+r31's build A at SS), so the ``core_clk`` checks come from the top and
+the partitions' core sides alone. The checks of each corner are below,
+in ps from the clock's edge at the block's pin, the larger of the rising
+and falling value.
+
+.. list-table:: Checks of ``scan_en`` in the views (run r31)
+   :header-rows: 1
+
+   * - Clock
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - ``core_clk``
+     - 827.1, 326.2
+     - 622.4, 237.6
+     - 508.8, 185.3
+   * - ``dfe_clk0``
+     - 831.4, -329.1
+     - 638.2, -257.9
+     - 530.7, -210.6
+   * - ``dfe_clk1``
+     - 796.1, -289.4
+     - 613.1, -231.2
+     - 512.2, -191.3
+   * - ``dfe_clk2``
+     - 679.3, -174.9
+     - 527.1, -149.3
+     - 445.5, -128.9
+   * - ``dfe_clk3``
+     - 670.4, -166.5
+     - 521.9, -144.3
+     - 442.0, -125.1
+
+In shift mode every one of those flops and gates takes ``scan_clk``
+through the clock muxes, the front-end ones through their partition's
+``scan_clk`` pin, so a check of ``scan_en`` there would be against
+``scan_clk``. Shift mode has no Liberty view, and its constraints hold
+``scan_en`` at 1 (``bf_top_shift.sdc``, and ``set_case_analysis 1`` in
+``bf_top_shift_<corner>.sdc``), as the functional ones hold it at 0;
+neither sets an input delay on it, so no sign-off constraint times a
+path from it. The tester holds it static while the chains shift
+(section 9). The 2.5 ns budget of ``scan_en`` in section 4.2 is that of
+the flow's own constraints (``bf_top.sdc``), which time both modes
+together with ``scan_en`` free.
 
 3 Clocks
 ========

@@ -515,6 +515,45 @@ since the constraints take the mean clock arrival and so build the clock
 network early. Flat timing therefore disables them in functional mode,
 and its slacks are unchanged (run r29's layout).
 
+The timer's check of the constraints also lists the input ports that have
+no input delay: six in functional mode and five in shift mode on the
+release layout (run r31). ``make flat-timing`` names them on its
+``constrained`` line. None of them is a data input that a clock times,
+for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Port
+     - Mode
+     - Reason
+   * - ``core_rst_n``
+     - functional
+     - Asserted asynchronously. Its paths to the top's synchronizer are
+       bounded by ``set_max_delay -ignore_clock_latency`` of one core
+       period, without a hold check (section 6). In shift mode the tester
+       drives it on ``scan_clk``, and there it has an input delay.
+   * - ``dfe_rst_n0`` to ``dfe_rst_n3``
+     - both
+     - Asserted asynchronously. In both modes their paths are bounded to
+       one core period in the same way, without a hold check.
+   * - ``scan_clk``
+     - functional
+     - The port of the shift clock, which has no clock in this mode.
+       ``scan_mode`` at 0 holds the clock muxes on ``core_clk`` and the
+       partitions' ``scan_clk`` pins low.
+   * - ``core_clk``
+     - shift
+     - The port of the functional clock, which has no clock in this mode.
+       ``scan_mode`` at 1 turns the clock muxes to ``scan_clk``.
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes,
+and each ``dfe_clk<g>`` port carries a clock in both (``scan_clk_fe<g>``
+in shift mode), so none of them is listed. The check names these ports
+but does not fail on them, so a port that lost its input delay would be
+listed with them and would not fail flat timing.
+
 8 Floorplan
 ===========
 

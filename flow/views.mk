@@ -64,12 +64,21 @@ $(TOP_VIEW_DIR)/bf_top.lef: $(TOP_DIR)/6_final.odb flow/abstract_top.tcl $(OR_CO
 TOP_VIEW_INPUTS := PART_NETLIST=$(PART_DIR)/6_final.v TOP_NETLIST=$(TOP_DIR)/6_final.v \
                    PART_SPEF=$(PART_DIR)/6_final.spef TOP_SPEF=$(TOP_DIR)/6_final.spef
 
+# That session runs at one thread, whatever THREADS or LAYOUT_THREADS say.
+# At 8 threads the two builds of run r31 wrote different TT and FF views
+# from equal netlists and SPEF: the same timing groups with the same
+# values, but those of scan_en (and at TT dfe_rst_n0's) in another order.
+# At one thread on r31's build A, three sessions each of TT and FF and two
+# of SS wrote equal files, in 185 to 246 s a session against r31's 97 to
+# 132 s at 8 threads.
+override TOP_VIEW_THREADS := 1
+
 define top_timing_views
 $(TOP_VIEW_DIR)/bf_top_$(1).lib $(TOP_VIEW_DIR)/bf_top_$(1)_min.lib &: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.odb \
     flow/timing_view_top.tcl scripts/timing_design.tcl $(TOP_SDC) constraints/bf_flat_crossings.sdc $(FLOW_COMMON)
 	@mkdir -p $(TOP_VIEW_DIR)
 	$$(call stage,bf_top,env VIEW=$(1) REPORT=$(TOP_DIR)/logs/7_view_$(1).rpt $(TOP_VIEW_INPUTS) \
-	  sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/timing_view_top.tcl,7_view_$(1))
+	  sta -no_init -no_splash -threads $(TOP_VIEW_THREADS) -exit flow/timing_view_top.tcl,7_view_$(1))
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_views,$(corner))))

@@ -149,18 +149,37 @@ close $handle
 
 set findings {}
 set unconstrained {}
+set no_input_delay {}
 set section ""
 foreach line [split $text "\n"] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count what]} {
     set section $what
-    lappend findings "$count $what"
+    lappend findings [list $count $what]
   } elseif {[regexp {^  (\S+)$} $line -> name] && $section ne ""} {
     if {[string match "unconstrained endpoint*" $section]} {
       lappend unconstrained $name
+    } elseif {[string match "input port* missing set_input_delay" $section]} {
+      lappend no_input_delay $name
     }
   } elseif {[string trim $line] ne ""} {
     verdict constrained_$tag 0 "unparsed check_setup line: $line"
     finish
+  }
+}
+# The input ports without an input delay are named. They are the
+# asynchronous resets and the clock port of the other mode, and the design
+# plan (section 7) gives each one's reason. They do not fail the rule.
+set summary {}
+foreach finding $findings {
+  lassign $finding count what
+  if {[string match "input port* missing set_input_delay" $what]} {
+    if {[llength $no_input_delay] != $count} {
+      verdict constrained_$tag 0 "check_setup named [llength $no_input_delay] of the $count $what"
+      finish
+    }
+    lappend summary "$count $what ([join $no_input_delay { }])"
+  } else {
+    lappend summary "$count $what"
   }
 }
 # check_setup also lists endpoints whose hold check is cut by a false path,
@@ -176,7 +195,7 @@ foreach name $unconstrained {
     lappend untimed $name
   }
 }
-set detail [expr {[llength $findings] ? [join $findings {, }] : "check_setup clean"}]
+set detail [expr {[llength $summary] ? [join $summary {, }] : "check_setup clean"}]
 if {[llength $setup_only]} {
   append detail "; [llength $setup_only] with a setup bound and no hold check: [join [lrange $setup_only 0 3] {, }]"
 }
