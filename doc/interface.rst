@@ -20,7 +20,8 @@ across the cyclic prefix. Configuration arrives in-band on the same stream.
 
 This document specifies everything that can be seen at the ports of the top
 level ``bf_top`` and of the hardened partition ``bf_partition``. It is the
-reference for the testbench and the reference model.
+reference for the testbench and the reference model. It covers releases
+1.0.1 and 1.1, which differ only in the output clamp of section 8.1.
 
 Timing is given in rising clock edges. A register that is set, cleared or
 driven at edge ``X`` holds its new value from ``X`` until the next edge, and
@@ -736,8 +737,67 @@ precision and then rounded once:
    yI   = sat16((accI + 1024) >>> 11)
    yQ   = sat16((accQ + 1024) >>> 11)
 
-Weights are Q1.11 and samples Q1.15, so the output is Q1.15. ``sat16`` clamps
-to -32768 and 32767. Ties round toward positive infinity.
+Weights are Q1.11 and samples Q1.15, so the output is Q1.15. Ties round
+toward positive infinity. ``sat16`` clamps the rounded value, and its lower
+limit depends on the release:
+
+- Release 1.0.1 clamps to -32768 and 32767.
+- Release 1.1 clamps to -32767 and 32767, symmetrically about zero.
+
+The front ends conjugate and negate the samples of ``fe<g>_data``, and
+-32768 has no positive twin in 16 bits. From release 1.1 on, -32768
+(``16'h8000``) therefore never appears in any field of ``fe<g>_data``.
+Every other output value, the rounding, the ports, the registers and all
+timing are the same in both releases.
+
+The accumulator ranges at the limits of the clamp, and the output that each
+release gives for them, are listed in the following table. ``r`` is the
+rounded value ``(acc + 1024) >>> 11``, and ``acc`` is ``accI`` or ``accQ``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - ``r``
+     - ``acc``
+     - Output, release 1.0.1
+     - Output, release 1.1
+   * - -32770 and below
+     - -67111937 and below
+     - -32768 (``16'h8000``)
+     - -32767 (``16'h8001``)
+   * - -32769
+     - -67111936 to -67109889
+     - -32768 (``16'h8000``)
+     - -32767 (``16'h8001``)
+   * - -32768
+     - -67109888 to -67107841
+     - -32768 (``16'h8000``)
+     - -32767 (``16'h8001``)
+   * - -32767
+     - -67107840 to -67105793
+     - -32767 (``16'h8001``)
+     - -32767 (``16'h8001``)
+   * - -32766 to 32766
+     - -67105792 to 67105791
+     - ``r``
+     - ``r``
+   * - 32767
+     - 67105792 to 67107839
+     - 32767 (``16'h7FFF``)
+     - 32767 (``16'h7FFF``)
+   * - 32768
+     - 67107840 to 67109887
+     - 32767 (``16'h7FFF``)
+     - 32767 (``16'h7FFF``)
+   * - 32769 and above
+     - 67109888 and above
+     - 32767 (``16'h7FFF``)
+     - 32767 (``16'h7FFF``)
+
+The lowest accumulator of each range is a tie, and it rounds up into that
+range: -67107840 gives ``r`` = -32767 and is not clamped, while -67107841
+gives -32768, which release 1.1 clamps to -32767.
 
 8.2 Latency
 -----------

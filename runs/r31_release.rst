@@ -73,6 +73,14 @@ floorplan and power grid equal r29's, since the partition's LEF did not
 change; every later stage differs from r29, because the partition's
 floorplan does.
 
+A later reading of the six views as sets of timing groups, rather than
+line by line, found the same groups with the same values in A and B:
+every view names all five functional clocks at ``scan_en``, and the two
+builds list ``scan_en``'s groups (and at TT those of ``dfe_rst_n0`` to
+``dfe_rst_n3``) in another order. The lines above are two groups that
+changed places, not a check that one build lacks. Release 1.1 writes the
+top's views at one thread.
+
 ``make compare-builds-fault``, which compares the sums with a copy in
 which one placement's checksum was changed, failed as it must:
 

@@ -1,0 +1,95 @@
+{
+  "top": "bf_partition",
+  "files": [
+    "build/eco1/src/rtl/bf_clock_mux.sv",
+    "build/eco1/src/rtl/bf_reset_sync.sv",
+    "build/eco1/src/rtl/bf_sync.sv",
+    "build/eco1/src/rtl/bf_product_sequencer.sv",
+    "build/eco1/src/rtl/bf_ramp.sv",
+    "build/eco1/src/rtl/bf_cmac.sv",
+    "build/eco1/src/rtl/bf_round.sv",
+    "build/eco1/src/rtl/bf_async_fifo.sv",
+    "build/eco1/src/rtl/bf_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "dfe_clk",
+      "period_ns": 4.06901,
+      "target_ns": 4.06901
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dfe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bf_top_tb",
+    "files": [
+      "build/eco1/src/rtl/bf_clock_gate.sv",
+      "build/eco1/src/rtl/bf_stream_in.sv",
+      "build/eco1/src/rtl/bf_cfg_decoder.sv",
+      "build/eco1/src/rtl/bf_schedule.sv",
+      "build/eco1/src/rtl/bf_symbol_timer.sv",
+      "build/eco1/src/rtl/bf_broadcast.sv",
+      "build/eco1/src/rtl/bf_sram_256x64.sv",
+      "build/eco1/src/rtl/bf_weight_store.sv",
+      "build/eco1/src/rtl/bf_status.sv",
+      "build/eco1/src/rtl/bf_top.sv",
+      "build/eco1/src/tb/bf_model_pkg.sv",
+      "build/eco1/src/tb/bf_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ramp",
+      "+test=pattern",
+      "+test=loadwrite+cfgheld",
+      "+test=slot",
+      "+test=overflow",
+      "+test=restart",
+      "+test=cfgload",
+      "+test=status",
+      "+test=saturation",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=review2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/tb/bf_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bf_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
