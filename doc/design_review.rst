@@ -397,3 +397,27 @@ runs rather than bench runs, so the status column names the run.
        constraints (plan, section 7).
      - flat-timing, functional mode
      - no register listed twice in functional mode on the layouts of r29 and r31, slacks unchanged; shift mode still lists the 416
+   * - C15
+     - The top's Liberty views at TT and FF differed between two clean
+       builds of one commit (run r31). Read as sets of timing groups, the
+       views hold the same groups with the same values; the OpenSTA
+       session at 8 threads lists ``scan_en``'s groups, and at TT those of
+       ``dfe_rst_n0`` to ``dfe_rst_n3``, in another order.
+     - low
+     - The top's views are written at one thread (flow/views.mk), where
+       three sessions of each corner gave equal files.
+     - compare-builds between two clean builds
+     - equal files from repeated one-thread sessions on r31's build; no second clean build of release 1.1 yet
+   * - C16
+     - The detailed router, run on the edited partition database for
+       ECO 1, reworked the wires of 14,603 of its 28,426 nets around the
+       patch's 94 cells (run r32), where the ECO is to route only the nets
+       that it touches.
+     - high
+     - The ECO's router reads every other net as special wiring from a DEF
+       of the edited database and routes the touched nets alone; a held
+       net that the new routes cannot pass is routed in a further round,
+       and the routed nets' wires are encoded back into the database
+       (eco/eco_route.py, eco/eco_splice.py).
+     - sign-off frozen (nets_rerouted) and routing of bf_partition_eco1
+     - see run r32

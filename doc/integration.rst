@@ -900,3 +900,38 @@ timing of both levels meets setup and hold in both modes at every corner on
 the release layout. In OpenSTA, shift mode must be timed with ``SE`` held
 at 0 on every clock gate, since the timer passes no rising edge through a
 gate whose ``SE`` is held at 1.
+
+10 Release 1.1
+==============
+
+Release 1.1 changes one function of release 1.0.1 by an ECO on the
+released layout: the output rounding clamps to -32767 and 32767, so that
+-32768 never appears in a field of ``fe<g>_data`` (interface
+specification, section 8.1). The front ends may therefore negate every
+sample without a wrap. Ports, pins, registers, clocks, latency and
+throughput are those of release 1.0.1.
+
+Inside each partition the ECO replaces the gates of output bit 0 of the
+rounding. The partition's outline, pins, clock tree and the place of every
+other cell stay as they are, so its LEF keeps its pins and outline, and
+the top's netlist, placement and routing are those of release 1.0.1. The
+views that the ECO changes are listed below. Release 1.1 has not been
+cut, and its views have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Change in release 1.1
+   * - ``bf_top.gds``
+     - Takes the ECO partition's GDS in its four partition cells.
+   * - ``bf_top_<corner>.lib``, ``bf_top_<corner>_min.lib``
+     - Written again from the ECO partition's netlist and SPEF, at one
+       thread (section 2.1).
+   * - ``bf_partition.gds``, ``bf_partition.v``, ``bf_partition_<corner>.spef``
+     - The ECO partition's.
+   * - ``bf_partition_<corner>.lib``
+     - Written again from the ECO partition, one corner a session.
+   * - ``bf_top.lef``, ``bf_top.v``, ``bf_top_<corner>.spef``, every SDC
+     - Unchanged.

@@ -62,9 +62,9 @@ $(ECO1_PART)/eco1_edits.txt: $(ECO1_PART)/1_synth.v $(PART_DIR)/6_final.odb \
 # =============================================================================
 
 $(ECO1_PART)/7_1_edit.odb: $(ECO1_PART)/eco1_edits.txt $(PART_DIR)/6_final.odb \
-                           $(call inputs,eco1.7_1_edit,eco/eco1_edit.tcl $(OR_COMMON))
-	$(call eco1_stage,bf_partition,env START_DB=$(PART_DIR)/6_final.odb EDITS=$(ECO1_PART)/eco1_edits.txt \
-	  $(OPENROAD) eco/eco1_edit.tcl,7_1_edit)
+                           $(call inputs,eco1.7_1_edit,eco/eco1_edit.tcl eco/eco_place.py $(OR_COMMON))
+	$(call eco1_stage,bf_partition,env START_DB=$(PART_DIR)/6_final.odb START_DEF=$(PART_DIR)/6_final.def \
+	  EDITS=$(ECO1_PART)/eco1_edits.txt $(OPENROAD) eco/eco1_edit.tcl,7_1_edit)
 
 # Only the touched nets are routed: the router reads every other net as
 # special wiring from a DEF of the edited database, and the routed nets'

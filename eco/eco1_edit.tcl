@@ -226,6 +226,48 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# ============================================================================
+# Touched nets
+# ============================================================================
+
+set handle [open $build_dir/7_1_edit.nets w]
+foreach name [lsort [dict keys $touched]] {
+  puts $handle $name
+}
+close $handle
+set handle [open $build_dir/7_1_edit.cells w]
+foreach inst $new_cells {
+  puts $handle [$inst getName]
+}
+close $handle
+
+# ============================================================================
+# Room for the routes
+# ============================================================================
+
+# A new cell under a released M2 wire has its pins reached only through
+# that wire, so it moves to the nearest empty site that no released M2
+# shape crosses (eco/eco_place.py).
+write_def $build_dir/7_1_legal.def
+set lef_args {}
+foreach lef $cell_lefs {
+  lappend lef_args --lef $lef
+}
+exec python3 $root_dir/eco/eco_place.py --def-in $build_dir/7_1_legal.def --wires $::env(START_DEF) \
+  --nets $build_dir/7_1_edit.nets --cells $build_dir/7_1_edit.cells {*}$lef_args \
+  --moves $build_dir/7_1_edit.moves >@ stdout 2>@ stderr
+set handle [open $build_dir/7_1_edit.moves]
+foreach line [split [string trim [read $handle]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name x y orient
+  set inst [$block findInst $name]
+  $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+  $inst setLocation $x $y
+}
+close $handle
+
 # Fill that a new cell does not overlap goes back under its own name.
 set restored 0
 foreach entry $fill_removed {
@@ -263,21 +305,6 @@ foreach inst $new_cells {
 }
 utl::info FLW 210 [format "ECO: new cells moved %.2f um on average and %.2f um at most in legalization." \
   [expr {$total / max(1, [llength $new_cells])}] $worst]
-
-# ============================================================================
-# Touched nets
-# ============================================================================
-
-set handle [open $build_dir/7_1_edit.nets w]
-foreach name [lsort [dict keys $touched]] {
-  puts $handle $name
-}
-close $handle
-set handle [open $build_dir/7_1_edit.cells w]
-foreach inst $new_cells {
-  puts $handle [$inst getName]
-}
-close $handle
 
 global_connect
 write_db $build_dir/7_1_edit.odb

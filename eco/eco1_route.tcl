@@ -8,7 +8,7 @@ source [file dirname [info script]]/../flow/config.tcl
 # not touch is special wiring. The router treats those wires as fixed
 # shapes, as it treats the power grid, and routes the touched nets alone.
 # Run on the edited database itself, the detailed router reworked the wires
-# of 14,603 of the 28,426 nets around the patch's 94 cells (probe on r31's
+# of 14,603 of the 28,426 nets around the patch's 94 cells (run r32, on r31's
 # partition).
 read_lef $tech_lef
 foreach lef $cell_lefs {

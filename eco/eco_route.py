@@ -7,7 +7,7 @@
 # wires the new routes cannot pass without moving, so the next round routes
 # it as well. Every routed net starts without wires, because the global
 # router gives no guide to a net that has them and the detailed router
-# then leaves its new pins open (probe on r31's partition). Rounds stop
+# then leaves its new pins open (run r32, on r31's partition). Rounds stop
 # when no held net is in a violation.
 
 import argparse
@@ -67,10 +67,11 @@ def main():
               f"{len(blocking)} of them held")
         if not blocking:
             break
+        if round_number == args.rounds:
+            raise HoldError(f"{len(blocking)} held nets still in violations after {args.rounds} rounds, "
+                            f"first {blocking[0]}")
         routable.update(blocking)
         freed.extend(blocking)
-    else:
-        print(f"eco-route: held nets still in violations after {args.rounds} rounds")
     with open(args.routed_nets, "w") as handle:
         for name in sorted(routable):
             handle.write(name + "\n")

@@ -335,6 +335,16 @@ threads unless their record says otherwise.
      - partition 0; top 0
      - 0
      - partition PASS, top PASS (A, --record); release PASS at both levels on B with record 16 of 16; every stage of A and B equal; domain skew 84.8 ps; views-check every arc within 4.4 ps
+   * - r32
+     - partition
+     - 5657be0 and later, on r31's build A
+     - ECO 1: patch predicted from the synthesized netlists, edit stage, routing of the touched nets by three methods
+     -
+     -
+     -
+     -
+     - open
+     - 94 cells added and 4 removed as predicted; routing not closed: on the database 14,603 nets reworked and 53 new nets unrouted; held routing left violations against held nets after each round
 
 2 Records
 =========
@@ -372,3 +382,4 @@ threads unless their record says otherwise.
    r29_make_signoff
    r30_stage_repeat
    r31_release
+   r32_eco1

@@ -15,34 +15,84 @@ The routed top of run r31 (commit 3a3af55), 320.544 x 159.840 um.
 ## Release and status
 
 Release 1.0.1 is commit 3a3af55, signed off at both levels with every
-clock target met, from builds that repeat stage by stage. Run r31 built
-it twice from clean clones on empty build folders, side by side. Build A
-was `make signoff SIGNOFF_FLAGS=--record THREADS=6
-SIGNOFF_PART_THREADS=4`, one command from 12:19 to 18:27 (6 h 8 min),
-and ended "signoff: every step passed": both levels to GDS, SIGNOFF PASS
-at both (partition 27 checks, top 29), the hand-off views, every own
-check with its fault target, the clock tree report and the stage
-checksums. Build B ran the flow to GDS and the views. `make
+clock target met, from builds that repeat stage by stage. Release 1.1,
+ECO 1 on its layout, is in progress and not released: its patch, its
+prediction and the flow that applies it are committed, but its routing
+of the partition is not closed, so neither ECO level is signed off yet
+(see ECO 1 below and Open).
+
+Run r31 built release 1.0.1 twice from clean clones on empty build
+folders, side by side. Build A was `make signoff SIGNOFF_FLAGS=--record
+THREADS=6 SIGNOFF_PART_THREADS=4`, one command from 12:19 to 18:27
+(6 h 8 min), and ended "signoff: every step passed": both levels to GDS,
+SIGNOFF PASS at both (partition 27 checks, top 29), the hand-off views,
+every own check with its fault target, the clock tree report and the
+stage checksums. Build B ran the flow to GDS and the views. `make
 compare-builds` found every stage's database, both netlists, the SPEF,
 the GDS and every partition view equal between A and B. Four of the
-top's views differ: its Liberty views at TT and FF, setup and hold,
-name another front-end clock in a few of `scan_en`'s checks (see Open).
-`signoff run --release` passed at both levels on build B (partition 28
-checks, top 30) against the runs/signoff.csv that A's `--record` runs
-wrote, with its record check at 16 of 16 items at each level (record
-runs/r31_release.rst).
+top's views differ as text: its Liberty views at TT and FF list
+`scan_en`'s timing groups in another order, with the same groups and
+values (design review C15). `signoff run --release` passed at both
+levels on build B (partition 28 checks, top 30) against the
+runs/signoff.csv that A's `--record` runs wrote, with its record check
+at 16 of 16 items at each level (record runs/r31_release.rst). Build
+A's stage sums are committed as runs/r31_stage_sums.txt.
+
+### ECO 1: symmetric saturation
+
+From release 1.1 the rounding clamps to -32767 and 32767, so that -32768
+never appears on `fe_data` (interface specification, section 8.1, with
+both releases' clamp and the boundary cases). Release 1.0.1's RTL,
+constraints and stage scripts stay as they are. The change is
+eco/eco1.patch, which `make` applies to a copy of rtl/ and tb/ under
+`build/eco1/src`, and a set of stages on the released partition database
+(eco/eco1.mk). The patched testbench adds a saturation run that drives
+every antenna of every group, on I and on Q, to accumulators that round
+to -32769, -32768, -32767, -32766, 32766, 32767, 32768 and 32769, with
+the weights and samples in the test, and a check against -32768 on
+every beat of every run. On the 1.0.1 RTL that run fails with
+
+    ERROR 2208.529 ns: saturation: 64 of 256 lane outputs differ from the table, first group 0 antenna 0 I, acc -67111935 (r = -32769): got -32768 (8000) expected -32767 (8001)
+
+and every other run fails on the -32768 check; on the patched RTL every
+run passes. Design, bench, coverage and mutants pass at both ECO levels
+on the patched copy (partition 29 of 30 and 19 of 20 control, 28 and 18
+by its design's bench alone; top 27 of 30 and 18 of 20; the same
+survivors as release 1.0.1), and CI runs them beside the release's.
+
+The patch and its counts come from the two synthesized netlists and the
+released one, before any layout stage (run r32, runs/r32_eco1.rst):
+
+| ECO figure | Predicted | Measured (r32) |
+| --- | --- | --- |
+| Registers whose next state changes | 8 (bit 0 of each output field) | 8 |
+| Cells added | 94 | 94 at the edit stage |
+| Cells removed | 4 (the old bit-0 gates) | 4 at the edit stage |
+| Cells resized | 0 | 0 at the edit stage |
+| Start cells moved | 0 | 0 at the edit stage |
+| Nets rerouted | 236 | not closed: see Open |
+
+These are the goals of signoff/bf_partition_eco1.toml. The slack at the
+eight changed registers is +28.6 to +152.8 ps setup at SS and +68.8 to
++77.6 ps hold at FF on the released layout (functional mode, extracted);
+on the placed ECO, with placement parasitics and the flow's constraints,
+it is +26.2 to +117.7 ps setup and at least +84.9 ps hold.
 
 Release 1.0 (commit d931a6c, run r29) did not repeat: its partition's
 floorplan put the front-end fence's members in the order of their
 handles' text, which holds memory addresses, and a rebuild elsewhere
 failed the top's record check. Run r30 ran each stage of both levels
 again on r29's inputs and found every other stage repeating exactly
-(design review C13). The commits after 3a3af55 change documents, runs/
-and the flat timing check (design review C14), whose functional mode was
-run again on r31's build with the same slacks at SS, TT and FF and no
-register listed with two clocks. The landing checks of commit 8f0dcb0
-passed on a clean clone with an empty HOME (ci: 5 passed, 0 failed,
-28 min); the later commits change documents and runs/ only.
+(design review C13). The commits after 3a3af55 change documents, runs/, the own checks and
+the files of the views and of ECO 1, and none changes an input of a
+release stage: on the kept build of r31 every stage stamp matched the
+checkout, and `make` rebuilt no stage of release 1.0.1 before the ECO's.
+Flat timing disables the `scan_clk` pin gates in functional mode (design
+review C14) and names the inputs without an input delay; the top's
+Liberty views are written at one thread (C15); `make compare-builds`
+takes a committed sums file. The landing checks of commit 5657be0, with
+the four function runs side by side, passed on a clean clone with an
+empty HOME (ci: 5 passed, 0 failed, 24 min beside an ECO routing run).
 
 Every layout stage and timing view runs at 8 threads (`LAYOUT_THREADS`
 in flow/flow.mk, which the command line cannot change), with
@@ -61,7 +111,7 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Two clean builds of one commit | equal | every stage's database, netlist, SPEF and GDS of both levels equal, and the partition's views; the top's Liberty views at TT and FF differ in `scan_en`'s checks | r31, compare-builds |
+| Two clean builds of one commit | equal | every stage's database, netlist, SPEF and GDS of both levels equal, and the partition's views; the top's Liberty views at TT and FF list `scan_en`'s timing groups in another order, with the same groups and values | r31, compare-builds |
 | Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r31 |
 | Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +10.9 ps (func), +446.4 ps (shift); hold +4.2 ps FF, +16.7 ps SS (both modes) | r31, sign-off |
 | Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r31 |
@@ -69,7 +119,7 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 | Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +1.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT); shift: setup +357.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT) | r31, flat-timing |
 | core_clk insertion | at most 600 ps | 529.8 ps SS, 299.6 ps FF, 380.5 ps TT | r31, check-clocks |
 | core_clk skew over the domain | at most 100 ps | 84.8 ps SS, 51.0 ps FF, 61.1 ps TT | r31, check-clocks |
-| core_clk skew inside each partition | at most 80 ps | 529.8 ps SS, 299.6 ps FF, 380.5 ps TTIDE | r31, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 39.8 to 40.0 ps SS, 24.6 to 24.7 ps FF, 29.5 to 29.8 ps TT | r31, check-clocks |
 | Partition core_clk pins | within 25 ps | 4.4 ps SS, 12.0 ps FF, 8.4 ps TT | r31, check-clocks |
 | dfe_clk insertion, skew | at most 350 ps, 80 ps | 295.9 ps, 10.5 ps (SS) | r31, check-clocks |
 | Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register, which flat timing names as the startpoint at ENA; worst enable path +316.9 ps at SS; no RTL assertion states it (see Open) | r31, flat-timing |
@@ -91,6 +141,21 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 
 ### Closed
 
+- From the review of release 1.0.1: flat timing names the six inputs
+  that have no input delay in functional mode (five in shift mode), and
+  plan section 7 gives each one's reason; build A's stage sums are
+  committed as runs/r31_stage_sums.txt, written by scripts/stage_sums.py,
+  and `make compare-builds OTHER=runs/r31_stage_sums.txt` compares a
+  rebuild with them; the top's views are written at one thread; the
+  integration notes (section 2.4) give the clocks of `scan_en`'s checks
+  in each view and the registers behind them; the targets table's row of
+  the skew inside each partition gives check-clocks' figures.
+- ECO 1's specification, model and testbench, its patch, the functional
+  comparison that predicts it (eco/eco_patch.py: 8 changed registers, 94
+  cells added and 4 removed, every match of a new cone to a released net
+  proved in Yosys), its edit stage on the released database, and the
+  sign-off configurations of both ECO levels with their [frozen] tables
+  and goals (run r32).
 - Repeatable builds: two clean builds of 3a3af55 gave equal databases at
   every stage of both levels, and equal netlists, SPEF, GDS and
   partition views (r31); the top's Liberty views are listed under Open. Run r30 found the one stage that did
@@ -173,17 +238,37 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 
 ### Open
 
-- The top's Liberty views at TT and FF did not repeat between r31's two
-  builds, although every database, netlist and SPEF they are written
-  from did. At FF, 18 lines of `bf_top_ff.lib` differ, all in the
-  timing checks of `scan_en`: one build writes checks against
-  `dfe_clk2` and `dfe_clk3`, the other against `dfe_clk3` only, with
-  other values. The SS views and the LEF are equal. The views are
-  written by one OpenSTA session a corner at 8 threads
-  (flow/timing_view_top.tcl). Two sessions at one thread on r31's
-  netlists and SPEF wrote equal FF views, about 9 minutes each against 3
-  at 8 threads, which points at the timer's threads; the cause inside
-  the tool was not found. The release's views are build A's.
+- ECO 1's routing of the partition is not closed, so the ECO's layout
+  has no GDS, views or sign-off yet, and release 1.1 is not cut (run
+  r32, design review C16). The detailed router run on the edited
+  database, as the release's own ECO routes its hold cells, reworked the
+  wires of 14,603 of 28,426 nets and left 53 new nets without a global
+  route guide. With every untouched net held as special wiring
+  (eco/eco_route.py), the touched nets route alone, but the new cells
+  sit under released M2 wires, and the router left violations against
+  held nets that it cannot move. Freeing those nets in further rounds was
+  converging slowly when the session ended. The prediction of 236
+  rerouted nets counts only the nets whose pins change, so any held net
+  that the routing must move will exceed it. Next: place the new cells
+  where the M2 tracks above their pins are free, or free the nets whose
+  M2 wires cross them from the first round, and then the repair, final,
+  view and sign-off stages, which have not run.
+- The top's Liberty views are now written at one thread (design review
+  C15). r31's two builds wrote TT and FF views that differ as text but
+  hold the same timing groups with the same values: the 8-thread
+  session listed `scan_en`'s groups (and at TT those of `dfe_rst_n0` to
+  `dfe_rst_n3`) in another order. Three one-thread sessions of each
+  corner on r31's build gave equal files, in 185 to 246 s a session
+  against 97 to 132 s at 8 threads, but they differ from r31's own
+  views in the same order, at SS too. A rebuild of release 1.0.1
+  therefore matches runs/r31_stage_sums.txt except in those six files,
+  which `make compare-builds` names as known differences against that
+  file only. No second clean build with one-thread views has been made
+  yet, and the cause of the order inside the timer was not found.
+- Flat timing names the inputs without an input delay (six in functional
+  mode, five in shift mode, with their reasons in plan section 7), but
+  does not fail when another port joins them: a port that lost its input
+  delay would be listed and not fail the check.
 - Builds were compared on this machine only. The flow fixes the thread
   count and the C library's maths path, the two inputs found that can
   follow the machine, but no build was made on another machine here.
@@ -247,11 +332,11 @@ The project needs the installed tools below, used where they lie.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, and the floorplan and scan check with its fault case |
+| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels and at both ECO 1 levels on the patched copy, four runs side by side, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, and the floorplan and scan check with its fault case |
 | `make place-partition`, `make place-top` | Both levels through detailed placement |
 | `make route-partition`, `make route-top` | Both levels through the final stage, with extraction |
 | `make gds-partition`, `make gds-top`, `make abstract-partition` | GDS of each level, and the partition's LEF and one Liberty view per corner from its routed database |
-| `make signoff` | Both levels to GDS, the sign-off run of each, the hand-off views, every own check with its fault target, the clock tree report and the stage sums; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
+| `make signoff` | Both levels of release 1.0.1 to GDS, the sign-off run of each, the hand-off views and their check, every own check with its fault target and the clock tree report; then ECO 1 on the released partition, the sign-off runs of both ECO levels and the own checks on the ECO layout; and the stage sums of everything; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (a setup and a hold view of each at the top), netlist, SPEF and SDC of both levels, in `build/LEVEL/views/` |
 | `make views-check`, `make views-check-fault` | Each view read back (GDS in KLayout, LEF against the database, SDC onto netlist and SPEF, the arcs of both Liberty views of two placed tops against flat timing), and the same on four damaged views |
 | `make clock-tree-report` | Latency at every regional gate and partition pin, and each domain's insertion and skew, in both modes at SS, TT and FF |
@@ -259,7 +344,10 @@ The project needs the installed tools below, used where they lie.
 | `make check-floorplan` | The floorplan and scan rules on the placed databases |
 | `make lint` | Verilator lint of the RTL |
 | `make stage-sums` | Each stage's database written as DEF and summed, with the netlists, SPEF, GDS (without its time stamps) and views, into `build/stage_sums.txt`; `make signoff` ends with it |
-| `make compare-builds OTHER=DIR`, `make compare-builds-fault` | This build's sums against those of another build folder, naming the first stage that differs at each level; and the same against a copy with one placement changed, which must fail |
+| `make compare-builds OTHER=DIR`, `make compare-builds-fault` | This build's sums against those of another build folder, or against a release's committed sums (`OTHER=runs/r31_stage_sums.txt`, release 1.0.1's, at its two levels), naming the first stage that differs at each level; and the same against a copy with one placement changed, which must fail |
+| `make eco1` | ECO 1 alone on a kept build of release 1.0.1: the patched copy, its synthesis, the patch, the layout stages on the released partition, GDS and views, sign-off of `bf_partition_eco1` and `bf_top_eco1`, and the own checks on the ECO layout |
+| `make eco1-patch`, `eco1-layout`, `eco1-gds`, `eco1-views`, `eco1-checks`, `eco1-image` | One step of it each: the edit list and its predicted counts, the partition's ECO stages to `7_final`, both GDS, the hand-off views in `build/eco1/LEVEL/views/`, the own checks, and runs/bf_partition_eco1.png |
+| `make signoff-partition-eco1`, `make signoff-top-eco1` | The sign-off run of each ECO level |
 
 The test command is `make ci`. Build results go to `build/`. Each stage
 reruns only when the content of its committed inputs changes, so a build
