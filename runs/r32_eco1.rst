@@ -88,9 +88,11 @@ back under its own name and place (124 of 26,852 did not). The new
 cells moved 6.2 um on average and 9.7 um at most, and the 94 lie in the
 rounding logic's band across the partition's middle (runs/bf_partition_eco1.png).
 
-With placement parasitics the new paths had at least 26 ps of setup slack
-at SS and 72 ps of hold at the changed registers (result 48 and 16,
-whose released slack after extraction is +28.6 and +35.1 ps).
+With placement parasitics and the flow's constraints the changed
+registers had +26.2 ps of setup slack at least, and +84.9 ps of hold
+(result 48 and 16 are the worst, whose released slack after extraction
+is +28.6 and +35.1 ps in functional mode). After the move clear of the
+released M2 wires below, result 48 reads +9.9 ps.
 
 Routing was the problem of this run. Three ways were tried:
 
@@ -134,7 +136,20 @@ M2 tracks above them. A probe on the legalized design found, for each
 new cell, an empty site within 7 um that no released M2 wire or via of
 an untouched net crosses. The edit stage now moves each crossed cell to
 the nearest such site after legalization (eco/eco_place.py: 76 of the
-94 cells moved, 3.5 um on average and 7.0 um at most). PLACED_RESULT
+94 cells moved, 3.5 um on average and 7.0 um at most, and after fill
+went back the new cells lay 8.7 um on average and 15.4 um at most from
+their starting points). Its first round then ended with 195 violations,
+on 136 nets with 83 held among them, against 233 on 152 with 92 held;
+the run was stopped there to leave the machine to the landing checks.
+
+The likely cause of the rest is the 133 released nets that gain a load.
+Their wires are dropped so that the global router gives them a guide,
+and they are routed again from nothing through a design whose every
+other wire is fixed. Two ways remain to be tried: keep those nets' wires
+and give them guides, or route on the database itself with only
+``net3259`` held, the scan enable net whose pin
+``u_fifo.entry[7][61]_reg/SE`` has no access point, and count the nets
+that the router then moves.
 
 4 Not run or not closed
 =======================
@@ -151,5 +166,5 @@ the nearest such site after legalization (eco/eco_place.py: 76 of the
   gate simulation and the other logic checks of the ECO netlist wait for
   its layout.
 - The slack at the changed registers after routing is not known; with
-  placement parasitics and the flow's constraints it was +26.2 ps setup
-  at least before the cells moved clear of the M2 wires.
+  placement parasitics and the flow's constraints it is +9.9 ps setup at
+  least once the cells moved clear of the M2 wires.

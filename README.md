@@ -38,61 +38,22 @@ runs/signoff.csv that A's `--record` runs wrote, with its record check
 at 16 of 16 items at each level (record runs/r31_release.rst). Build
 A's stage sums are committed as runs/r31_stage_sums.txt.
 
-### ECO 1: symmetric saturation
-
-From release 1.1 the rounding clamps to -32767 and 32767, so that -32768
-never appears on `fe_data` (interface specification, section 8.1, with
-both releases' clamp and the boundary cases). Release 1.0.1's RTL,
-constraints and stage scripts stay as they are. The change is
-eco/eco1.patch, which `make` applies to a copy of rtl/ and tb/ under
-`build/eco1/src`, and a set of stages on the released partition database
-(eco/eco1.mk). The patched testbench adds a saturation run that drives
-every antenna of every group, on I and on Q, to accumulators that round
-to -32769, -32768, -32767, -32766, 32766, 32767, 32768 and 32769, with
-the weights and samples in the test, and a check against -32768 on
-every beat of every run. On the 1.0.1 RTL that run fails with
-
-    ERROR 2208.529 ns: saturation: 64 of 256 lane outputs differ from the table, first group 0 antenna 0 I, acc -67111935 (r = -32769): got -32768 (8000) expected -32767 (8001)
-
-and every other run fails on the -32768 check; on the patched RTL every
-run passes. Design, bench, coverage and mutants pass at both ECO levels
-on the patched copy (partition 29 of 30 and 19 of 20 control, 28 and 18
-by its design's bench alone; top 27 of 30 and 18 of 20; the same
-survivors as release 1.0.1), and CI runs them beside the release's.
-
-The patch and its counts come from the two synthesized netlists and the
-released one, before any layout stage (run r32, runs/r32_eco1.rst):
-
-| ECO figure | Predicted | Measured (r32) |
-| --- | --- | --- |
-| Registers whose next state changes | 8 (bit 0 of each output field) | 8 |
-| Cells added | 94 | 94 at the edit stage |
-| Cells removed | 4 (the old bit-0 gates) | 4 at the edit stage |
-| Cells resized | 0 | 0 at the edit stage |
-| Start cells moved | 0 | 0 at the edit stage |
-| Nets rerouted | 236 | not closed: see Open |
-
-These are the goals of signoff/bf_partition_eco1.toml. The slack at the
-eight changed registers is +28.6 to +152.8 ps setup at SS and +68.8 to
-+77.6 ps hold at FF on the released layout (functional mode, extracted);
-on the placed ECO, with placement parasitics and the flow's constraints,
-it is +26.2 to +117.7 ps setup and at least +84.9 ps hold.
-
 Release 1.0 (commit d931a6c, run r29) did not repeat: its partition's
 floorplan put the front-end fence's members in the order of their
 handles' text, which holds memory addresses, and a rebuild elsewhere
 failed the top's record check. Run r30 ran each stage of both levels
 again on r29's inputs and found every other stage repeating exactly
-(design review C13). The commits after 3a3af55 change documents, runs/, the own checks and
-the files of the views and of ECO 1, and none changes an input of a
+(design review C13). The commits after 3a3af55 change documents,
+runs/, the own checks and the files of the views and of ECO 1, and none changes an input of a
 release stage: on the kept build of r31 every stage stamp matched the
 checkout, and `make` rebuilt no stage of release 1.0.1 before the ECO's.
 Flat timing disables the `scan_clk` pin gates in functional mode (design
 review C14) and names the inputs without an input delay; the top's
 Liberty views are written at one thread (C15); `make compare-builds`
-takes a committed sums file. The landing checks of commit 5657be0, with
+takes a committed sums file. The landing checks of commit aef5685, with
 the four function runs side by side, passed on a clean clone with an
-empty HOME (ci: 5 passed, 0 failed, 24 min beside an ECO routing run).
+empty HOME (ci: 5 passed, 0 failed, 23 min, most of it beside an ECO
+routing run); the later commits change documents and runs/ only.
 
 Every layout stage and timing view runs at 8 threads (`LAYOUT_THREADS`
 in flow/flow.mk, which the command line cannot change), with
@@ -138,6 +99,53 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 | Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r31, scan-shift-sim |
 | Control outputs known after reset, final netlists | no X | both levels | r31, reset-sim |
 | Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r31, sign-off |
+
+### ECO 1: symmetric saturation
+
+From release 1.1 the rounding clamps to -32767 and 32767, so that -32768
+never appears on `fe_data` (interface specification, section 8.1, with
+both releases' clamp and the boundary cases). Release 1.0.1's RTL,
+constraints and stage scripts stay as they are. The change is
+eco/eco1.patch, which `make` applies to a copy of rtl/ and tb/ under
+`build/eco1/src`, and a set of stages on the released partition database
+(eco/eco1.mk). The patched testbench adds a saturation run that drives
+every antenna of every group, on I and on Q, to accumulators that round
+to -32769, -32768, -32767, -32766, 32766, 32767, 32768 and 32769, with
+the weights and samples in the test, and a check against -32768 on
+every beat of every run. On the 1.0.1 RTL that run fails with
+
+    ERROR 2208.529 ns: saturation: 64 of 256 lane outputs differ from the table, first group 0 antenna 0 I, acc -67111935 (r = -32769): got -32768 (8000) expected -32767 (8001)
+
+and every other run fails on the -32768 check; on the patched RTL every
+run passes. Design, bench, coverage and mutants pass at both ECO levels
+on the patched copy (partition 29 of 30 and 19 of 20 control, 28 and 18
+by its design's bench alone; top 27 of 30 and 18 of 20; the same
+survivors as release 1.0.1), and CI runs them beside the release's.
+
+The patch and its counts come from the two synthesized netlists and the
+released one, before any layout stage (run r32, runs/r32_eco1.rst):
+
+| ECO figure | Predicted | Measured (r32) |
+| --- | --- | --- |
+| Registers whose next state changes | 8 (bit 0 of each output field) | 8 |
+| Cells added | 94 | 94 at the edit stage |
+| Cells removed | 4 (the old bit-0 gates) | 4 at the edit stage |
+| Cells resized | 0 | 0 at the edit stage |
+| Start cells moved | 0 | 0 at the edit stage |
+| Nets rerouted | 236 | not closed: see Open |
+
+These are the goals of signoff/bf_partition_eco1.toml. The picture
+below marks the 94 new cells in green on the placed ECO (the edit stage
+of run r32, before routing), in the rounding logic's band above the FIFO.
+
+![Partition after ECO 1's edit stage, the 94 new cells in green](runs/bf_partition_eco1.png)
+
+The slack at the eight changed registers is +28.6 to +152.8 ps setup at
+SS and +68.8 to +77.6 ps hold at FF on the released layout (functional
+mode, extracted). On the placed ECO, with placement parasitics and the
+flow's constraints, it is +9.9 to +103.7 ps setup and at least +85.4 ps
+hold once the new cells moved clear of the released M2 wires, against
++26.2 to +117.7 ps before that move.
 
 ### Closed
 
@@ -244,15 +252,20 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
   database, as the release's own ECO routes its hold cells, reworked the
   wires of 14,603 of 28,426 nets and left 53 new nets without a global
   route guide. With every untouched net held as special wiring
-  (eco/eco_route.py), the touched nets route alone, but the new cells
-  sit under released M2 wires, and the router left violations against
-  held nets that it cannot move. Freeing those nets in further rounds was
-  converging slowly when the session ended. The prediction of 236
-  rerouted nets counts only the nets whose pins change, so any held net
-  that the routing must move will exceed it. Next: place the new cells
-  where the M2 tracks above their pins are free, or free the nets whose
-  M2 wires cross them from the first round, and then the repair, final,
-  view and sign-off stages, which have not run.
+  (eco/eco_route.py) the touched nets route alone, but the router left
+  violations against held nets, and freeing those nets in further rounds
+  did not converge in three rounds (233, 233 and 313 violations, with
+  92, 72 and 78 held nets among them). Moving the new cells clear of
+  released M2 wires (eco/eco_place.py) lowered the first round's
+  violations to 195, on 136 nets with 83 held among them. Routing the 133 released nets that gain a load
+  from nothing, rather than from their own wires, is the likely cause:
+  the global router gives no guide to a net that keeps its wires. Next:
+  keep those nets' wires and give them guides, or hold only the scan
+  enable net on which the router lacks a pin access point and measure
+  how many nets the router then moves on the database. The repair, final,
+  view and sign-off stages of both ECO levels have not run. The
+  prediction of 236 rerouted nets counts only the nets whose pins
+  change, so any held net that the routing moves will exceed it.
 - The top's Liberty views are now written at one thread (design review
   C15). r31's two builds wrote TT and FF views that differ as text but
   hold the same timing groups with the same values: the 8-thread
