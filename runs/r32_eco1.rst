@@ -149,7 +149,10 @@ other wire is fixed. Two ways remain to be tried: keep those nets' wires
 and give them guides, or route on the database itself with only
 ``net3259`` held, the scan enable net whose pin
 ``u_fifo.entry[7][61]_reg/SE`` has no access point, and count the nets
-that the router then moves.
+that the router then moves. A first probe of the second way made the
+edits inside one incremental global route session, with ``net3259``
+held as special wiring, and the global router stopped with signal 11 in
+``updateDirtyRoutes`` at the end of that session, so it gave no count.
 
 4 Not run or not closed
 =======================
