@@ -153,6 +153,12 @@ that the router then moves. A first probe of the second way made the
 edits inside one incremental global route session, with ``net3259``
 held as special wiring, and the global router stopped with signal 11 in
 ``updateDirtyRoutes`` at the end of that session, so it gave no count.
+A probe of the first way took the touched nets' global route guides from
+a session without their wires and gave them to a session where the 133
+released nets keep theirs. Its violations started lower (287, 212 and
+199 after three iterations, against 1,295, 717 and 653), but the
+detailed router stopped in its fourth iteration with a connectivity
+error on ``_11242_`` (DRT-0206), one of those nets.
 
 4 Not run or not closed
 =======================

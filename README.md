@@ -259,10 +259,11 @@ hold once the new cells moved clear of the released M2 wires, against
   released M2 wires (eco/eco_place.py) lowered the first round's
   violations to 195, on 136 nets with 83 held among them. Routing the 133 released nets that gain a load
   from nothing, rather than from their own wires, is the likely cause:
-  the global router gives no guide to a net that keeps its wires. Next:
-  keep those nets' wires and give them guides, or hold only the scan
-  enable net on which the router lacks a pin access point and measure
-  how many nets the router then moves on the database. The repair, final,
+  the global router gives no guide to a net that keeps its wires. Probes
+  that kept those wires and gave them guides from a second session, or
+  edited inside one incremental global route with the scan enable net
+  held, stopped in the detailed router (DRT-0206) or the global router
+  (signal 11); both are in the run record. The repair, final,
   view and sign-off stages of both ECO levels have not run. The
   prediction of 236 rerouted nets counts only the nets whose pins
   change, so any held net that the routing moves will exceed it.
