@@ -11,7 +11,6 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/checks_timing.mk
 include flow/views.mk
-include eco/eco1.mk
 
 # =============================================================================
 # RTL lint
@@ -32,11 +31,11 @@ ci: ci-function ci-flow check-floorplan check-floorplan-fault
 	$(MAKE) --no-print-directory ci-early PART_VIEW_DB=3_place
 	@echo "ci: 5 passed, 0 failed"
 
-# The release's configurations and ECO 1's, on its patched copy, side by side
-CI_FUNCTION_RUNS := bf_partition bf_top bf_partition_eco1 bf_top_eco1
+# Both levels' configurations side by side
+CI_FUNCTION_RUNS := bf_partition bf_top
 
-ci-function: $(ECO1_SRC)/patched.txt
-	$(MAKE) --no-print-directory -j 4 $(foreach run,$(CI_FUNCTION_RUNS),ci-function-$(run))
+ci-function:
+	$(MAKE) --no-print-directory -j 2 $(foreach run,$(CI_FUNCTION_RUNS),ci-function-$(run))
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$* -j 3
@@ -72,21 +71,17 @@ SIGNOFF_FLAGS ?=
 
 # The partition's sign-off starts once the partition is built and runs
 # beside the top's build. The top's sign-off starts after both, because it
-# reads the partition's finished run, and runs beside the ECO's layout on
-# the released partition. The ECO's partition sign-off runs beside the
-# release's hand-off views, and the ECO's top sign-off follows. The own
-# checks of the release, those of the ECO's layout, the clock tree report
-# and the stage checksums follow one by one.
+# reads the partition's finished run. The hand-off views, the own checks,
+# the clock tree report and the stage checksums follow one by one.
 # Every step runs whatever an earlier one gave, and the target fails if any
 # step failed.
 signoff:
 	@failed=""; \
-	for pair in "signoff-partition gds-top" "signoff-top eco1-gds" "signoff-partition-eco1 views"; do \
-	  echo "signoff: $$pair"; \
-	  $(MAKE) --no-print-directory -k -j 2 $$pair || failed="$$failed $${pair/ //}"; \
-	done; \
-	for step in signoff-top-eco1 views-check views-check-fault $(CHECK_STEPS) clock-tree-report clock-tree-report-fault \
-	            eco1-checks stage-sums; do \
+	echo "signoff: signoff-partition gds-top"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-partition gds-top \
+	  || failed="$$failed signoff-partition/gds-top"; \
+	for step in signoff-top views views-check views-check-fault $(CHECK_STEPS) clock-tree-report \
+	            clock-tree-report-fault stage-sums; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

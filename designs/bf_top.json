@@ -94,13 +94,13 @@
       "+test=workload",
       "+test=ramp",
       "+test=pattern",
-      "+test=loadwrite",
+      "+test=loadwrite+cfgheld",
       "+test=slot",
       "+test=overflow",
       "+test=restart",
       "+test=cfgload",
       "+test=status",
-      "+test=cfgheld",
+      "+test=saturation",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=review2"
     ]

@@ -14,7 +14,7 @@ module bf_round (
   assign shifted = 20'(biased >>> 11);
 
   assign y = (shifted > 20'sd32767)  ? 16'sh7fff
-           : (shifted < -20'sd32768) ? 16'sh8000
+           : (shifted < -20'sd32767) ? 16'sh8001
            :                           shifted[15:0];
 
 endmodule

@@ -54,11 +54,16 @@ package bf_model_pkg;
     return int'($signed(v));
   endfunction
 
+  // Symmetric clamp of release 1.1 (interface specification, section
+  // 8.1), so -32768 never appears on fe_data
+  localparam int SAT_MAX = 32767;
+  localparam int SAT_MIN = -32767;
+
   function automatic bit [15:0] sat16(longint v);
-    if (v > 32767)
+    if (v > SAT_MAX)
       return 16'h7FFF;
-    if (v < -32768)
-      return 16'h8000;
+    if (v < SAT_MIN)
+      return 16'h8001;
     return v[15:0];
   endfunction
 
@@ -132,8 +137,7 @@ package bf_model_pkg;
     localparam int DEC_SKIP   = 2;
 
     function new(int unsigned seed);
-      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h5851_F42D, seed};
-      void'(next());
+      reseed(seed);
       for (int g = 0; g < GROUPS; g++) begin
         period_id[g] = 0;
         for (int b = 0; b < BEAMS; b++)
@@ -145,6 +149,13 @@ package bf_model_pkg;
     // ------------------------------------------------------------------------
     // Random numbers
     // ------------------------------------------------------------------------
+
+    // A run of several tests restarts the generator for each of them, so
+    // that each test draws the stimulus it draws when run alone
+    function void reseed(int unsigned seed);
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h5851_F42D, seed};
+      void'(next());
+    endfunction
 
     function longint unsigned next();
       longint unsigned z;
@@ -239,7 +250,7 @@ package bf_model_pkg;
           cov_round_tie++;
         round_i = (acc_i + 1024) >>> 11;
         round_q = (acc_q + 1024) >>> 11;
-        if (round_i > 32767 || round_i < -32768 || round_q > 32767 || round_q < -32768)
+        if (round_i > SAT_MAX || round_i < SAT_MIN || round_q > SAT_MAX || round_q < SAT_MIN)
           cov_saturated++;
         y[32*a+16 +: 16] = sat16(round_i);
         y[32*a +: 16]    = sat16(round_q);
