@@ -34,6 +34,12 @@ foreach group {0 1 2 3} {
   # FIFO storage: the entry is stable long before and after the read edge
   set_false_path -hold -from [get_clocks core_clk] -to [get_cells "$part/fe_data\[*\]_reg"]
 
+  # Period flags: read only for entries whose write pointer the read side
+  # has seen, as the storage is, and bounded the same way.
+  set_max_delay 941.176 -ignore_clock_latency -from [get_cells "$part/u_fifo.period_start*"] -to [get_clocks $front_end]
+  # Period flags: stable long before and after the read edge
+  set_false_path -hold -from [get_cells "$part/u_fifo.period_start*"] -to [get_clocks $front_end]
+
   # Write-side reset and stop: single bits into two-stage synchronizers on
   # the read side, bounded to one core period.
   set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells "$part/u_fifo.u_write_reset_sync.stage* $part/u_fifo.u_stop_sync.stage*"]

@@ -59,6 +59,11 @@ set_false_path -hold -from [get_clocks dfe_clk] -to [get_cells {u_fifo.u_read_po
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {fe_data[*]_reg}]
 # FIFO storage: the entry is stable long before and after the read edge
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {fe_data[*]_reg}]
+# Period flags: read only for entries whose write pointer the read side has
+# seen, as the storage is, and bounded the same way.
+set_max_delay 941.176 -ignore_clock_latency -from [get_cells {u_fifo.period_start*}] -to [get_clocks dfe_clk]
+# Period flags: stable long before and after the read edge
+set_false_path -hold -from [get_cells {u_fifo.period_start*}] -to [get_clocks dfe_clk]
 
 # Write-side reset and stop: single bits into two-stage synchronizers on the
 # read side, bounded to one core period.

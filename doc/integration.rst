@@ -829,10 +829,18 @@ plan's figure, not the SRAM model's.
 6 Source obligations
 ====================
 
-The IFFT must keep the rules of the interface specification, section 3.3:
-each sample is offered within 16 core cycles of its nominal time, and
-configuration beats are offered only where no sample waits. Under these rules
-the block never underflows or overflows at 122.88 MSps.
+The IFFT must keep the rules of the interface specification, section 3.3.
+Each sample is offered no later than 16 core cycles after its nominal time
+and accepted no more than 168 cycles ahead of it. A configuration beat is
+offered only in a cycle in which no sample beat has reached its nominal time
+without being accepted. Each symbol's first body start is at least 4 samples
+before the next symbol start, and within an active period of a group every
+sample's lateness stays within 56 cycles of that of the period's eighth
+sample. A pause in the stream while a group is active and its output has
+started is an underflow of that group, so each transmission must end with
+the symbol-start sample of a symbol in which no group is active. Under these
+rules the block never overflows at 122.88 MSps, its FIFOs never fill, and it
+underflows only at such a pause.
 
 7 Front-end alignment
 =====================

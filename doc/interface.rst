@@ -269,24 +269,30 @@ in the stream (the origin of its timeline), and every later sample's nominal
 time is 8.6466 cycles after that of the sample before it. The lateness of a
 sample is its accepting edge minus its nominal time, and it is negative for a
 sample accepted ahead of its nominal time. An active period of a group is a
-run of consecutive symbols in which the group is active. The block's latency
-and FIFO sizing (section 8.4) hold when the source keeps these rules:
+run of consecutive symbols in which the group is active. A pause within an
+active period of a group, after its eighth sample, is an underflow of that
+group (section 8.4), so a transmission ends with the symbol-start sample of
+a symbol in which no group is active. The block's latency and FIFO sizing
+(section 8.4) hold when the source keeps these rules:
 
 #. A sample beat is offered no later than 16 core cycles after its nominal
    time.
-#. A configuration beat is offered only in a cycle in which no sample beat is
-   waiting to be offered.
+#. A configuration beat is offered only in a cycle in which no sample beat has
+   reached its nominal time without being accepted.
 #. The first body-start sample of a symbol is at least 4 samples before the
    next symbol start. Every 5G NR numerology meets this by a wide margin.
 #. Within one active period of a group, the lateness of every sample differs
    by at most 56 core cycles from that of the period's eighth sample, which
    starts the group's output (section 8.4).
+#. No sample is accepted more than 168 core cycles ahead of its nominal time.
 
 Under rules 1 and 2 every sample is accepted within 24 cycles of its nominal
-time, whatever the amount of configuration traffic, because a configuration
-beat can delay a sample by at most one cycle and the 8-cycle window is shorter
-than the sample period. The bound is set on lateness rather than on the number
-of configuration beats per gap, so that traffic that obeys the rules can never
+time, whatever the amount of configuration traffic. A sample that falls due
+while a payload beat waits for the decoder can be accepted up to 13 edges
+after that beat (section 5.5). Rule 2 keeps such a beat from being offered
+once the sample is due, and the 8-cycle window is shorter than the sample
+period. The bound is set on lateness rather than on the number of
+configuration beats per gap, so that traffic that obeys the rules can never
 accumulate delay.
 
 A burst of sample beats offered back to back is accepted one every 8 cycles
@@ -301,6 +307,12 @@ of the active period. A source that returns to its own timeline after a burst
 can again be up to 24 cycles late, so its lead at the period's eighth sample
 is limited to 32 cycles. A burst that starts on
 time reaches that lead after 49 samples.
+
+Rule 4 restarts with every active period, so a source that bursts again in
+each of several periods can build a lead that no FIFO holds. Rule 5 bounds
+that lead. It is what the FIFO's depth allows for a period whose eighth
+sample is 24 cycles late (section 8.4), and it never binds a period that
+starts on time and keeps rule 4.
 
 4 Configuration packets
 =======================
@@ -494,8 +506,8 @@ read each kind of write are given in the following table.
      - Section 7.2
 
 Status clears are timed by edge instead (section 9). A configuration beat
-never changes the data or the markers of a sample, and under the rules of
-section 3.3 it delays a sample by at most one cycle.
+never changes the data or the markers of a sample, and section 3.3 bounds
+the delay that it can cause to a sample.
 
 5 Weight table and loads
 ========================
@@ -574,10 +586,12 @@ from ``L + 2`` up to ``Y + 3`` can reach the decoder while it is busy.
 beat can be accepted at ``Y + 5`` at the earliest. The beat accepted at ``X``
 waits in the holding register, and the decoder takes it at ``Y + 5``. No
 further beat is accepted while it waits. Header beats, schedule writes and
-control writes never stall. Under the rules of section 3.3 the next payload
-beat arrives at least 17 cycles after a last beat, so this stall never happens
-at the nominal sample rate. Back-to-back configuration traffic without
-samples can stall.
+control writes never stall. A source ahead of its timeline can send two
+weight-set writes in one gap between samples. The first payload beat of the
+second, accepted at ``X``, then holds ``s_axis_tready`` low until ``Y + 4``,
+so a sample that falls due meanwhile is accepted up to 13 edges after ``X``
+(``X`` at ``L + 2`` and ``Y`` at ``L + 10``). Back-to-back configuration
+traffic without samples can stall.
 
 5.6 Schedule write against a load
 ---------------------------------
@@ -654,8 +668,9 @@ starts its loads as usual, and they count.
   still becomes 0 and timing stays valid, so the groups return from symbol 1
   of the new slot.
 - A symbol start without slot start while timing is valid and the index is
-  13. Timing becomes invalid. The next slot start is then accepted with no
-  further error, and the groups return from symbol 1 of that slot.
+  13. Timing becomes invalid, and a body start on the same sample starts no
+  load. The next slot start is then accepted with no further error, and the
+  groups return from symbol 1 of that slot.
 
 A slot start while timing is invalid is never an error.
 
@@ -812,7 +827,7 @@ checks use that value.
 8.3 FIFO and beat order
 -----------------------
 
-Each partition has an asynchronous FIFO of 16 entries. One entry holds one
+Each partition has an asynchronous FIFO of 32 entries. One entry holds one
 output sample of all four antennas, so every start and stop of the output
 falls on a sample boundary. The read side sends each entry as two beats on
 consecutive ``dfe_clk<g>`` cycles.
@@ -840,7 +855,8 @@ a reset ends it, which can happen after beat 0 (section 10).
 8.4 FIFO states
 ---------------
 
-The read side is in one of three states.
+The read side is in one of three states. The period at the head of the FIFO
+is the active period of the oldest entry still held.
 
 .. list-table::
    :header-rows: 1
@@ -849,21 +865,18 @@ The read side is in one of three states.
    * - State
      - Behaviour
    * - Waiting
-     - ``fe<g>_valid`` low. Starts running when it sees at least 8 entries
-       and no stop in force. A stop in force takes it to draining instead,
-       however many entries it sees.
+     - ``fe<g>_valid`` low. Starts running when it sees at least 8 entries of
+       the head period. Drains instead when the head period is closed with
+       fewer than 8 entries.
    * - Running
-     - Sends every entry, two beats each. At an entry boundary with the FIFO
-       empty it goes back to waiting. This is an underflow and sets
-       ``stat_underflow[g]``, unless a stop is in force. A stop lets the
-       entries written before it go out normally, and the run ends after the
-       last of them without an underflow, even when the stop has ended and
-       entries of the next active period follow.
+     - Sends the entries of one period, two beats each. At an entry boundary
+       it goes back to waiting when the next entry starts another period or
+       when it sees no next entry. No next entry is an underflow and sets
+       ``stat_underflow[g]``, unless the period is closed.
    * - Draining
-     - Entered from waiting when a stop is in force, or while entries written
-       before the last stop remain. Discards those entries with
-       ``fe<g>_valid`` low, and goes back to waiting when they are gone and
-       the stop has ended.
+     - Discards the head period's entries with ``fe<g>_valid`` low, one per
+       ``dfe_clk<g>`` cycle, and goes back to waiting at the first entry of
+       the next period or when it sees no entry left.
 
 The partition raises its stop once the group is inactive and its pipeline is
 empty, and lowers it when the group is active again. With ``E_last`` the
@@ -872,37 +885,49 @@ symbol-start sample of its first inactive symbol, the stop rises at the later
 of ``E_last + 27`` and ``E_off + 3``, so at least 9 cycles after the last FIFO
 write. It falls at ``E_on + 3``, with ``E_on`` the accepting edge of the
 symbol-start sample of the group's next active symbol. A core reset raises it
-(section 10.2). The read side sees each change of the stop at the second
-``dfe_clk<g>`` edge after it, through a two-stage synchronizer. For the read
-side a stop is in force while it sees the stop, and after that until it has
-passed the last entry written before the stop. It marks that entry by the
-write pointer that it sees at the last edge at which it sees the stop. Because
-the stop rises more than one dfe cycle after the last write, that pointer
-includes every entry of the ended period, and the read side acts on every
-entry up to it however soon the stop ends. An inactive symbol of 4 samples at
-the burst rate gives a stop of only 16 core cycles (``E_off = E_last + 8``,
-``E_on = E_last + 40``), which can end before the read side has passed the
-entries written ahead of it. Entries written before a stop never go out ahead
-of a later symbol, and one run never carries samples of two active periods.
-An active period of fewer than 8 samples never reaches the start threshold,
-and its entries are discarded at the stop.
+(section 10.2).
+
+The write side flags the first entry that it writes after a stop as the start
+of a period, and the flag is stored with the entry. The read side sees each
+change of the stop at the second ``dfe_clk<g>`` edge after it, through a
+two-stage synchronizer, and at every edge at which it sees the stop it marks
+the write pointer that it sees. Because the stop rises more than one dfe
+cycle after the last write, that pointer includes every entry of the ended
+period. A period is closed once the read side sees the stop, sees an entry of
+the period before the mark, or sees the first entry of a later period.
+
+A run never sends an entry that starts a period, so it ends after the last
+entry of its own period however many stops have come and gone, and a stop
+that the read side first sees at the edge at which the run reaches that
+entry does not extend it. An inactive symbol of 4 samples at the burst rate
+gives a stop of only 16 core cycles (``E_off = E_last + 8``, ``E_on = E_last
++ 40``), so the next period's entries can follow while the run of the
+previous one is still going out. That run ends at the last of its own
+entries without an underflow, and the next period's run starts one
+``dfe_clk<g>`` cycle later, with ``fe<g>_valid`` low in between. Under the
+rules of section 3.3, entries written before a stop never go out ahead of a
+later symbol, and one run never carries samples of two active periods. An
+active period of fewer than 8 samples never reaches the start threshold, and
+its entries are discarded once it is closed.
 
 The write side writes one entry per sample. It judges the FIFO full from the
 read pointer as that pointer arrives through its synchronizer, so an entry is
 never overwritten before it is read, and a sample can be dropped while the
-read side is freeing an entry. While the write side sees no front-end reset,
-a sample that finds the FIFO full is dropped whole and ``stat_overflow[g]`` is
-set. Section 10.3 gives the write side during a front-end reset.
+read side is freeing an entry. A write can use a freed entry from the fourth
+``core_clk`` edge after the ``dfe_clk<g>`` edge of that entry's second beat.
+While the write side sees no front-end reset, a sample that finds the FIFO
+full is dropped whole and ``stat_overflow[g]`` is set. Section 10.3 gives the
+write side during a front-end reset.
 
-The start threshold of 8 entries, half the depth, follows from the timing of
-the read side. The write pointer reaches the read side through a two-stage
-synchronizer, and the read side starts, with beat 0 on ``fe<g>_data``, at the
-third ``dfe_clk<g>`` edge after the ``core_clk`` edge that writes the eighth
-entry of an active period. That is 2 to 3 dfe cycles (8.6 to 13.0 core
-cycles) after the write. It then takes one entry every two dfe cycles, which
-is exactly the nominal sample period of 8.6466 core cycles, and frees each
-entry at its second beat. The following table gives the margins
-against the lateness of the period's eighth sample.
+The start threshold of 8 entries follows from the timing of the read side.
+The write pointer reaches the read side through a two-stage synchronizer. A
+run that finds no earlier period in the FIFO starts, with beat 0 on
+``fe<g>_data``, at the third ``dfe_clk<g>`` edge after the ``core_clk`` edge
+that writes the eighth entry of its period. That is 2 to 3 dfe cycles (8.6 to
+13.0 core cycles) after the write. It then takes one entry every two dfe
+cycles, which is exactly the nominal sample period of 8.6466 core cycles, and
+frees each entry at its second beat. The following table gives the margins
+of such a run against the lateness of the period's eighth sample.
 
 .. list-table::
    :header-rows: 1
@@ -916,17 +941,28 @@ against the lateness of the period's eighth sample.
        delay of two entries can differ: 7 x 8.6466 - 4.3
      - 56.2 cycles later
    * - Earlier sample, FIFO full at its write
-     - 9 sample periods, less the read side's start (3 dfe cycles), the wait
-       for the second beat (1 dfe cycle) and the return of the read pointer to
-       the write side (3 core cycles): 9 x 8.6466 - 13.0 - 4.3 - 3.0
-     - 57.5 cycles earlier
+     - 25 sample periods, less the read side's start (3 dfe cycles), the wait
+       for the second beat (1 dfe cycle) and the return of the read pointer
+       to the write side (4 core cycles): 25 x 8.6466 - 13.0 - 4.3 - 4.0
+     - 194.9 cycles earlier
 
-Rule 4 of section 3.3 takes the smaller margin, 56 cycles. Each step of the
-threshold moves one sample period of margin from one side to the other, and 8
-balances them. The workload's opening burst has 72 samples after the eighth of
-the active period (section 3.3), a lead of 46.6 cycles or 5.4 entries. The
-lead is within the 56-cycle margin, so the FIFO never fills and no sample of
-the workload is dropped.
+Rule 4 of section 3.3 takes the late margin, 56 cycles. Each step of the
+threshold moves one sample period of margin from one side to the other, and
+the remaining 24 entries hold the early side. With the eighth sample at most
+24 cycles late (rules 1 and 2), the early margin admits every sample accepted
+up to 170.9 cycles ahead of its nominal time, which rule 5 rounds down to
+168.
+
+A run that starts behind the run of the previous period reads each entry as a
+run of the table would for an eighth sample that is ``L - G x 8.6466 + 4.3``
+cycles late at most, with ``L`` that figure of the previous run and ``G`` the
+samples of the inactive symbols between the two periods. Rule 3 gives ``G >=
+4``, so the figure is at least 30.3 cycles below ``L`` and never above 24
+cycles. The later start adds to the late margin, and the early margin still
+admits every sample that keeps rule 5. The FIFO therefore never fills under
+the rules of section 3.3. The workload's opening burst has 72 samples after
+the eighth of the active period (section 3.3), a lead of 46.6 cycles, within
+both rules 4 and 5, so no sample of the workload is dropped.
 
 8.5 Latency to the front end
 ----------------------------
@@ -962,7 +998,8 @@ which a packet's fault shows (section 4.4).
      - ``E + 19``
    * - ``[7:4]``
      - ``stat_underflow[3:0]``
-     - A running read side finds the FIFO empty with no stop in force
+     - A running read side finds the FIFO empty before its period is closed
+       (section 8.4)
      - The fourth ``core_clk`` edge after the ``dfe_clk<g>`` edge at which
        it is found, which is the edge at which ``fe<g>_valid`` falls to end
        the run
@@ -1147,7 +1184,8 @@ functional mode ``scan_out`` carries no defined value.
 
 ``bf_partition`` is placed four times, as ``u_part0`` to ``u_part3``. It has
 one parameter, ``N_MAC``, the number of complex multipliers (2 or 4). The
-block is built with 2, and this specification is for that value. The ports
+block is built with 2. ``N_MAC`` changes no port behaviour, so this
+specification holds for both values. The ports
 are listed below, with widths in bits. The top drives every core-side input
 from a register, and for these inputs the reset column gives the value that
 the top holds during a core reset. ``P`` is the partition edge at which a
@@ -1266,11 +1304,13 @@ accepted at the top at ``E``.
      - core_clk
      - 0
      - Pipeline empty, FIFO empty as seen by the write side, read side not
-       running or draining, and no event or reset handshake pending. It
-       falls at the edge at which the partition samples ``bc_valid`` or
-       ``wl_valid`` high, and it rises at the first edge at which all of
-       these hold again. The partition's clock may stop from the edge after
-       it rises
+       running and holding no entry to discard, and no event or reset
+       handshake pending. It falls at the edge at which the partition
+       samples ``bc_valid`` or ``wl_valid`` high, and it rises at the first
+       edge at which all of these hold again. From the third ``core_clk``
+       edge after ``dfe_rst_n`` falls, it is low until the write side takes
+       samples again (section 10.3). The partition's clock may stop from the
+       edge after it rises
    * - ``dfe_clk``
      - 1
      - in

@@ -78,7 +78,7 @@ until synthesis replaces them.
      - 600
    * - ``bf_async_fifo``
      - partition
-     - 16-entry FIFO to the front end, Gray pointers, per-side reset
+     - 32-entry FIFO to the front end, Gray pointers, per-side reset
      - 4,000
    * - sequencer, front-end side
      - partition

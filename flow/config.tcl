@@ -45,8 +45,8 @@ if {$level eq "bf_partition"} {
 # The partition is sized for 62% utilization at the floorplan. Both
 # outlines are frozen with the RTL (width and height in um).
 set target_utilization 0.62
-set partition_outline  {73.008 93.960}
-set top_outline        {320.544 159.840}
+set partition_outline  {81.648 104.760}
+set top_outline        {355.104 170.640}
 
 # ============================================================================
 # Clock trees and hold

@@ -101,9 +101,18 @@ module bf_weight_store (
   logic [47:0] b_wd_q;
   logic        read_q;
   logic [2:0]  read_index_q;
+  logic [5:0]  load_beam_q;
   logic [5:0]  beam;
 
-  assign beam = (op_q == BURST) ? wr_beam : ld_beam;
+  // A load keeps the beam it was requested with, because the timer may
+  // request the next load before this one ends.
+  always_ff @(posedge clk) begin
+    if (op_free && op_next == LOAD) begin
+      load_beam_q <= ld_beam;
+    end
+  end
+
+  assign beam = (op_q == BURST) ? wr_beam : load_beam_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

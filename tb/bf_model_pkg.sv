@@ -21,7 +21,7 @@ package bf_model_pkg;
   localparam int STAT_SLOT      = 13;
 
   // Entries of each group's FIFO, each one output sample
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 32;
 
   typedef enum {FIFO_WRITTEN, FIFO_OVERFLOW, FIFO_RESET_LOSS} fifo_write_t;
 

@@ -460,7 +460,7 @@ module bf_top_tb;
         foreach (out_ps[i])
           if (out_ps[i] >= h.wtime)
             occupancy++;
-        if (occupancy >= 18 || (occupancy >= 14 && d != h.y[63:0])) begin
+        if (occupancy >= FIFO_DEPTH + 2 || (occupancy >= FIFO_DEPTH - 2 && d != h.y[63:0])) begin
           void'(exp_q.pop_front());
           drops_seen++;
           m.flag_overflow(g);
@@ -1679,7 +1679,7 @@ module bf_top_tb;
   endtask
 
   task automatic full_fifo_resets();
-    localparam int BURST = 260;
+    localparam int BURST = 420;
     symbol_ids_t ids;
     int          tag = 400;
     int          triggered;
@@ -1716,7 +1716,7 @@ module bf_top_tb;
     join_none
 
     // The first predicted overflow of every group, each at its bit
-    limit = cyc + 4000;
+    limit = cyc + 6000;
     while (!(ffr_stage[0] != FFR_IDLE && ffr_stage[1] != FFR_IDLE
              && ffr_stage[2] != FFR_IDLE && ffr_stage[3] != FFR_IDLE)) begin
       @(posedge core_clk);

@@ -69,6 +69,9 @@ Figures are from run r31's build A, whose databases equal build B's.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specified
 uncertainty, hold at FF and SS. Clock figures are nominal, from
 check-clocks on the final netlists and SPEF of both levels timed flat.
+Figures marked (e) are estimates, because the load at the SRAMs' clock pins
+comes from the SRAM's typical model at every corner, and an SRAM clock pin
+is the earliest sink of `core_clk` (integration notes, section 3.2).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -78,8 +81,8 @@ check-clocks on the final netlists and SPEF of both levels timed flat.
 | Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r31 |
 | Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +1.4 ps (func), +758.3 ps (shift); hold +1.5 ps FF, +5.6 ps SS (both modes) | r31, sign-off |
 | Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +1.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT); shift: setup +357.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT) | r31, flat-timing |
-| core_clk insertion | at most 600 ps | 529.8 ps SS, 299.6 ps FF, 380.5 ps TT | r31, check-clocks |
-| core_clk skew over the domain | at most 100 ps | 84.8 ps SS, 51.0 ps FF, 61.1 ps TT | r31, check-clocks |
+| core_clk insertion (e) | at most 600 ps | 529.8 ps SS, 299.6 ps FF, 380.5 ps TT | r31, check-clocks |
+| core_clk skew over the domain (e) | at most 100 ps | 84.8 ps SS, 51.0 ps FF, 61.1 ps TT | r31, check-clocks |
 | core_clk skew inside each partition | at most 80 ps | 39.8 to 40.0 ps SS, 24.6 to 24.7 ps FF, 29.5 to 29.8 ps TT | r31, check-clocks |
 | Partition core_clk pins | within 25 ps | 4.4 ps SS, 12.0 ps FF, 8.4 ps TT | r31, check-clocks |
 | dfe_clk insertion, skew | at most 350 ps, 80 ps | 295.9 ps, 10.5 ps (SS) | r31, check-clocks |
