@@ -61,15 +61,15 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=ramp",
+      "+test=ramp+loadload",
       "+test=pattern",
       "+test=loadwrite+cfgheld",
       "+test=slot",
       "+test=overflow",
-      "+test=restart",
+      "+test=restart+twostops",
       "+test=cfgload",
       "+test=status",
-      "+test=saturation",
+      "+test=saturation+shortidle",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=review2"
     ]

@@ -92,15 +92,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ramp",
+      "+test=ramp+loadload",
       "+test=pattern",
       "+test=loadwrite+cfgheld",
       "+test=slot",
       "+test=overflow",
-      "+test=restart",
+      "+test=restart+twostops",
       "+test=cfgload",
       "+test=status",
-      "+test=saturation",
+      "+test=saturation+shortidle",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=review2"
     ]

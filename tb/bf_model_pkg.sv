@@ -23,6 +23,11 @@ package bf_model_pkg;
   // Entries of each group's FIFO, each one output sample
   localparam int FIFO_DEPTH = 32;
 
+  // Last load beat from edge B + 13 to B + 17 after the body start at B
+  // (interface specification, section 5.2)
+  localparam int LOAD_END_MIN = 13;
+  localparam int LOAD_END_MAX = 17;
+
   typedef enum {FIFO_WRITTEN, FIFO_OVERFLOW, FIFO_RESET_LOSS} fifo_write_t;
 
   // One weight is {I[11:0], Q[11:0]}, weight i = 4a + l
@@ -99,6 +104,7 @@ package bf_model_pkg;
     bit        body_seen;
     bit        active [GROUPS];
     bit        loaded [GROUPS];
+    longint    load_edge;
 
     // Partitions
     wset_t     set_old   [GROUPS];
@@ -192,6 +198,7 @@ package bf_model_pkg;
       timing_valid = 0;
       sym_index    = 0;
       body_seen    = 0;
+      load_edge    = -1;
       exp_stat     = '0;
       for (int s = 0; s < SYMBOLS; s++)
         for (int g = 0; g < GROUPS; g++) begin
@@ -220,6 +227,19 @@ package bf_model_pkg;
     function void error(string text);
       errors++;
       error_text = text;
+    endfunction
+
+    // A load counts for the symbol that a symbol start at edge e begins
+    // only if its last beat came at e or earlier (section 6.2). The bench
+    // gives no edge (-1) where it does not track them.
+    function bit load_done(longint e);
+      if (e < 0 || load_edge < 0 || e - load_edge >= LOAD_END_MAX)
+        return 1;
+      if (e - load_edge < LOAD_END_MIN)
+        return 0;
+      error($sformatf("symbol start %0d edges after a body start, where a load may or may not have ended",
+                      e - load_edge));
+      return 1;
     endfunction
 
     function bit period_ended(int g, int p);
@@ -376,14 +396,17 @@ package bf_model_pkg;
     // Sample beat
     // ------------------------------------------------------------------------
 
-    function sample_result_t sample_beat(bit [127:0] x, bit [3:0] user);
+    function sample_result_t sample_beat(bit [127:0] x, bit [3:0] user, longint accepted = -1);
       sample_result_t r = '0;
       bit was_active [GROUPS];
       bit first_body;
       bit do_load;
+      bit done = 1;
 
       for (int g = 0; g < GROUPS; g++)
         was_active[g] = active[g];
+      if (user[0])
+        done = load_done(accepted);
 
       // Slot and symbol timer
       if (user[0]) begin
@@ -398,7 +421,7 @@ package bf_model_pkg;
           end
           else
             for (int g = 0; g < GROUPS; g++) begin
-              active[g] = loaded[g];
+              active[g] = loaded[g] && done;
               loaded[g] = 0;
             end
           sym_index    = 0;
@@ -416,7 +439,7 @@ package bf_model_pkg;
           else begin
             sym_index++;
             for (int g = 0; g < GROUPS; g++) begin
-              active[g] = loaded[g];
+              active[g] = loaded[g] && done;
               loaded[g] = 0;
             end
           end
@@ -473,6 +496,7 @@ package bf_model_pkg;
       // Loads for the next symbol follow the products of this sample
       if (do_load) begin
         int next_symbol = (sym_index + 1) % SYMBOLS;
+        load_edge = accepted;
         for (int g = 0; g < GROUPS; g++)
           if (sched_active[next_symbol][g]) begin
             int b = sched_beam[next_symbol][g];

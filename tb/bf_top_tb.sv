@@ -128,6 +128,12 @@ module bf_top_tb;
     int            asap_left;
     int            late_jitter;
 
+    // A paced sample is offered at the first edge at which its lateness
+    // reaches pace_late, rounded toward the target's side of the rules, so a
+    // target ahead of the source gives a burst up to it
+    bit            paced;
+    real           pace_late;
+
     bit [3:0]      sch_act  [SYMBOLS];
     bit [3:0][5:0] sch_beam [SYMBOLS];
     wset_t         beam_set [GROUPS][BEAMS];
@@ -154,7 +160,7 @@ module bf_top_tb;
     // A source that ran dry starts its nominal timeline afresh
     function int push_sample(bit [3:0] user);
       beat_t b;
-      if (samp_q.size() == 0 && nom_next < real'(now_edge + 2))
+      if (samp_q.size() == 0 && nom_next < real'(now_edge + 2) && !paced)
         nom_next = real'(now_edge + 2);
       b.data       = m.random_sample();
       b.user       = {1'b0, user[2:0]};
@@ -169,6 +175,10 @@ module bf_top_tb;
         b.check_late = 0;
         asap_left--;
       end
+      else if (paced && pace_late < 0.0)
+        b.due = longint'($ceil(nom_next + pace_late));
+      else if (paced)
+        b.due = longint'($floor(nom_next + pace_late));
       else
         b.due = longint'($ceil(nom_next)) + ((late_jitter > 0) ? m.below(late_jitter + 1) : 0);
       nom_next += sample_cycles;
@@ -370,6 +380,11 @@ module bf_top_tb;
     bit          watch  [int];
     bit [63:0]   got_lo [int];
     bit [127:0]  got    [int];
+    bit [127:0]  want   [int];
+
+    // Last beat of the run before, for the start latency
+    longint      last_beat_ps = -1;
+    int          held_starts;
 
     function new(int group, bf_model model, bench_log l, longint resume);
       g         = group;
@@ -379,6 +394,8 @@ module bf_top_tb;
     endfunction
 
     function void push_expected(exp_t e);
+      if (watch.exists(e.id))
+        want[e.id] = e.y;
       exp_q.push_back(e);
     endfunction
 
@@ -507,12 +524,16 @@ module bf_top_tb;
             dres_restarts++;
             after_dres = 0;
           end
+          // A run held back by the run before it starts later than its
+          // eighth write alone would set, so it is left out of the spread
           if (s.id >= 0) begin
             if (exp_q.size() < START_ENTRIES - 1
                 || exp_q[START_ENTRIES-2].wtime >= t
                 || exp_q[START_ENTRIES-2].period != s.period)
               log.error($sformatf("group %0d: run started with fewer than %0d entries written",
                                   g, START_ENTRIES));
+            else if (last_beat_ps >= exp_q[START_ENTRIES-2].wtime)
+              held_starts++;
             else
               restart_latency.push_back(t - exp_q[START_ENTRIES-2].wtime);
           end
@@ -536,8 +557,9 @@ module bf_top_tb;
         samples_checked++;
         beat_no = 0;
       end
-      last_data   = d;
-      hold_exempt = 0;
+      last_data    = d;
+      last_beat_ps = t;
+      hold_exempt  = 0;
     endfunction
 
     function void idle(bit [63:0] d, bit core_in_reset, longint last_edge_ps);
@@ -601,8 +623,8 @@ module bf_top_tb;
           log.error($sformatf("group %0d: %0d expected samples never left, first %0d",
                               g, left, exp_q[0].id));
       end
-      log.note($sformatf("group %0d: %0d samples checked, %0d runs, %0d underflows, %0d drops, %0d reset losses, %0d left below threshold",
-                         g, samples_checked, runs_started, underflows_seen, drops_seen,
+      log.note($sformatf("group %0d: %0d samples checked, %0d runs (%0d held by the run before), %0d underflows, %0d drops, %0d reset losses, %0d left below threshold",
+                         g, samples_checked, runs_started, held_starts, underflows_seen, drops_seen,
                          reset_losses, tail_discards));
       if (samples_checked == 0)
         log.error($sformatf("group %0d: no output sample checked", g));
@@ -619,6 +641,7 @@ module bf_top_tb;
       tail_discards   = 0;
       samples_checked = 0;
       dres_restarts   = 0;
+      held_starts     = 0;
       restart_base    = restart_latency.size();
     endfunction
   endclass
@@ -708,6 +731,7 @@ module bf_top_tb;
   int      last_acc_id = -1;
   longint  last_acc_edge;
   longint  samp_edge [int];
+  real     samp_late [int];
   longint  cfg_edge  [int];
   int      cfg_accepted;
   int      cfg_held;
@@ -805,12 +829,13 @@ module bf_top_tb;
   endfunction
 
   function automatic void accept_sample(longint k);
-    sample_result_t r = m.sample_beat(bus.data, bus.user);
+    sample_result_t r = m.sample_beat(bus.data, bus.user, k);
     real lateness = real'(k) - bus.nominal;
     last_samp_edge    = k;
     last_acc_id       = bus.id;
     last_acc_edge     = k;
     samp_edge[bus.id] = k;
+    samp_late[bus.id] = lateness;
     if (ffr_on)
       ffr_writes.push_back(k + 18);
     samp_accepted++;
@@ -2900,6 +2925,246 @@ module bf_top_tb;
   endtask
 
   // ==========================================================================
+  // Source pacing of the directed FIFO tests
+  // ==========================================================================
+
+  // Rules 1 and 4 of the source timing obligations over samples first..last
+  // of one active period (interface specification, section 3.3)
+  function automatic void check_pacing(string name, int first, int last);
+    real eighth = samp_late[first + 7];
+    real low    = eighth;
+    real high   = eighth;
+    for (int id = first; id <= last; id++) begin
+      if (samp_late[id] < low)
+        low = samp_late[id];
+      if (samp_late[id] > high)
+        high = samp_late[id];
+    end
+    log.note($sformatf("%s: eighth sample %0.2f cycles late, lateness from %0.2f to %0.2f",
+                       name, eighth, low, high));
+    if (high > 16.0 || low < eighth - 56.0 || high > eighth + 56.0)
+      log.error($sformatf("bench: %s breaks rule 1 or 4 of the source timing obligations", name));
+  endfunction
+
+  // ==========================================================================
+  // Test: a load that a second load follows at once
+  // ==========================================================================
+
+  // A symbol of 8 samples whose only body start is its last sample, then a
+  // symbol of 8 samples that starts with a body start gap edges later. The
+  // first load ends too late to count, so every group is inactive in the
+  // second symbol, and the third ramps from the late set to the second
+  // load's set (interface specification, sections 5.4, 6.2 and 7.4).
+  task automatic late_load(int gap, output symbol_ids_t ramp);
+    symbol_ids_t ids;
+    symbol_ids_t first;
+    longint      body_edge;
+
+    first = src.push_symbol(0, 7, 1);
+    wait_accepted(first.body);
+    body_edge = samp_edge[first.body];
+
+    src.stream_at(body_edge + gap);
+    ids  = src.push_symbol(0, 0, 8);
+    ramp = src.push_symbol(0, 20, 20);
+    for (int g = 0; g < 4; g++)
+      for (int id = ramp.first; id < ramp.body; id++)
+        chk[g].watch[id] = 1;
+
+    wait_accepted(ids.first);
+    if (samp_edge[ids.first] != body_edge + gap)
+      log.error($sformatf("bench: symbol start %0d edges after the body start, %0d planned",
+                          samp_edge[ids.first] - body_edge, gap));
+    for (int g = 0; g < 4; g++)
+      if (m.active[g])
+        log.error($sformatf("bench: group %0d active after a load that ended too late", g));
+  endtask
+
+  // Prefix of the ramp after the late load, antenna by antenna
+  function automatic void check_ramp(string name, symbol_ids_t ramp);
+    for (int g = 0; g < 4; g++)
+      for (int a = 0; a < 4; a++) begin
+        int wrong = 0;
+        int lost  = 0;
+        for (int id = ramp.first; id < ramp.body; id++)
+          if (!chk[g].got.exists(id) || !chk[g].want.exists(id))
+            lost++;
+          else if (chk[g].got[id][32*a +: 32] != chk[g].want[id][32*a +: 32])
+            wrong++;
+        if (wrong > 0 || lost > 0)
+          log.error($sformatf("%s: group %0d antenna %0d, %0d of %0d prefix samples wrong, %0d not seen",
+                              name, g, a, wrong, ramp.body - ramp.first, lost), 1);
+      end
+  endfunction
+
+  task automatic test_loadload();
+    symbol_ids_t ids;
+    symbol_ids_t ramp8;
+    symbol_ids_t ramp9;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(0, 13);
+    program_and_wait(1);
+
+    // Body starts 8 edges apart in symbols 2 and 3, 9 edges in 6 and 7
+    src.stream_at(cyc + 20);
+    ids = src.push_symbol(1, 16, 24);
+    ids = src.push_symbol(0, 16, 24);
+    late_load(8, ramp8);
+    ids = src.push_symbol(0, 16, 24);
+    late_load(9, ramp9);
+
+    finish_stream();
+    check_status("end of loadload");
+    check_ramp("ramp after body starts 8 edges apart", ramp8);
+    check_ramp("ramp after body starts 9 edges apart", ramp9);
+  endtask
+
+  // ==========================================================================
+  // Test: short inactive symbol at the early limit
+  // ==========================================================================
+
+  // Two active periods around an inactive symbol of 4 samples at burst pace,
+  // each period running 56 cycles ahead of its eighth sample, the limit of
+  // rule 4 (interface specification, sections 3.3 and 8.4). No sample may
+  // be dropped.
+  task automatic test_shortidle();
+    symbol_ids_t ids;
+    symbol_ids_t first;
+    symbol_ids_t second;
+    int          first_last;
+    int          second_last;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(1, 13);
+    src.sch_act[3] = 4'h0;
+    program_and_wait(1);
+
+    // Symbol 0 and the first 8 samples of symbol 1, 16 cycles late
+    src.stream_at(cyc + 20);
+    src.paced     = 1;
+    src.pace_late = 16.0;
+    ids   = src.push_symbol(1, 16, 84);
+    first = src.push_symbol_part(0, 16, 0, 8);
+    wait_accepted(first.last);
+
+    // Burst to 56 cycles ahead of the eighth sample, then the nominal rate
+    src.pace_late = samp_late[first.last] - 56.0;
+    ids = src.push_symbol_part(0, 16, 8, 150);
+    ids = src.push_symbol(0, 16, 134);
+    first_last = ids.last;
+
+    // Symbol 3 and the first 8 samples of symbol 4 at burst pace
+    src.asap_left = 12;
+    ids    = src.push_symbol(0, 0, 4);
+    second = src.push_symbol_part(0, 16, 0, 8);
+    wait_accepted(second.last);
+
+    // Burst again to 56 cycles ahead of that eighth sample
+    src.pace_late = samp_late[second.last] - 56.0;
+    ids = src.push_symbol_part(0, 16, 8, 40);
+    for (int s = 5; s <= 13; s++)
+      ids = src.push_symbol(0, 16, 24);
+    second_last = ids.last;
+
+    finish_stream();
+    check_pacing("first active period", first.first, first_last);
+    check_pacing("second active period", second.first, second_last);
+    for (int g = 0; g < 4; g++)
+      if (chk[g].drops_seen != 0)
+        log.error($sformatf("group %0d: %0d samples dropped with the source inside its timing rules",
+                            g, chk[g].drops_seen), 1);
+    if (stat_overflow != 4'h0)
+      log.error($sformatf("stat_overflow %04b with the source inside its timing rules", stat_overflow), 1);
+    check_status("end of shortidle");
+  endtask
+
+  // ==========================================================================
+  // Test: a second stop before the first has passed
+  // ==========================================================================
+
+  // One slot: inactive symbol 0, active symbols 1 and 2 running 40 cycles
+  // ahead of their eighth sample, symbols 3, 4 and 5 at burst pace with 4,
+  // short_samples and 4 samples and only symbol 4 active, then active
+  // symbols 6 to 13. The second stop comes while the read side still sends
+  // the first period (interface specification, section 8.4).
+  task automatic two_stops(int short_samples, output symbol_ids_t middle);
+    symbol_ids_t ids;
+    symbol_ids_t first;
+    symbol_ids_t third;
+    int          first_last;
+
+    src.pace_late = 16.0;
+    ids   = src.push_symbol(1, 16, 84);
+    first = src.push_symbol_part(0, 16, 0, 8);
+    wait_accepted(first.last);
+
+    src.pace_late = samp_late[first.last] - 40.0;
+    ids = src.push_symbol_part(0, 16, 8, 150);
+    ids = src.push_symbol(0, 16, 134);
+    first_last = ids.last;
+
+    src.asap_left = 8 + short_samples;
+    ids    = src.push_symbol(0, 0, 4);
+    middle = src.push_symbol(0, 0, short_samples);
+    ids    = src.push_symbol(0, 0, 4);
+    for (int g = 0; g < 4; g++)
+      for (int id = middle.first; id <= middle.last; id++)
+        chk[g].watch[id] = 1;
+
+    third = src.push_symbol(0, 16, 8);
+    for (int s = 7; s <= 13; s++)
+      ids = src.push_symbol(0, 16, 8);
+    wait_accepted(ids.last);
+    check_pacing("first active period", first.first, first_last);
+    if (short_samples >= 8)
+      check_pacing("second active period", middle.first, middle.last);
+    check_pacing("third active period", third.first, ids.last);
+  endtask
+
+  // Samples of the short period on fe<g>_data: none of 4, all of 8
+  function automatic void check_middle(symbol_ids_t middle);
+    int count = middle.last - middle.first + 1;
+    for (int g = 0; g < 4; g++) begin
+      int seen = 0;
+      for (int id = middle.first; id <= middle.last; id++)
+        if (chk[g].got.exists(id))
+          seen++;
+      if (count < START_ENTRIES && seen > 0)
+        log.error($sformatf("group %0d: %0d of the %0d samples of a short active period reached fe%0d_data",
+                            g, seen, count, g), 1);
+      if (count >= START_ENTRIES && seen < count)
+        log.error($sformatf("group %0d: %0d of the %0d samples of an active period reached fe%0d_data",
+                            g, seen, count, g), 1);
+    end
+  endfunction
+
+  task automatic test_twostops();
+    symbol_ids_t four;
+    symbol_ids_t eight;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(1, 13);
+    src.sch_act[3] = 4'h0;
+    src.sch_act[5] = 4'h0;
+    program_and_wait(1);
+
+    // A period of 4 samples between the stops, then one of 8
+    src.stream_at(cyc + 20);
+    src.paced = 1;
+    two_stops(4, four);
+    two_stops(8, eight);
+
+    finish_stream();
+    check_status("end of twostops");
+    check_middle(four);
+    check_middle(eight);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2964,6 +3229,9 @@ module bf_top_tb;
       "review2":    test_review2();
       "short":      test_short_stop();
       "saturation": test_saturation();
+      "loadload":   test_loadload();
+      "shortidle":  test_shortidle();
+      "twostops":   test_twostops();
       default:      log.error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2994,6 +3262,7 @@ module bf_top_tb;
     post_reset_step = 18;
     src.asap_left   = 0;
     src.late_jitter = 0;
+    src.paced       = 0;
   endtask
 
   initial begin : main
