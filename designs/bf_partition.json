@@ -66,7 +66,7 @@
       "+test=loadwrite+cfgheld",
       "+test=slot",
       "+test=overflow",
-      "+test=restart+twostops",
+      "+test=restart+twostops+chainstops",
       "+test=cfgload",
       "+test=status",
       "+test=saturation+shortidle",

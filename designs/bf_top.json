@@ -97,7 +97,7 @@
       "+test=loadwrite+cfgheld",
       "+test=slot",
       "+test=overflow",
-      "+test=restart+twostops",
+      "+test=restart+twostops+chainstops",
       "+test=cfgload",
       "+test=status",
       "+test=saturation+shortidle",

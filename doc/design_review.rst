@@ -421,3 +421,34 @@ runs rather than bench runs, so the status column names the run.
        (eco/eco_route.py, eco/eco_splice.py).
      - sign-off frozen (nets_rerouted) and routing of bf_partition_eco1
      - see run r32
+   * - C17
+     - A load followed 8 or 9 edges later by a second load read its last
+       words (weight pairs 6 and 7) at the second load's addresses, since
+       the weight store addressed the running load from the timer's
+       ``ld_beam``, which the next request rewrites two edges after its
+       body start.
+     - high
+     - The weight store holds the load's beam from the edge at which the
+       load takes the SRAM pair.
+     - ``ramp+loadload``
+     - fails on the RTL before the fix, passes after it (run r33)
+   * - C18
+     - Around an inactive symbol of 4 samples, a period at rule 4's early
+       limit overflowed the 16-entry FIFO: its run started only after the
+       previous period's tail had gone out, with 11 of its own entries
+       queued.
+     - high
+     - 32 entries, with the margins derived again and rule 5 bounding the
+       lead that bursts in several periods build (interface
+       specification, sections 3.3 and 8.4).
+     - ``saturation+shortidle``
+     - fails on the RTL before the fix, passes after it (run r33)
+   * - C19
+     - A second stop seen before the read side passed the first stop's
+       mark moved the one mark to the second period's end, so one run
+       carried two periods and a period of 4 samples went out.
+     - high
+     - The first entry after a stop carries a flag, and a run never sends
+       a flagged entry.
+     - ``restart+twostops``
+     - fails on the RTL before the fix, passes after it (run r33)

@@ -6,7 +6,7 @@ Mataranka-BF integration notes
 ======================
 
 Two Mataranka-BF blocks sit in the radio SoC, each between one IFFT and four
-front-end groups. ``bf_top`` is a hard macro of 320.544 x 159.840 um that
+front-end groups. ``bf_top`` is a hard macro of 355.104 x 170.640 um that
 holds four copies of the partition ``bf_partition`` and eight 256 x 64 SRAMs.
 The layer stream, ``core_clk``, ``core_rst_n``, the status outputs and the
 scan ports leave from the centre of the north edge. Each front-end group,
@@ -912,34 +912,32 @@ gate whose ``SE`` is held at 1.
 10 Release 1.1
 ==============
 
-Release 1.1 changes one function of release 1.0.1 by an ECO on the
-released layout: the output rounding clamps to -32767 and 32767, so that
--32768 never appears in a field of ``fe<g>_data`` (interface
-specification, section 8.1). The front ends may therefore negate every
-sample without a wrap. Ports, pins, registers, clocks, latency and
-throughput are those of release 1.0.1.
-
-Inside each partition the ECO replaces the gates of output bit 0 of the
-rounding. The partition's outline, pins, clock tree and the place of every
-other cell stay as they are, so its LEF keeps its pins and outline, and
-the top's netlist, placement and routing are those of release 1.0.1. The
-views that the ECO changes are listed below. Release 1.1 has not been
-cut, and its views have not been written yet.
+Release 1.1 is a new layout of both levels. The following table gives what
+changes against release 1.0.1 at the block's ports. Ports, registers,
+clocks, latency and throughput are those of release 1.0.1, and every view is
+written again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 28 72
 
-   * - View
+   * - Item
      - Change in release 1.1
-   * - ``bf_top.gds``
-     - Takes the ECO partition's GDS in its four partition cells.
-   * - ``bf_top_<corner>.lib``, ``bf_top_<corner>_min.lib``
-     - Written again from the ECO partition's netlist and SPEF, at one
-       thread (section 2.1).
-   * - ``bf_partition.gds``, ``bf_partition.v``, ``bf_partition_<corner>.spef``
-     - The ECO partition's.
-   * - ``bf_partition_<corner>.lib``
-     - Written again from the ECO partition, one corner a session.
-   * - ``bf_top.lef``, ``bf_top.v``, ``bf_top_<corner>.spef``, every SDC
-     - Unchanged.
+   * - Output clamp
+     - The rounding clamps to -32767 and 32767, so -32768 never appears in a
+       field of ``fe<g>_data`` and the front ends may negate every sample
+       without a wrap (interface specification, section 8.1).
+   * - Loads
+     - A load keeps its beam when the next load is requested before it ends
+       (section 5.4).
+   * - Output FIFO
+     - 32 entries. Each run carries the entries of one active period, and
+       the next period's run starts one ``dfe_clk<g>`` cycle after it ends
+       (section 8.4).
+   * - Source timing
+     - Rule 5 of section 3.3: no sample is accepted more than 168 core
+       cycles ahead of its nominal time.
+   * - Outline
+     - 355.104 x 170.640 um, with each partition 81.648 x 104.760 um.
+
+Release 1.1 has not been cut.

@@ -903,8 +903,10 @@ entry does not extend it. An inactive symbol of 4 samples at the burst rate
 gives a stop of only 16 core cycles (``E_off = E_last + 8``, ``E_on = E_last
 + 40``), so the next period's entries can follow while the run of the
 previous one is still going out. That run ends at the last of its own
-entries without an underflow, and the next period's run starts one
-``dfe_clk<g>`` cycle later, with ``fe<g>_valid`` low in between. Under the
+entries without an underflow. When the next period already holds 8 entries,
+its run starts with ``fe<g>_valid`` low for one ``dfe_clk<g>`` cycle in
+between, or for ``n + 2`` cycles when ``n`` entries of a shorter period lie
+between the two and are drained. Under the
 rules of section 3.3, entries written before a stop never go out ahead of a
 later symbol, and one run never carries samples of two active periods. An
 active period of fewer than 8 samples never reaches the start threshold, and

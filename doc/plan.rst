@@ -563,8 +563,9 @@ listed with them and would not fail flat timing.
 The partition was first planned at about 64 x 83 um, from 22,000 cells at
 62% starting utilization. It is sized from its synthesized area with scan
 flops, so that the utilization at the floorplan is 62%, since the radio SoC is
-priced for volume. With 25,500 cells this gives an outline of 73.0 x 94.0 um
-(run r03). Data flows north to south. The
+priced for volume. With 25,500 cells this gave an outline of 73.0 x 94.0 um
+(run r03), and with the 32-entry FIFO and 29,500 cells 81.6 x 104.8 um
+(run r33). Data flows north to south. The
 broadcast, load, control and status pins are on the north edge with
 ``core_clk`` at its centre. The front-end pins ``fe_data``, ``fe_valid``,
 ``dfe_clk`` (in the middle of them) and ``dfe_rst_n`` are on the south edge.
@@ -581,7 +582,8 @@ the north band (about 50 um) and the margins. The first estimate was
 292 x 146 um; with the partition at 73.0 x 94.0 um the die was
 320.5 x 148.5 um (run r04), with the wider broadcast band of section
 11.1 320.544 x 156.600 um (run r11), and with four rows for the front-end
-port buffers below the partitions 320.544 x 159.840 um (run r12).
+port buffers below the partitions 320.544 x 159.840 um (run r12). The
+32-entry FIFO's partition makes it 355.104 x 170.640 um (run r33).
 
 .. list-table::
    :header-rows: 1
@@ -721,13 +723,13 @@ height to two rows, and a margin of 1.08 um is added on each side.
    * - Quantity
      - Value
    * - Logic and scan flops at the floorplan
-     - 3,633 um2 (25,583 instances)
+     - 5,024 um2 (29,509 instances)
    * - With taps and end caps
-     - 4,030 um2
+     - 5,061 um2
    * - Core
-     - 70.848 x 91.800 um, 6,504 um2, 62.0% utilization
+     - 79.488 x 102.600 um, 8,155 um2, 62.05% utilization
    * - Partition die
-     - 73.008 x 93.960 um, 6,860 um2
+     - 81.648 x 104.760 um, 8,553 um2
 
 The top's width holds the four partition outlines, three channels of 8 um
 between them and its core margins. Its height holds a strip of 3.24 um
@@ -744,7 +746,6 @@ partitions 0 and 3 (run r12 probe).
    * - Quantity
      - Value
    * - Top die
-     - 320.544 x 159.840 um, 51,236 um2 (2.01 to 1)
+     - 355.104 x 170.640 um, 60,595 um2 (2.08 to 1)
 
-These figures are from the partition floorplan of the routed run r08 and
-the top floorplan of run r12.
+These figures are from the floorplans of run r33.

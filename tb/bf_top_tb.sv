@@ -524,15 +524,17 @@ module bf_top_tb;
             dres_restarts++;
             after_dres = 0;
           end
-          // A run held back by the run before it starts later than its
-          // eighth write alone would set, so it is left out of the spread
+          // A run held back by the run before it, and by the drain of a
+          // short period between them (up to 7 entries and 2 cycles),
+          // starts later than its eighth write alone would set, so it is
+          // left out of the spread
           if (s.id >= 0) begin
             if (exp_q.size() < START_ENTRIES - 1
                 || exp_q[START_ENTRIES-2].wtime >= t
                 || exp_q[START_ENTRIES-2].period != s.period)
               log.error($sformatf("group %0d: run started with fewer than %0d entries written",
                                   g, START_ENTRIES));
-            else if (last_beat_ps >= exp_q[START_ENTRIES-2].wtime)
+            else if (last_beat_ps + (START_ENTRIES + 2) * dfe_period_fs / 1000 >= exp_q[START_ENTRIES-2].wtime)
               held_starts++;
             else
               restart_latency.push_back(t - exp_q[START_ENTRIES-2].wtime);
@@ -3085,12 +3087,12 @@ module bf_top_tb;
   // Test: a second stop before the first has passed
   // ==========================================================================
 
-  // One slot: inactive symbol 0, active symbols 1 and 2 running 40 cycles
+  // One slot: inactive symbol 0, active symbols 1 and 2 running lead cycles
   // ahead of their eighth sample, symbols 3, 4 and 5 at burst pace with 4,
   // short_samples and 4 samples and only symbol 4 active, then active
   // symbols 6 to 13. The second stop comes while the read side still sends
   // the first period (interface specification, section 8.4).
-  task automatic two_stops(int short_samples, output symbol_ids_t middle);
+  task automatic two_stops(int short_samples, real lead, output symbol_ids_t middle);
     symbol_ids_t ids;
     symbol_ids_t first;
     symbol_ids_t third;
@@ -3101,7 +3103,7 @@ module bf_top_tb;
     first = src.push_symbol_part(0, 16, 0, 8);
     wait_accepted(first.last);
 
-    src.pace_late = samp_late[first.last] - 40.0;
+    src.pace_late = samp_late[first.last] - lead;
     ids = src.push_symbol_part(0, 16, 8, 150);
     ids = src.push_symbol(0, 16, 134);
     first_last = ids.last;
@@ -3141,6 +3143,76 @@ module bf_top_tb;
     end
   endfunction
 
+  // Two periods at rule 4's early limit around an inactive symbol of 4
+  // samples, so the second one's run starts behind the first's and its tail
+  // is long. Symbols 6 to 8 at burst pace hold 4 samples each, only symbol 7
+  // active, and the third period's first entries arrive while the second
+  // period's run still goes out. The read side then sees 8 entries behind
+  // a closed period of 4, which it must discard (section 8.4).
+  task automatic test_chainstops();
+    symbol_ids_t ids;
+    symbol_ids_t first;
+    symbol_ids_t second;
+    symbol_ids_t middle;
+    symbol_ids_t third;
+    int          first_last;
+    int          second_last;
+
+    power_on(40, 10);
+    src.write_random_beams(14);
+    src.plan_all_active(1, 13);
+    src.sch_act[3] = 4'h0;
+    src.sch_act[6] = 4'h0;
+    src.sch_act[8] = 4'h0;
+    program_and_wait(1);
+
+    src.stream_at(cyc + 20);
+    src.paced     = 1;
+    src.pace_late = 16.0;
+    ids   = src.push_symbol(1, 16, 84);
+    first = src.push_symbol_part(0, 16, 0, 8);
+    wait_accepted(first.last);
+
+    src.pace_late = samp_late[first.last] - 56.0;
+    ids = src.push_symbol_part(0, 16, 8, 150);
+    ids = src.push_symbol(0, 16, 134);
+    first_last = ids.last;
+
+    src.asap_left = 12;
+    ids    = src.push_symbol(0, 0, 4);
+    second = src.push_symbol_part(0, 16, 0, 8);
+    wait_accepted(second.last);
+
+    src.pace_late = samp_late[second.last] - 56.0;
+    ids = src.push_symbol_part(0, 16, 8, 150);
+    ids = src.push_symbol(0, 16, 134);
+    second_last = ids.last;
+
+    src.asap_left = 12;
+    ids    = src.push_symbol(0, 0, 4);
+    middle = src.push_symbol(0, 0, 4);
+    ids    = src.push_symbol(0, 0, 4);
+    for (int g = 0; g < 4; g++)
+      for (int id = middle.first; id <= middle.last; id++)
+        chk[g].watch[id] = 1;
+
+    third = src.push_symbol(0, 16, 8);
+    for (int s = 10; s <= 13; s++)
+      ids = src.push_symbol(0, 16, 8);
+    wait_accepted(ids.last);
+
+    finish_stream();
+    check_pacing("first active period", first.first, first_last);
+    check_pacing("second active period", second.first, second_last);
+    check_pacing("third active period", third.first, ids.last);
+    for (int g = 0; g < 4; g++)
+      if (chk[g].drops_seen != 0)
+        log.error($sformatf("group %0d: %0d samples dropped with the source inside its timing rules",
+                            g, chk[g].drops_seen), 1);
+    check_status("end of chainstops");
+    check_middle(middle);
+  endtask
+
   task automatic test_twostops();
     symbol_ids_t four;
     symbol_ids_t eight;
@@ -3155,13 +3227,14 @@ module bf_top_tb;
     // A period of 4 samples between the stops, then one of 8
     src.stream_at(cyc + 20);
     src.paced = 1;
-    two_stops(4, four);
-    two_stops(8, eight);
+    two_stops(4, 40.0, four);
+    two_stops(8, 40.0, eight);
 
     finish_stream();
     check_status("end of twostops");
     check_middle(four);
     check_middle(eight);
+
   endtask
 
   // ==========================================================================
@@ -3232,6 +3305,7 @@ module bf_top_tb;
       "loadload":   test_loadload();
       "shortidle":  test_shortidle();
       "twostops":   test_twostops();
+      "chainstops": test_chainstops();
       default:      log.error($sformatf("unknown test %s", name));
     endcase
   endtask

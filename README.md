@@ -10,16 +10,43 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of run r31 (commit 3a3af55), 320.544 x 159.840 um.
+The routed top of release 1.0.1 (run r31, commit 3a3af55), 320.544 x 159.840 um.
 
 ## Release and status
 
 Release 1.0.1 is commit 3a3af55, signed off at both levels with every
-clock target met, from builds that repeat stage by stage. Release 1.1,
-ECO 1 on its layout, is in progress and not released: its patch, its
-prediction and the flow that applies it are committed, but its routing
-of the partition is not closed, so neither ECO level is signed off yet
-(see ECO 1 below and Open).
+clock target met, from builds that repeat stage by stage (run r31). The
+targets table below gives its figures.
+
+Release 1.1 is in progress and not released. Its RTL is on main: the
+symmetric output clamp (interface specification, section 8.1), a load
+that keeps its beam when the next load is requested before it ends
+(section 5.4), and a 32-entry output FIFO in which each run carries one
+active period (section 8.4), with rule 5 of section 3.3 bounding how far
+ahead of its timeline the source may run. The testbench has a directed
+test of each of the three faults that these mends close (design review
+C17 to C19), and each fails on the RTL before its mend (run r33). Every
+bench run, coverage and mutants pass at both levels on the mended RTL.
+
+The deeper FIFO takes the partition from 25,583 to 29,509 synthesized
+cells, so both outlines follow the 62% rule again (design plan, section
+11.1): the partition is 81.648 x 104.760 um (62.05% at the floorplan)
+and the top 355.104 x 170.640 um. The outline goals of the locked limits
+(6,860 and 51,240 um2) were set for the 16-entry design, and
+signoff/pending lists both. Run r33 built the partition of commit 4424220 to global route with
+no overflow (36.6% of resources used, against 30.3% in r29), but its
+detailed route did not converge: after 30 iterations in 5.5 hours it
+still had 604 violations, twice falling back to thousands, and the run
+was stopped. The top has been placed on the placed partition's views
+only. Neither level of the new layout has GDS, views or a sign-off
+verdict yet (see Open).
+
+ECO 1 on release 1.0.1's layout (run r32) is superseded by this layout:
+its patch is now part of rtl/ and tb/, and make and CI no longer include
+its stages. eco/ keeps its patch and scripts, and
+signoff/bf_*_eco1.toml and designs/bf_*_eco1.json its sign-off
+configurations; they run at commit 3da92c4 (`make eco1` on a kept build
+of release 1.0.1), where its routing of the partition was not closed.
 
 Run r31 built release 1.0.1 twice from clean clones on empty build
 folders, side by side. Build A was `make signoff SIGNOFF_FLAGS=--record
@@ -43,17 +70,10 @@ floorplan put the front-end fence's members in the order of their
 handles' text, which holds memory addresses, and a rebuild elsewhere
 failed the top's record check. Run r30 ran each stage of both levels
 again on r29's inputs and found every other stage repeating exactly
-(design review C13). The commits after 3a3af55 change documents,
-runs/, the own checks and the files of the views and of ECO 1, and none changes an input of a
-release stage: on the kept build of r31 every stage stamp matched the
-checkout, and `make` rebuilt no stage of release 1.0.1 before the ECO's.
-Flat timing disables the `scan_clk` pin gates in functional mode (design
-review C14) and names the inputs without an input delay; the top's
-Liberty views are written at one thread (C15); `make compare-builds`
-takes a committed sums file. The landing checks of commit aef5685, with
-the four function runs side by side, passed on a clean clone with an
-empty HOME (ci: 5 passed, 0 failed, 23 min, most of it beside an ECO
-routing run); the later commits change documents and runs/ only.
+(design review C13). Release 1.0.1's RTL, constraints and outlines
+are those of commit 3a3af55; main has since changed all three for
+release 1.1, so main no longer rebuilds release 1.0.1. The landing
+checks of main are given under Open.
 
 Every layout stage and timing view runs at 8 threads (`LAYOUT_THREADS`
 in flow/flow.mk, which the command line cannot change), with
@@ -65,7 +85,7 @@ side by side. The one make variable that changes the layout is
 top on the placed partition's views. `FLOW_HOME` names the ASAP7
 platform that every stage reads.
 
-Figures are from run r31's build A, whose databases equal build B's.
+The targets table is release 1.0.1's. Figures are from run r31's build A, whose databases equal build B's.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specified
 uncertainty, hold at FF and SS. Clock figures are nominal, from
 check-clocks on the final netlists and SPEF of both levels timed flat.
@@ -103,53 +123,6 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
 | Control outputs known after reset, final netlists | no X | both levels | r31, reset-sim |
 | Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r31, sign-off |
 
-### ECO 1: symmetric saturation
-
-From release 1.1 the rounding clamps to -32767 and 32767, so that -32768
-never appears on `fe_data` (interface specification, section 8.1, with
-both releases' clamp and the boundary cases). Release 1.0.1's RTL,
-constraints and stage scripts stay as they are. The change is
-eco/eco1.patch, which `make` applies to a copy of rtl/ and tb/ under
-`build/eco1/src`, and a set of stages on the released partition database
-(eco/eco1.mk). The patched testbench adds a saturation run that drives
-every antenna of every group, on I and on Q, to accumulators that round
-to -32769, -32768, -32767, -32766, 32766, 32767, 32768 and 32769, with
-the weights and samples in the test, and a check against -32768 on
-every beat of every run. On the 1.0.1 RTL that run fails with
-
-    ERROR 2208.529 ns: saturation: 64 of 256 lane outputs differ from the table, first group 0 antenna 0 I, acc -67111935 (r = -32769): got -32768 (8000) expected -32767 (8001)
-
-and every other run fails on the -32768 check; on the patched RTL every
-run passes. Design, bench, coverage and mutants pass at both ECO levels
-on the patched copy (partition 29 of 30 and 19 of 20 control, 28 and 18
-by its design's bench alone; top 27 of 30 and 18 of 20; the same
-survivors as release 1.0.1), and CI runs them beside the release's.
-
-The patch and its counts come from the two synthesized netlists and the
-released one, before any layout stage (run r32, runs/r32_eco1.rst):
-
-| ECO figure | Predicted | Measured (r32) |
-| --- | --- | --- |
-| Registers whose next state changes | 8 (bit 0 of each output field) | 8 |
-| Cells added | 94 | 94 at the edit stage |
-| Cells removed | 4 (the old bit-0 gates) | 4 at the edit stage |
-| Cells resized | 0 | 0 at the edit stage |
-| Start cells moved | 0 | 0 at the edit stage |
-| Nets rerouted | 236 | not closed: see Open |
-
-These are the goals of signoff/bf_partition_eco1.toml. The picture
-below marks the 94 new cells in green on the placed ECO (the edit stage
-of run r32, before routing), in the rounding logic's band above the FIFO.
-
-![Partition after ECO 1's edit stage, the 94 new cells in green](runs/bf_partition_eco1.png)
-
-The slack at the eight changed registers is +28.6 to +152.8 ps setup at
-SS and +68.8 to +77.6 ps hold at FF on the released layout (functional
-mode, extracted). On the placed ECO, with placement parasitics and the
-flow's constraints, it is +9.9 to +103.7 ps setup and at least +85.4 ps
-hold once the new cells moved clear of the released M2 wires, against
-+26.2 to +117.7 ps before that move.
-
 ### Closed
 
 - From the review of release 1.0.1: flat timing names the six inputs
@@ -161,12 +134,18 @@ hold once the new cells moved clear of the released M2 wires, against
   integration notes (section 2.4) give the clocks of `scan_en`'s checks
   in each view and the registers behind them; the targets table's row of
   the skew inside each partition gives check-clocks' figures.
-- ECO 1's specification, model and testbench, its patch, the functional
-  comparison that predicts it (eco/eco_patch.py: 8 changed registers, 94
-  cells added and 4 removed, every match of a new cone to a released net
-  proved in Yosys), its edit stage on the released database, and the
-  sign-off configurations of both ECO levels with their [frozen] tables
-  and goals (run r32).
+- Release 1.1's RTL: the symmetric clamp, the load's beam held in the
+  weight store, and the 32-entry FIFO whose runs each carry one period
+  (design review C17 to C19). The tests `ramp+loadload`,
+  `restart+twostops` and `saturation+shortidle` fail on the RTL before
+  the mends and pass after them; all 12 bench runs, coverage and
+  mutants pass at both levels (partition 29 of 30, 19 of 20 control, in
+  the landing checks' function runs of run r33).
+- The specification gives rule 5 of section 3.3, section 8.4 with the
+  mended read side and its margins derived again, and the corrected
+  statements of rule 2, sections 4.6, 5.5, 6.3 and 11 and the
+  integration notes, section 6. The README's two clock rows resting on
+  the SRAM's typical model are marked as estimates.
 - Repeatable builds: two clean builds of 3a3af55 gave equal databases at
   every stage of both levels, and equal netlists, SPEF, GDS and
   partition views (r31); the top's Liberty views are listed under Open. Run r30 found the one stage that did
@@ -249,27 +228,27 @@ hold once the new cells moved clear of the released M2 wires, against
 
 ### Open
 
-- ECO 1's routing of the partition is not closed, so the ECO's layout
-  has no GDS, views or sign-off yet, and release 1.1 is not cut (run
-  r32, design review C16). The detailed router run on the edited
-  database, as the release's own ECO routes its hold cells, reworked the
-  wires of 14,603 of 28,426 nets and left 53 new nets without a global
-  route guide. With every untouched net held as special wiring
-  (eco/eco_route.py) the touched nets route alone, but the router left
-  violations against held nets, and freeing those nets in further rounds
-  did not converge in three rounds (233, 233 and 313 violations, with
-  92, 72 and 78 held nets among them). Moving the new cells clear of
-  released M2 wires (eco/eco_place.py) lowered the first round's
-  violations to 195, on 136 nets with 83 held among them. Routing the 133 released nets that gain a load
-  from nothing, rather than from their own wires, is the likely cause:
-  the global router gives no guide to a net that keeps its wires. Probes
-  that kept those wires and gave them guides from a second session, or
-  edited inside one incremental global route with the scan enable net
-  held, stopped in the detailed router (DRT-0206) or the global router
-  (signal 11); both are in the run record. The repair, final,
-  view and sign-off stages of both ECO levels have not run. The
-  prediction of 236 rerouted nets counts only the nets whose pins
-  change, so any held net that the routing moves will exceed it.
+- The layout of release 1.1 is not closed, so neither level has GDS,
+  views or a sign-off verdict, and release 1.1 is not cut (run r33).
+  The partition's detailed route did not converge in 30 iterations
+  (604 violations, twice rising to thousands again) and was stopped; it
+  had global-routed without overflow at 36.6% use (M2 48.6%, M3 50.2%).
+  The 32-entry FIFO's storage and read multiplexer sit in the front-end
+  band at the south edge (flow/floorplan_partition.tcl), which is the
+  likely hot spot; the congestion map and the violations' places have not
+  been read yet. The own checks, the views and the clock tree report of
+  the new layout have not run.
+- The outline goals of the locked limits are those of the 16-entry
+  design; signoff/pending lists them with the new outlines (partition
+  81.648 x 104.760 um, top 355.104 x 170.640 um) until they are renewed.
+- A stop of the draining read side's state machine after each discarded
+  entry (mutant 102 of the partition, `next_starts` stuck at 1 in the
+  Draining state's exit) survives: it changes only the length of the low
+  gap between two runs when a short period is discarded between them,
+  which section 8.4 gives (n + 2 cycles) and no test measures yet.
+- ECO 1's routing on release 1.0.1's layout was never closed (run r32,
+  design review C16); the new layout replaces it, and its scripts stay
+  in eco/ at commit 3da92c4.
 - The top's Liberty views are now written at one thread (design review
   C15). r31's two builds wrote TT and FF views that differ as text but
   hold the same timing groups with the same values: the 8-thread
@@ -349,11 +328,11 @@ The project needs the installed tools below, used where they lie.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels and at both ECO 1 levels on the patched copy, four runs side by side, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, and the floorplan and scan check with its fault case |
+| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels side by side, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, and the floorplan and scan check with its fault case |
 | `make place-partition`, `make place-top` | Both levels through detailed placement |
 | `make route-partition`, `make route-top` | Both levels through the final stage, with extraction |
 | `make gds-partition`, `make gds-top`, `make abstract-partition` | GDS of each level, and the partition's LEF and one Liberty view per corner from its routed database |
-| `make signoff` | Both levels of release 1.0.1 to GDS, the sign-off run of each, the hand-off views and their check, every own check with its fault target and the clock tree report; then ECO 1 on the released partition, the sign-off runs of both ECO levels and the own checks on the ECO layout; and the stage sums of everything; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
+| `make signoff` | Both levels to GDS, the sign-off run of each, the hand-off views and their check, every own check with its fault target, the clock tree report and the stage sums; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (a setup and a hold view of each at the top), netlist, SPEF and SDC of both levels, in `build/LEVEL/views/` |
 | `make views-check`, `make views-check-fault` | Each view read back (GDS in KLayout, LEF against the database, SDC onto netlist and SPEF, the arcs of both Liberty views of two placed tops against flat timing), and the same on four damaged views |
 | `make clock-tree-report` | Latency at every regional gate and partition pin, and each domain's insertion and skew, in both modes at SS, TT and FF |
@@ -362,9 +341,6 @@ The project needs the installed tools below, used where they lie.
 | `make lint` | Verilator lint of the RTL |
 | `make stage-sums` | Each stage's database written as DEF and summed, with the netlists, SPEF, GDS (without its time stamps) and views, into `build/stage_sums.txt`; `make signoff` ends with it |
 | `make compare-builds OTHER=DIR`, `make compare-builds-fault` | This build's sums against those of another build folder, or against a release's committed sums (`OTHER=runs/r31_stage_sums.txt`, release 1.0.1's, at its two levels), naming the first stage that differs at each level; and the same against a copy with one placement changed, which must fail |
-| `make eco1` | ECO 1 alone on a kept build of release 1.0.1: the patched copy, its synthesis, the patch, the layout stages on the released partition, GDS and views, sign-off of `bf_partition_eco1` and `bf_top_eco1`, and the own checks on the ECO layout |
-| `make eco1-patch`, `eco1-layout`, `eco1-gds`, `eco1-views`, `eco1-checks`, `eco1-image` | One step of it each: the edit list and its predicted counts, the partition's ECO stages to `7_final`, both GDS, the hand-off views in `build/eco1/LEVEL/views/`, the own checks, and runs/bf_partition_eco1.png |
-| `make signoff-partition-eco1`, `make signoff-top-eco1` | The sign-off run of each ECO level |
 
 The test command is `make ci`. Build results go to `build/`. Each stage
 reruns only when the content of its committed inputs changes, so a build
