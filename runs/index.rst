@@ -345,6 +345,16 @@ threads unless their record says otherwise.
      -
      - open
      - 94 cells added and 4 removed as predicted; routing not closed: on the database 14,603 nets reworked and 53 new nets unrouted; held routing left violations against held nets after each round
+   * - r33
+     - partition
+     - 785f5cd (RTL, outline), 4424220
+     - detailed route, stopped
+     - -76.6
+     - -1,593.8
+     - -36.7
+     - 0
+     - 604
+     - 29,509 cells synthesized, 62.05% at the floorplan; detailed route not converged after 30 iterations
 
 2 Records
 =========
@@ -383,3 +393,4 @@ threads unless their record says otherwise.
    r30_stage_repeat
    r31_release
    r32_eco1
+   r33_release11

@@ -138,9 +138,11 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
   weight store, and the 32-entry FIFO whose runs each carry one period
   (design review C17 to C19). The tests `ramp+loadload`,
   `restart+twostops` and `saturation+shortidle` fail on the RTL before
-  the mends and pass after them; all 12 bench runs, coverage and
-  mutants pass at both levels (partition 29 of 30, 19 of 20 control, in
-  the landing checks' function runs of run r33).
+  the mends and pass after them, and all 12 bench runs pass (run r33).
+  The partition's coverage and mutants pass (29 of 30, 18 of 20
+  control). The top's mutants stood at 25 of 30 before the
+  `chainstops` test, which catches a start test that ignores the period
+  flags (run r33); the landing checks of main give its count now.
 - The specification gives rule 5 of section 3.3, section 8.4 with the
   mended read side and its margins derived again, and the corrected
   statements of rule 2, sections 4.6, 5.5, 6.3 and 11 and the
@@ -241,6 +243,9 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
 - The outline goals of the locked limits are those of the 16-entry
   design; signoff/pending lists them with the new outlines (partition
   81.648 x 104.760 um, top 355.104 x 170.640 um) until they are renewed.
+- The top's mutant 28 takes the period flags out of the read side's
+  closing test, where the stop mark closes every such period first; no
+  input at the ports was found that tells it apart (run r33).
 - A stop of the draining read side's state machine after each discarded
   entry (mutant 102 of the partition, `next_starts` stuck at 1 in the
   Draining state's exit) survives: it changes only the length of the low
