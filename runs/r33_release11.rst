@@ -34,11 +34,11 @@ its own bench) and mutants (29 of 30, 18 of 20 control; survivor 102,
 the Draining state's exit with ``next_starts`` stuck at 1). The top's
 mutants failed there, 25 of 30 against a bar of 26. Two of its
 survivors (21 and 28) read the period flags in the read side's start
-test and closing test. The ``chainstops`` test puts a closed period of 4
-entries ahead of 8 entries of the next period, which a start test
-without the flags sends: by hand, with ``head_short`` reduced to the
-entry count, the run fails with "group 0: run started with fewer than 8
-entries written". Survivor 28 removes the flags from the closing test
+test and closing test. Survivor 21 drops the flag six entries behind
+the head, in partition 0. The ``chainstops`` test puts a closed period
+of 6 entries ahead of entries of the next period, 8 in all, which that
+start test sends: by hand, with the flag at six entries dropped, the run
+fails with "group 0: run started with fewer than 8 entries written". Survivor 28 removes the flags from the closing test
 alone, where the stop mark already closes every such period, and no
 input at the ports was found that tells it apart.
 

@@ -3145,10 +3145,10 @@ module bf_top_tb;
 
   // Two periods at rule 4's early limit around an inactive symbol of 4
   // samples, so the second one's run starts behind the first's and its tail
-  // is long. Symbols 6 to 8 at burst pace hold 4 samples each, only symbol 7
-  // active, and the third period's first entries arrive while the second
-  // period's run still goes out. The read side then sees 8 entries behind
-  // a closed period of 4, which it must discard (section 8.4).
+  // is long. Symbols 6 to 8 at burst pace hold 4, 6 and 4 samples, only
+  // symbol 7 active, and the third period's first entries arrive while the
+  // second period's run still goes out. The read side then sees 8 entries
+  // behind a closed period of 6, which it must discard (section 8.4).
   task automatic test_chainstops();
     symbol_ids_t ids;
     symbol_ids_t first;
@@ -3188,9 +3188,9 @@ module bf_top_tb;
     ids = src.push_symbol(0, 16, 134);
     second_last = ids.last;
 
-    src.asap_left = 12;
+    src.asap_left = 14;
     ids    = src.push_symbol(0, 0, 4);
-    middle = src.push_symbol(0, 0, 4);
+    middle = src.push_symbol(0, 0, 6);
     ids    = src.push_symbol(0, 0, 4);
     for (int g = 0; g < 4; g++)
       for (int id = middle.first; id <= middle.last; id++)
