@@ -140,9 +140,11 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
   `restart+twostops` and `saturation+shortidle` fail on the RTL before
   the mends and pass after them, and all 12 bench runs pass (run r33).
   The partition's coverage and mutants pass (29 of 30, 18 of 20
-  control). The top's mutants stood at 25 of 30 before the
-  `chainstops` test, which catches a start test that ignores the period
-  flags (run r33); the landing checks of main give its count now.
+  control). The top's mutants pass at 26 of 30 (18 of 20 control) with
+  the `chainstops` test, which catches the period flag dropped six
+  entries behind the head (25 of 30 before it, run r33). The landing
+  checks of commit d6ddf2c passed on a clean clone with an empty HOME
+  (ci: 5 passed, 0 failed, 22 min).
 - The specification gives rule 5 of section 3.3, section 8.4 with the
   mended read side and its margins derived again, and the corrected
   statements of rule 2, sections 4.6, 5.5, 6.3 and 11 and the
