@@ -338,6 +338,15 @@ module bf_top_tb;
     bit [127:0] y;
   } exp_t;
 
+  // fe<g>_valid low between the runs of two periods
+  typedef struct {
+    int from_id;
+    int to_id;
+    int drained;
+    int low;
+    int expected;
+  } run_gap_t;
+
   class fe_checker;
     int          g;
     bf_model     m;
@@ -386,6 +395,13 @@ module bf_top_tb;
     longint      last_beat_ps = -1;
     int          held_starts;
 
+    // Gap after a run that ended at its period's last entry
+    bit          gap_armed;
+    int          gap_low;
+    int          gap_from_id;
+    int          gap_from_period;
+    run_gap_t    gaps [$];
+
     function new(int group, bf_model model, bench_log l, longint resume);
       g         = group;
       m         = model;
@@ -406,6 +422,7 @@ module bf_top_tb;
     function void core_reset_fall();
       underflow_ps.delete();
       overflow_ps.delete();
+      gap_armed = 0;
       if (judge) begin
         core_flush       = 1;
         core_flush_edges = 0;
@@ -414,6 +431,7 @@ module bf_top_tb;
     endfunction
 
     function void dfe_reset_fall();
+      gap_armed    = 0;
       judge        = 1;
       dres_low     = 1;
       dres_pending = 1;
@@ -492,9 +510,53 @@ module bf_top_tb;
       end
     endfunction
 
+    // Gap ahead of a run whose period already holds 8 entries when the run
+    // before it ends: 1 dfe cycle, or n + 2 when a closed period of n < 8
+    // entries is drained between them (interface specification, section 8.4)
+    function void judge_gap(exp_t s, bit [63:0] d, int drained, bit clean,
+                            int lead_period, int lead_count);
+      longint   dfe_ps = dfe_period_fs / 1000;
+      run_gap_t gap;
+      bit       armed  = gap_armed;
+
+      gap_armed = 0;
+      if (!armed || s.period == gap_from_period || s.id < 0 || d != s.y[63:0] || !clean)
+        return;
+      if (drained > 0 && (drained != lead_count || drained >= START_ENTRIES
+                          || lead_period == gap_from_period))
+        return;
+      if (exp_q.size() < START_ENTRIES - 1 || exp_q[START_ENTRIES-2].period != s.period)
+        return;
+      gap.expected = drained == 0 ? 1 : drained + 2;
+
+      // Judged only when the eighth write leads the expected start by one
+      // dfe cycle more than the three edges the read side needs to see it.
+      // The start threshold then cannot set the start, and a gap one cycle
+      // short still shows.
+      if (exp_q[START_ENTRIES-2].wtime + 4 * dfe_ps > last_beat_ps + gap.expected * dfe_ps)
+        return;
+
+      gap.from_id = gap_from_id;
+      gap.to_id   = s.id;
+      gap.drained = drained;
+      gap.low     = gap_low;
+      gaps.push_back(gap);
+      log.note($sformatf("group %0d: fe%0d_valid low %0d dfe_clk cycles between run %0d (period %0d, last sample %0d) and run %0d (period %0d, first sample %0d), %0d entries drained",
+                         g, g, gap.low, runs_started - 1, gap_from_period, gap.from_id,
+                         runs_started, s.period, gap.to_id, drained));
+      if (gap.low != gap.expected)
+        log.error($sformatf("group %0d: fe%0d_valid low %0d dfe_clk cycles between the runs ending with sample %0d and starting with sample %0d, expected %0d with %0d entries drained",
+                            g, g, gap.low, gap.from_id, gap.to_id, gap.expected, drained));
+    endfunction
+
     function void beat(bit [63:0] d, longint t);
       exp_t s;
       bit run_start = !in_run;
+      int drops_before;
+      int losses_before;
+      int discards_before;
+      int lead_period = -1;
+      int lead_count  = 0;
 
       // From release 1.1 the clamp is symmetric and -32768 never appears
       // (interface specification, section 8.1)
@@ -510,6 +572,15 @@ module bf_top_tb;
       end
 
       if (beat_no == 0) begin
+        if (run_start) begin
+          drops_before    = drops_seen;
+          losses_before   = reset_losses;
+          discards_before = tail_discards;
+          if (exp_q.size() > 0)
+            lead_period = exp_q[0].period;
+          while (lead_count < exp_q.size() && exp_q[lead_count].period == lead_period)
+            lead_count++;
+        end
         if (!next_expected(d, t, run_start, s)) begin
           s.id     = -1;
           s.y      = '0;
@@ -539,6 +610,9 @@ module bf_top_tb;
             else
               restart_latency.push_back(t - exp_q[START_ENTRIES-2].wtime);
           end
+          judge_gap(s, d, tail_discards - discards_before,
+                    drops_seen == drops_before && reset_losses == losses_before,
+                    lead_period, lead_count);
         end
         else if (s.period != run_period)
           log.error($sformatf("group %0d: one run carries samples of two active periods", g));
@@ -567,6 +641,7 @@ module bf_top_tb;
     function void idle(bit [63:0] d, bit core_in_reset, longint last_edge_ps);
       bit reset_related = dres_low || core_flush || core_in_reset;
       if (in_run) begin
+        bit underflow = 0;
         if (beat_no == 1 && !reset_related)
           log.error($sformatf("group %0d: output stopped after beat 0 of sample %0d", g, cur.id));
         if (beat_no == 0 && !reset_related)
@@ -574,10 +649,17 @@ module bf_top_tb;
             underflows_seen++;
             m.flag_underflow(g);
             underflow_ps.push_back(last_edge_ps);
+            underflow = 1;
           end
+        gap_armed       = beat_no == 0 && !reset_related && !underflow && cur.id >= 0;
+        gap_low         = 0;
+        gap_from_id     = cur.id;
+        gap_from_period = run_period;
         in_run  = 0;
         beat_no = 0;
       end
+      if (gap_armed)
+        gap_low++;
       if (!hold_exempt && d != last_data)
         log.error($sformatf("group %0d: fe_data changed while fe_valid was low", g));
       last_data = d;
@@ -588,6 +670,7 @@ module bf_top_tb;
       if (judge && skip > 0) begin
         skip--;
         last_data = d;
+        gap_armed = 0;
       end
       else if (judge) begin
         if (dres_low && dres_edges >= 1 && v)
@@ -625,9 +708,9 @@ module bf_top_tb;
           log.error($sformatf("group %0d: %0d expected samples never left, first %0d",
                               g, left, exp_q[0].id));
       end
-      log.note($sformatf("group %0d: %0d samples checked, %0d runs (%0d held by the run before), %0d underflows, %0d drops, %0d reset losses, %0d left below threshold",
-                         g, samples_checked, runs_started, held_starts, underflows_seen, drops_seen,
-                         reset_losses, tail_discards));
+      log.note($sformatf("group %0d: %0d samples checked, %0d runs (%0d held by the run before, %0d gaps measured), %0d underflows, %0d drops, %0d reset losses, %0d left below threshold",
+                         g, samples_checked, runs_started, held_starts, gaps.size(), underflows_seen,
+                         drops_seen, reset_losses, tail_discards));
       if (samples_checked == 0)
         log.error($sformatf("group %0d: no output sample checked", g));
     endfunction
@@ -644,6 +727,8 @@ module bf_top_tb;
       samples_checked = 0;
       dres_restarts   = 0;
       held_starts     = 0;
+      gap_armed       = 0;
+      gaps.delete();
       restart_base    = restart_latency.size();
     endfunction
   endclass
@@ -3143,12 +3228,31 @@ module bf_top_tb;
     end
   endfunction
 
+  // The gap between two given runs was measured by every group's checker
+  function automatic void check_gap(string name, int from_id, int to_id, int drained);
+    for (int g = 0; g < 4; g++) begin
+      int found = 0;
+      foreach (chk[g].gaps[i])
+        if (chk[g].gaps[i].from_id == from_id && chk[g].gaps[i].to_id == to_id) begin
+          found++;
+          if (chk[g].gaps[i].drained != drained)
+            log.error($sformatf("group %0d: %s: %0d entries drained, %0d planned",
+                                g, name, chk[g].gaps[i].drained, drained), 1);
+        end
+      if (found != 1)
+        log.error($sformatf("group %0d: %s: gap between samples %0d and %0d measured %0d times",
+                            g, name, from_id, to_id, found), 1);
+    end
+  endfunction
+
   // Two periods at rule 4's early limit around an inactive symbol of 4
   // samples, so the second one's run starts behind the first's and its tail
   // is long. Symbols 6 to 8 at burst pace hold 4, 6 and 4 samples, only
   // symbol 7 active, and the third period's first entries arrive while the
   // second period's run still goes out. The read side then sees 8 entries
-  // behind a closed period of 6, which it must discard (section 8.4).
+  // behind a closed period of 6, which it must discard, and fe<g>_valid is
+  // low for 1 dfe cycle between the first two runs and for 8 between the
+  // last two (section 8.4).
   task automatic test_chainstops();
     symbol_ids_t ids;
     symbol_ids_t first;
@@ -3188,7 +3292,10 @@ module bf_top_tb;
     ids = src.push_symbol(0, 16, 134);
     second_last = ids.last;
 
-    src.asap_left = 14;
+    // The burst runs on through the third period's first 8 samples. Ended
+    // at symbol 9, it leaves the eighth entry to arrive as the drain ends,
+    // where the start threshold and the gap give the same start.
+    src.asap_left = 22;
     ids    = src.push_symbol(0, 0, 4);
     middle = src.push_symbol(0, 0, 6);
     ids    = src.push_symbol(0, 0, 4);
@@ -3211,6 +3318,8 @@ module bf_top_tb;
                             g, chk[g].drops_seen), 1);
     check_status("end of chainstops");
     check_middle(middle);
+    check_gap("gap between the first two periods", first_last, second.first, 0);
+    check_gap("gap across the short period", second_last, third.first, middle.last - middle.first + 1);
   endtask
 
   task automatic test_twostops();
