@@ -569,8 +569,12 @@ priced for volume. With 25,500 cells this gave an outline of 73.0 x 94.0 um
 broadcast, load, control and status pins are on the north edge with
 ``core_clk`` at its centre. The front-end pins ``fe_data``, ``fe_valid``,
 ``dfe_clk`` (in the middle of them) and ``dfe_rst_n`` are on the south edge.
-The weights and CMACs lie in the middle, and the FIFO and front-end logic at
-the south edge beside the front-end pins. The partition routes on M2 to M6
+The weights and CMACs lie in the north half. The FIFO and the front-end
+logic have no region of their own and are placed by their connections, the
+FIFO over the south half and the front-end registers along the south edge
+beside their pins. A band that held the 32-entry FIFO at 62% left the rest
+of the core at 71% before repair and did not route (run r33, design review
+C20). The partition routes on M2 to M6
 and keeps its supply at or below M6, with power pins on M6.
 
 8.2 Top

@@ -77,11 +77,15 @@ set scan_pin_gate_cell  AND2x4_ASAP7_75t_L
 # Routing
 # ============================================================================
 
-# The vertical layers carry the FIFO's read side across its band, where
-# they overflowed at the stock derating, so they keep more of their tracks.
-set layer_adjustment    0.25
-set vertical_layers     {M3 M5}
-set vertical_adjustment 0.15
+# Global routing leaves part of each layer's tracks to the detailed router.
+# In the partition, M2 and M3 also carry the cells' pin access. With 25% and
+# 15% kept there, run r33's detailed route did not converge while M4 to M6
+# stayed under a third used, so the partition keeps more of those two.
+if {$level eq "bf_partition"} {
+  set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.25}
+} else {
+  set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}
+}
 # The partition's global route runs to no overflow. The top's overflow lies
 # in a few hot spots where the broadcast leaves the band's middle (usage
 # 13% over the core): routed to convergence, its nets went round the
@@ -265,12 +269,11 @@ proc save_stage {database} {
 # Fill comes out and global routing starts over the routed nets before
 # cells are added.
 proc eco_route_start {} {
-  global min_layer max_layer min_clock_layer layer_adjustment vertical_layers vertical_adjustment
+  global min_layer max_layer min_clock_layer layer_adjustments
   remove_fillers
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-  foreach layer $vertical_layers {
-    set_global_routing_layer_adjustment $layer $vertical_adjustment
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
 }

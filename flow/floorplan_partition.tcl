@@ -48,10 +48,7 @@ foreach inst [$block getInsts] {
 # The outline was frozen with the RTL, sized then for 62% utilization at
 # the floorplan. It stays fixed, so that a later netlist change moves the
 # utilization rather than the outline.
-set utilization  $target_utilization
 set core_margin  1.08
-set site_width   0.054
-set row_height   0.270
 set tap_distance 25
 
 lassign $partition_outline die_w die_h
@@ -77,61 +74,14 @@ source $flow_dir/pins_partition.tcl
 place_pins -hor_layers M4 -ver_layers $pin_layer {*}$pin_exclusions
 
 # ============================================================================
-# Front-end region
+# Front-end logic
 # ============================================================================
 
-# The FIFO storage, every register of the front-end clock and the logic
-# that feeds them, the read multiplexer above all, are held in a band along
-# the south edge, under the front-end pins. With the multiplexer left
-# outside, it packed against the band's edge and the vertical layers there
-# overflowed at global route. The band is sized for its members, as scan
-# flops, at the core's utilization.
-#
-# The members are sorted by name, not by their handles, whose text holds a
-# memory address and so changes from run to run.
-set south_cells [get_cells {u_fifo.entry*}]
-set front_end_registers [all_registers -clock dfe_clk -cells]
-foreach register $front_end_registers {
-  lappend south_cells $register
-}
-foreach cell [get_fanin -to [get_pins -of_objects $front_end_registers -filter "direction == input"] \
-                -only_cells -flat] {
-  lappend south_cells $cell
-}
-set south_by_name [dict create]
-foreach cell $south_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL"} {
-    dict set south_by_name [$inst getName] $inst
-  }
-}
-set south_members [lmap name [lsort [dict keys $south_by_name]] {dict get $south_by_name $name}]
-
-set south_area 0.0
-foreach inst $south_members {
-  set master [$inst getMaster]
-  set twin   [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set master [$db findMaster $twin]
-  }
-  set south_area [expr {$south_area + [master_area $master]}]
-}
-
-set core        [$block getCoreArea]
-set core_lx     [ord::dbu_to_microns [$core xMin]]
-set core_ly     [ord::dbu_to_microns [$core yMin]]
-set core_ux     [ord::dbu_to_microns [$core xMax]]
-set band_height [expr {$south_area / $utilization / ($core_ux - $core_lx)}]
-set band_height [expr {ceil($band_height / $row_height) * $row_height}]
-
-set south_region [odb::dbRegion_create $block front_end]
-odb::dbBox_create $south_region \
-  [ord::microns_to_dbu $core_lx] [ord::microns_to_dbu $core_ly] \
-  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu [expr {$core_ly + $band_height}]]
-set south_group [odb::dbGroup_create $south_region front_end]
-foreach inst $south_members {
-  $south_group addInst $inst
-}
+# The FIFO and the front-end registers get no region of their own. A band
+# sized for the 32-entry FIFO left the rest of the core at 71% before any
+# repair, and cells packed to 97% along the band's edge, where run r33's
+# detailed route did not converge. Placed freely, they still gather at the
+# south edge, drawn by the front-end pins.
 
 # ============================================================================
 # Taps

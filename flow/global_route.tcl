@@ -13,9 +13,8 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-foreach layer $vertical_layers {
-  set_global_routing_layer_adjustment $layer $vertical_adjustment
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
 global_route {*}$grt_args -congestion_report_file $build_dir/5_1_congestion.rpt \

@@ -149,7 +149,7 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 # =============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["stop_reg", "u_fifo.read_binary[4]_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_idle_reg",
+from   = ["stop_reg", "u_fifo.read_binary[5]_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_idle_reg",
           "u_fifo.u_underflow_sync.d_reg", "u_fifo.u_write_pointer_sync.d[*]_reg"]
 reason = "FIFO pointers in Gray code (the top bit is shared with the binary count), the stop, idle and underflow flags and the write pointer's launch register, each into a two-stage bf_sync of the other side"
 
@@ -178,3 +178,8 @@ scheme = "qualified"
 from   = ["u_fifo.entry[*][*]_reg"]
 to     = ["fe_data[*]_reg"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.period_start[*]_reg"]
+reason = "period flags written with the FIFO words, read only at entries that the synchronized write pointer shows as written"
