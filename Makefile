@@ -50,9 +50,13 @@ ci-early: abstract-partition synth-top
 # Layout picture for the README
 # =============================================================================
 .PHONY: layout-image
-layout-image: $(TOP_DIR)/6_final.odb scripts/layout_image.tcl
-	DB=$(TOP_DIR)/6_final.odb IMAGE=runs/bf_top_route.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_image.tcl
+# The routed pictures are reduced to 128 colours by ImageMagick's convert.
+layout-image: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/layout_image.tcl
+	for level in bf_partition bf_top; do \
+	  DB=$(BUILD)/$$level/6_final.odb IMAGE=$(BUILD)/$$level/route.png QT_QPA_PLATFORM=offscreen \
+	      openroad -no_init -exit scripts/layout_image.tcl || exit 1; \
+	  convert $(BUILD)/$$level/route.png -resize 1000x -colors 128 runs/$${level}_route.png || exit 1; \
+	done
 
 # =============================================================================
 # Sign-off of both levels and the project's own checks

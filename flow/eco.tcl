@@ -326,8 +326,10 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 31 "ECO: [dict size $held_fast] slew drivers swapped faster, [sta::max_slew_violation_count] slew misses left."
 
 # A net whose far loads stay over the limit is slow in its wire rather than
-# its driver, so those loads get a buffer of their own at their centre.
-# It is routed in with the hold cells.
+# its driver, so those loads get a buffer of their own halfway between the
+# driver and their centre, which halves the wire ahead of them. A buffer
+# at the loads' centre left a 300 um scan input net of the top over the
+# limit (run r34). It is routed in with the hold cells.
 set slew_buffer BUFx4_ASAP7_75t_R
 set slew_splits {}
 set split_loads [dict create]
@@ -350,8 +352,16 @@ dict for {net_name pins} $split_loads {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  foreach driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"] {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok driver_x driver_y
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
+    break
+  }
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
   set index [llength $slew_splits]
   insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name ${::eco_prefix}_slew_$index -net_name ${::eco_prefix}_slew_net_$index
