@@ -452,3 +452,14 @@ runs rather than bench runs, so the status column names the run.
        a flagged entry.
      - ``restart+twostops``
      - fails on the RTL before the fix, passes after it (run r33)
+   * - C20
+     - The partition's front-end band, sized for the 32-entry FIFO at the
+       core's utilization, left the rest of the core at 71% before repair.
+       Cells packed to 97% along the band's north edge, and the detailed
+       route had not converged after 30 iterations (run r33).
+     - high
+     - The FIFO and the front-end registers are placed without a region,
+       and global routing keeps 45% of M2 and 35% of M3 for the detailed
+       router.
+     - partition layout
+     - 0 violations after 5 iterations of detailed routing (run r34)

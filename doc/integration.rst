@@ -932,12 +932,15 @@ written again.
        (section 5.4).
    * - Output FIFO
      - 32 entries. Each run carries the entries of one active period, and
-       the next period's run starts one ``dfe_clk<g>`` cycle after it ends
-       (section 8.4).
+       the next period's run starts one ``dfe_clk<g>`` cycle after it ends,
+       or ``n + 2`` cycles after it when a closed period of ``n`` entries
+       is discarded between them (section 8.4).
    * - Source timing
      - Rule 5 of section 3.3: no sample is accepted more than 168 core
        cycles ahead of its nominal time.
    * - Outline
      - 355.104 x 170.640 um, with each partition 81.648 x 104.760 um.
 
-Release 1.1 has not been cut.
+Release 1.1 has not been cut. Its layout is signed off at both levels
+except for the outline goals, which were set for the 16-entry FIFO and
+stay open until they are renewed (run r34).

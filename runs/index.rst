@@ -355,6 +355,26 @@ threads unless their record says otherwise.
      - 0
      - 604
      - 29,509 cells synthesized, 62.05% at the floorplan; detailed route not converged after 30 iterations
+   * - r34
+     - partition
+     - 1cfc604
+     - sign-off, SIGNOFF OPEN (outline goal)
+     - +17.0
+     - 0.0
+     - +1.8
+     - 0
+     - 0
+     - 29,509 cells synthesized, 68.0% routed, no front-end region
+   * - r34
+     - top
+     - 1cfc604
+     - sign-off, SIGNOFF OPEN (outline goal)
+     - +9.0
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 6,386 cells synthesized, 355.104 x 170.640 um
 
 2 Records
 =========
@@ -394,3 +414,4 @@ threads unless their record says otherwise.
    r31_release
    r32_eco1
    r33_release11
+   r34_release11_layout

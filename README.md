@@ -10,36 +10,43 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of release 1.0.1 (run r31, commit 3a3af55), 320.544 x 159.840 um.
+The routed top of release 1.1's layout (run r34, built from commit
+1cfc604), 355.104 x 170.640 um. The routed partition is in
+runs/bf_partition_route.png.
 
 ## Release and status
 
 Release 1.0.1 is commit 3a3af55, signed off at both levels with every
-clock target met, from builds that repeat stage by stage (run r31). The
-targets table below gives its figures.
+clock target met, from builds that repeat stage by stage (run r31).
 
-Release 1.1 is in progress and not released. Its RTL is on main: the
-symmetric output clamp (interface specification, section 8.1), a load
-that keeps its beam when the next load is requested before it ends
-(section 5.4), and a 32-entry output FIFO in which each run carries one
-active period (section 8.4), with rule 5 of section 3.3 bounding how far
-ahead of its timeline the source may run. The testbench has a directed
-test of each of the three faults that these mends close (design review
-C17 to C19), and each fails on the RTL before its mend (run r33). Every
-bench run, coverage and mutants pass at both levels on the mended RTL.
+Release 1.1 is laid out and signed off at both levels except for one
+goal at each level, and is not cut. Its RTL adds the symmetric output
+clamp (interface specification, section 8.1), a load that keeps its beam
+when the next load is requested before it ends (section 5.4), and a
+32-entry output FIFO in which each run carries one active period
+(section 8.4), with rule 5 of section 3.3 bounding how far ahead of its
+timeline the source may run. The testbench has a directed test of each
+of the three faults that these mends close (design review C17 to C19),
+and each fails on the RTL before its mend (run r33).
 
-The deeper FIFO takes the partition from 25,583 to 29,509 synthesized
-cells, so both outlines follow the 62% rule again (design plan, section
-11.1): the partition is 81.648 x 104.760 um (62.05% at the floorplan)
-and the top 355.104 x 170.640 um. The outline goals of the locked limits
-(6,860 and 51,240 um2) were set for the 16-entry design, and
-signoff/pending lists both. Run r33 built the partition of commit 4424220 to global route with
-no overflow (36.6% of resources used, against 30.3% in r29), but its
-detailed route did not converge: after 30 iterations in 5.5 hours it
-still had 604 violations, twice falling back to thousands, and the run
-was stopped. The top has been placed on the placed partition's views
-only. Neither level of the new layout has GDS, views or a sign-off
-verdict yet (see Open).
+Run r34 built both levels to GDS from commit 1cfc604 and ran the sign-off
+of each, the hand-off views and their check, every own check with its
+fault target and the clock tree report. Every check passes at both
+levels except the outline goal (`die_area_um2`) and, at the top, the
+levels check, which is open while the partition's verdict is, so the
+verdict of each level is SIGNOFF OPEN. The deeper FIFO takes the partition from 25,583
+to 29,509 synthesized cells, and the 62% rule of the requirements sets
+the outlines at 81.648 x 104.760 um (8,553.4 um2) and 355.104 x
+170.640 um (60,595.0 um2), against the locked goals of 6,860 and 51,240
+um2 that were set for the 16-entry design. signoff/pending lists both
+goals for renewal. Release 1.1 can be cut with `signoff run --release`
+once they are renewed, since that run allows nothing open.
+
+r33's partition had not routed: its front-end band, sized for the FIFO,
+left the rest of the core at 71% before repair, and its detailed route
+did not converge. The partition now places the FIFO without a region and
+global routing keeps more of M2 and M3, and its detailed route reaches 0
+violations in five iterations (design review C20, run r34).
 
 ECO 1 on release 1.0.1's layout (run r32) is superseded by this layout:
 its patch is now part of rtl/ and tb/, and make and CI no longer include
@@ -49,31 +56,12 @@ configurations; they run at commit 3da92c4 (`make eco1` on a kept build
 of release 1.0.1), where its routing of the partition was not closed.
 
 Run r31 built release 1.0.1 twice from clean clones on empty build
-folders, side by side. Build A was `make signoff SIGNOFF_FLAGS=--record
-THREADS=6 SIGNOFF_PART_THREADS=4`, one command from 12:19 to 18:27
-(6 h 8 min), and ended "signoff: every step passed": both levels to GDS,
-SIGNOFF PASS at both (partition 27 checks, top 29), the hand-off views,
-every own check with its fault target, the clock tree report and the
-stage checksums. Build B ran the flow to GDS and the views. `make
-compare-builds` found every stage's database, both netlists, the SPEF,
-the GDS and every partition view equal between A and B. Four of the
-top's views differ as text: its Liberty views at TT and FF list
-`scan_en`'s timing groups in another order, with the same groups and
-values (design review C15). `signoff run --release` passed at both
-levels on build B (partition 28 checks, top 30) against the
-runs/signoff.csv that A's `--record` runs wrote, with its record check
-at 16 of 16 items at each level (record runs/r31_release.rst). Build
-A's stage sums are committed as runs/r31_stage_sums.txt.
-
-Release 1.0 (commit d931a6c, run r29) did not repeat: its partition's
-floorplan put the front-end fence's members in the order of their
-handles' text, which holds memory addresses, and a rebuild elsewhere
-failed the top's record check. Run r30 ran each stage of both levels
-again on r29's inputs and found every other stage repeating exactly
-(design review C13). Release 1.0.1's RTL, constraints and outlines
-are those of commit 3a3af55; main has since changed all three for
-release 1.1, so main no longer rebuilds release 1.0.1. The landing
-checks of main are given under Open.
+folders, side by side, and found every stage's database, both netlists,
+the SPEF, the GDS and every partition view equal between the builds,
+with four of the top's Liberty views differing as text only (design
+review C15). Release 1.0 (commit d931a6c, run r29) did not repeat (design
+review C13). Run r34 is one build: no second clean build of release
+1.1's layout has been compared with it.
 
 Every layout stage and timing view runs at 8 threads (`LAYOUT_THREADS`
 in flow/flow.mk, which the command line cannot change), with
@@ -85,43 +73,44 @@ side by side. The one make variable that changes the layout is
 top on the placed partition's views. `FLOW_HOME` names the ASAP7
 platform that every stage reads.
 
-The targets table is release 1.0.1's. Figures are from run r31's build A, whose databases equal build B's.
+The targets table gives run r34's figures (layout of commit 1cfc604).
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specified
 uncertainty, hold at FF and SS. Clock figures are nominal, from
 check-clocks on the final netlists and SPEF of both levels timed flat.
 Figures marked (e) are estimates, because the load at the SRAMs' clock pins
 comes from the SRAM's typical model at every corner, and an SRAM clock pin
 is the earliest sink of `core_clk` (integration notes, section 3.2).
+Release 1.0.1's figures are in runs/r31_release.rst.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Two clean builds of one commit | equal | every stage's database, netlist, SPEF and GDS of both levels equal, and the partition's views; the top's Liberty views at TT and FF list `scan_en`'s timing groups in another order, with the same groups and values | r31, compare-builds |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with the release bars 28 | r31 |
-| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +10.9 ps (func), +446.4 ps (shift); hold +4.2 ps FF, +16.7 ps SS (both modes) | r31, sign-off |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | r31 |
-| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +1.4 ps (func), +758.3 ps (shift); hold +1.5 ps FF, +5.6 ps SS (both modes) | r31, sign-off |
-| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +1.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT); shift: setup +357.4 ps, hold +1.5 ps (FF), +5.6 ps (SS), +9.7 ps (TT) | r31, flat-timing |
-| core_clk insertion (e) | at most 600 ps | 529.8 ps SS, 299.6 ps FF, 380.5 ps TT | r31, check-clocks |
-| core_clk skew over the domain (e) | at most 100 ps | 84.8 ps SS, 51.0 ps FF, 61.1 ps TT | r31, check-clocks |
-| core_clk skew inside each partition | at most 80 ps | 39.8 to 40.0 ps SS, 24.6 to 24.7 ps FF, 29.5 to 29.8 ps TT | r31, check-clocks |
-| Partition core_clk pins | within 25 ps | 4.4 ps SS, 12.0 ps FF, 8.4 ps TT | r31, check-clocks |
-| dfe_clk insertion, skew | at most 350 ps, 80 ps | 295.9 ps, 10.5 ps (SS) | r31, check-clocks |
-| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register, which flat timing names as the startpoint at ENA; worst enable path +316.9 ps at SS; no RTL assertion states it (see Open) | r31, flat-timing |
-| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine, each with its SE on scan_en | r31, check-clocks |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; the outline goal is open (pending) | r34 |
+| Partition setup (SS), hold (FF and SS), both modes | 0 ps | setup +17.0 ps (func), +504.3 ps (shift); hold +1.8 ps FF, +12.2 ps SS (both modes) | r34, sign-off |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; the outline goal is open (pending), and the levels check is open because the partition's verdict is | r34 |
+| Top setup (SS), hold (FF and SS), both modes | 0 ps | setup +9.0 ps (func), +756.1 ps (shift); hold +4.1 ps FF, +5.1 ps SS (both modes) | r34, sign-off |
+| Flat timing of both levels, both modes, SS, FF, TT | 0 ps | func: setup +9.1 ps, hold +1.8 ps (FF), +5.1 ps (SS), +5.7 ps (TT); shift: setup +415.2 ps, hold +1.8 ps (FF), +5.1 ps (SS), +5.7 ps (TT) | r34, flat-timing |
+| core_clk insertion (e) | at most 600 ps | 541.5 ps SS, 316.4 ps FF, 395.3 ps TT | r34, check-clocks |
+| core_clk skew over the domain (e) | at most 100 ps | 96.6 ps SS, 63.2 ps FF, 69.7 ps TT | r34, check-clocks |
+| core_clk skew inside each partition | at most 80 ps | 50.9 ps SS, 34.1 ps FF, 39.8 ps TT in each | r34, check-clocks |
+| Partition core_clk pins | within 25 ps | 6.1 ps SS, 13.7 ps FF, 10.2 ps TT | r34, check-clocks |
+| dfe_clk insertion, skew | at most 350 ps, 80 ps | 311.5 ps, 3.2 ps (SS) | r34, check-clocks |
+| Gate enables | one cycle from the symbol timer's register | each regional gate's ENA driven straight from its enable register, which flat timing names as the startpoint at ENA; worst enable path +303.2 ps at SS; no RTL assertion states it (see Open) | r34, flat-timing |
+| Regional gates | nine (four partitions, four SRAM pairs, configuration) | nine | r34, check-clocks |
 | Layer input to FIFO write | at most 20 core cycles | 18 cycles, asserted on every sample | bench, RTL assertion |
-| Flops behind clock gates | at least 85% | partition 99.2%, top 89.3%, whole block 98.3% | r31, check-cells |
-| SLVT share of cells | at most 35% | partition 4.5%, top 1.8%, whole block 4.4% | r31, check-cells |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.35%, top 0.98% | r31, sign-off |
-| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r31, sign-off bench |
-| Partition cells | planned 22,000 | 25,583 synthesized, 28,529 placed | r31 |
-| Top cells | planned 9,000 | 6,333 synthesized, 8,573 placed; over both levels (four partitions and the top) 108,665 synthesized and 122,689 placed, against about 97,000 planned | r31 |
-| Partition utilization at the floorplan | 62% | 62.0%; 67.9% routed | r31 |
-| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r31, check-channels |
-| Outline | 6,860 um2 partition, 51,240 um2 top (frozen) | 73.008 x 93.960 um (6,859.8 um2); 320.544 x 159.840 um (51,235.8 um2) | r31, sign-off goals |
-| Top routing | no violations | 0 at the end of detailed routing; global route overflow 0 | r31 |
-| Scan shift through every chain, final netlists | every bit | 18 chains at the top, 4 in the partition | r31, scan-shift-sim |
-| Control outputs known after reset, final netlists | no X | both levels | r31, reset-sim |
-| Coverage | 90% of lines and branches | partition 99.1% and 99.2%, top 99.5% and 99.6% | r31, sign-off |
+| Flops behind clock gates | at least 85% | partition 99.4%, top 89.4%, whole block 98.7% | r34, check-cells |
+| SLVT share of cells | at most 35% | partition 4.2%, top 2.5%, whole block 4.0% | r34, check-cells |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.28%, top 1.64% (with the partitions' power) | r34, sign-off |
+| Throughput per antenna | at least 132.8 MSps | 132.81 MSps | r34, sign-off bench |
+| Partition cells | planned 22,000 | 29,509 synthesized, 32,997 in the routed layout (taps, fill and decap apart) | r34 |
+| Top cells | planned 9,000 | 6,386 synthesized, 9,283 routed; over both levels (four partitions and the top) 141,271 routed, against about 97,000 planned | r34 |
+| Partition utilization at the floorplan | 62% | 62.05%; 68.0% routed | r34 |
+| Channels between partitions | under 10 um | 8.064, 8.016, 7.968 um | r34, check-channels |
+| Outline | 6,860 um2 partition, 51,240 um2 top (goals of the 16-entry design) | 81.648 x 104.760 um (8,553.4 um2); 355.104 x 170.640 um (60,595.0 um2); both open, listed in signoff/pending | r34, sign-off goals |
+| Routing | no violations | 0 at both levels; global route overflow 0 | r34 |
+| Scan shift through every chain, final netlists | every bit | 18 chains at the top (its own 2 and 4 in each partition), 4 in the partition, every bit out as shifted in | r34, scan-shift-sim |
+| Control outputs known after reset, final netlists | no X | both levels | r34, reset-sim |
+| Coverage | 90% of lines and branches | partition 99.2% and 99.2%, top 99.5% and 99.6% | r34, sign-off |
+| Mutants caught | 85% (70% control) | partition 30 of 30 (20 of 20), top 26 of 30 (18 of 20) | r34, sign-off |
 
 ### Closed
 
@@ -139,12 +128,21 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
   (design review C17 to C19). The tests `ramp+loadload`,
   `restart+twostops` and `saturation+shortidle` fail on the RTL before
   the mends and pass after them, and all 12 bench runs pass (run r33).
-  The partition's coverage and mutants pass (29 of 30, 18 of 20
-  control). The top's mutants pass at 26 of 30 (18 of 20 control) with
-  the `chainstops` test, which catches the period flag dropped six
-  entries behind the head (25 of 30 before it, run r33). The landing
-  checks of commit d6ddf2c passed on a clean clone with an empty HOME
-  (ci: 5 passed, 0 failed, 22 min).
+  Each front-end checker measures `fe<g>_valid` low between the runs of
+  two periods against section 8.4 (1 cycle, or n + 2 with a closed
+  period of n entries drained), and `chainstops` checks both of its
+  gaps. The partition's mutants pass at 30 of 30 (20 of 20 control) in
+  r34's sign-off, the Draining exit's mutant 102 included, and the top's
+  at 26 of 30 (18 of 20 control).
+- Release 1.1's layout (run r34): the partition places the FIFO without
+  a region and global routing keeps 45% of M2 and 35% of M3 (design
+  review C20); a slew split buffer of the ECO goes halfway between its
+  driver and its loads. Both levels are routed with no violations and
+  every sign-off check passes at both except the outline goals, which
+  signoff/pending lists. The views, their check, every own check with
+  its fault target and the clock tree report pass on this layout. The
+  landing checks of commit 1cfc604 passed on a clean clone with an empty
+  HOME (ci: 5 passed, 0 failed, 21 min).
 - The specification gives rule 5 of section 3.3, section 8.4 with the
   mended read side and its margins derived again, and the corrected
   statements of rule 2, sections 4.6, 5.5, 6.3 and 11 and the
@@ -227,32 +225,25 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
   pin arrivals, flat timing with the regional gates' enable paths, and
   the clock tree report. The views' own check passed on r29's views, every
   Liberty arc within 2.4 ps of flat timing, and its fault target failed
-  on each damaged view, as it must. On r31's views it passed again, every arc within 4.4 ps, and its fault
-  target failed on each damaged view.
+  on each damaged view, as it must. On r31's views it passed again, every arc within 4.4 ps, and on r34's
+  within 2.5 ps, and its fault target failed on each damaged view both times.
 
 ### Open
 
-- The layout of release 1.1 is not closed, so neither level has GDS,
-  views or a sign-off verdict, and release 1.1 is not cut (run r33).
-  The partition's detailed route did not converge in 30 iterations
-  (604 violations, twice rising to thousands again) and was stopped; it
-  had global-routed without overflow at 36.6% use (M2 48.6%, M3 50.2%).
-  The 32-entry FIFO's storage and read multiplexer sit in the front-end
-  band at the south edge (flow/floorplan_partition.tcl), which is the
-  likely hot spot; the congestion map and the violations' places have not
-  been read yet. The own checks, the views and the clock tree report of
-  the new layout have not run.
-- The outline goals of the locked limits are those of the 16-entry
+- Release 1.1 is not cut. Both levels' verdicts are SIGNOFF OPEN on the
+  outline goals of the locked limits, which are those of the 16-entry
   design; signoff/pending lists them with the new outlines (partition
   81.648 x 104.760 um, top 355.104 x 170.640 um) until they are renewed.
+  No second clean build of release 1.1's layout has been made, so its
+  repeatability is not shown, and `signoff run --release` has not run.
+- The margins are thin in r34: the top's setup +9.0 ps at SS
+  (`s_axis_tdata[12]` to `beat_data[12]_reg`), the partition's hold +1.8
+  ps at FF (a scan path between two FIFO entries), which flat timing
+  reads the same, and the domain's `core_clk` skew 96.6 ps at SS against
+  100 ps.
 - The top's mutant 28 takes the period flags out of the read side's
   closing test, where the stop mark closes every such period first; no
   input at the ports was found that tells it apart (run r33).
-- A stop of the draining read side's state machine after each discarded
-  entry (mutant 102 of the partition, `next_starts` stuck at 1 in the
-  Draining state's exit) survives: it changes only the length of the low
-  gap between two runs when a short period is discarded between them,
-  which section 8.4 gives (n + 2 cycles) and no test measures yet.
 - ECO 1's routing on release 1.0.1's layout was never closed (run r32,
   design review C16); the new layout replaces it, and its scripts stay
   in eco/ at commit 3da92c4.
@@ -275,38 +266,35 @@ is the earliest sink of `core_clk` (integration notes, section 3.2).
 - Builds were compared on this machine only. The flow fixes the thread
   count and the C library's maths path, the two inputs found that can
   follow the machine, but no build was made on another machine here.
-- The top's margins are thin in r31: setup +1.4 ps at SS on the enable of
-  a synthesized clock gate that the tree step lifted up the trunk (plan
-  section 10.1), and hold +1.5 ps at FF between an early and a late leaf
-  of the top (record runs/r31_release.rst). The second ECO round left
-  hold cells for a 6 ps margin, and routing them took part of it.
-- The top's own registers spread over 84.2 ps at SS against a budget of
-  25 ps (plan section 5.3). The last trim delays only leaves that drive
-  registers alone, and most early leaves also drive a dummy load of the
-  tree builder, so they stay early. The domain still meets 100 ps.
-- The FIFO storage paths carry hold cells that no check needs on the final
-  layout: five `BUFx2` on the worst of them, which keeps 31.8 ps of its
-  one-period bound at SS, and +275 ps of hold in the flow's constraints
-  (plan section 7).
-- Partition 0's `scan_clk` pin trails its `core_clk` pin by 19.4 ps at
+- The top's own registers spread over 95.9 ps at the tree step of r34
+  (FLW-0068) against a budget of 25 ps (plan section 5.3), 84.2 ps at SS
+  in r31. The last trim delays only leaves that drive registers alone,
+  and most early leaves also drive a dummy load of the tree builder, so
+  they stay early. The domain still meets 100 ps.
+- In r31 the FIFO storage paths carried hold cells that no check needed
+  on the final layout (five `BUFx2` on the worst of them, plan section
+  7). r34's storage paths were not read for this.
+- Partition 0's `scan_clk` pin trailed its `core_clk` pin by 19.4 ps at
   SS in r31 (23.1 ps in r29), inside the partition's 25 ps shift window.
   The ECO trims only a leading pin, so a trailing one has no repair.
-- Seven mutants survive. Top 4, 12 and 21 keep a partition's gate open in
-  idle symbols, which costs power only, and sit inside `bf_top`, which no
-  bench may read. Partition 1 needs a front-end reset shorter than one
-  `dfe_clk` cycle. Top 97 shows only after resets shorter than their
-  minimum. Partition 107 releases the partition's reset before any input
-  can reach it. Top 106 leaves an unreset copy of `ctl_active` that feeds
-  only logic held in reset. The partition's own bench does not count at a
-  release, where the partition stands at 28 of 30 (18 of 20 control).
+  r34's figure is in its clock tree report and was not compared.
+- Six of the top's mutants survive in r34, all partitions' and the top's
+  bench together, and none of the partition's. Top 28 is described
+  above. Top 13 inverts partition 0's `st_ramp_cut` in the status event,
+  22 and 23 the underflow terms of the FIFO's `quiet` flag, 97 (control)
+  holds `write_clear` at 0 for `write_room`, and 106 (control) holds
+  partition 1's `core_reset_n` at 1 for `in_active`. Survivors of the same
+  kinds in r31 were judged to need resets shorter than their minimum or
+  to feed only logic held in reset; r34's six, except 28, have not been
+  analysed, and no test was added for them.
 - The gate-enable target (one cycle from the symbol timer's register) has
   no RTL assertion. It rests on the RTL's port connections from
   `en_part_q`, `en_sram_q` and `en_cfg_q` to the gates' `enable` inputs,
   on flat timing, which names each gate's enable register as the
-  startpoint of its ENA path, and on those paths' slack (+316.9 ps at SS
-  in r31).
-- Flat timing in shift mode still lists the 416 front-end registers as
-  clocked by more than one clock (r31). That mode's second clock was not
+  startpoint of its ENA path, and on those paths' slack (+303.2 ps at SS
+  in r34).
+- Flat timing in shift mode still lists the front-end registers as
+  clocked by more than one clock (436 register pins in r34). That mode's second clock was not
   traced. The top's shift constraints put `scan_clk_fe<g>` on each
   `dfe_clk<g>` port, whose path `scan_mode` deselects at the front-end
   mux, as the gates above are held in functional mode.
@@ -327,6 +315,7 @@ The project needs the installed tools below, used where they lie.
 | OpenROAD | Floorplan, placement, clock trees, routing, extraction, abstracts, checks |
 | OpenSTA (`sta`) | Flat timing and the top's clock check |
 | KLayout | GDS from the routed DEF |
+| ImageMagick (`convert`) | The layout pictures of `make layout-image` |
 | Icarus Verilog | Four-state reset simulation and scan shift simulation |
 | Verilator | Lint and the testbench |
 | OpenROAD-flow-scripts' ASAP7 platform | Liberty, LEF and tracks, read in place through `FLOW_HOME` |
@@ -346,6 +335,7 @@ The project needs the installed tools below, used where they lie.
 | `make check-cells`, `check-channels`, `check-clocks`, `flat-timing`, `scan-shift-sim`, `reset-sim` | One own check each; every one has a `-fault` twin |
 | `make check-floorplan` | The floorplan and scan rules on the placed databases |
 | `make lint` | Verilator lint of the RTL |
+| `make layout-image` | Pictures of both routed levels, runs/bf_partition_route.png and runs/bf_top_route.png |
 | `make stage-sums` | Each stage's database written as DEF and summed, with the netlists, SPEF, GDS (without its time stamps) and views, into `build/stage_sums.txt`; `make signoff` ends with it |
 | `make compare-builds OTHER=DIR`, `make compare-builds-fault` | This build's sums against those of another build folder, or against a release's committed sums (`OTHER=runs/r31_stage_sums.txt`, release 1.0.1's, at its two levels), naming the first stage that differs at each level; and the same against a copy with one placement changed, which must fail |
 
