@@ -31,7 +31,7 @@ ir_drop_pct = 1.0                  # the partition's share of 3% per rail
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Outline at RTL freeze: 73.008 x 93.960 um, 62% utilization at the floorplan
+# Outline of release 1.1's RTL (32-entry FIFO): 81.648 x 104.760 um, 62% utilization at the floorplan
 [[goal]]
 figure = "die_area_um2"
-max = 6860
+max = 8554

@@ -80,7 +80,7 @@ macro_mw = { fakeram_256x64 = 3.0 }   # each SRAM while accessed
 figure = "bench_msps_per_antenna"
 min = 132.8
 
-# Outline at RTL freeze: 320.544 x 159.840 um, four partitions at 62% on the south edge
+# Outline of release 1.1's RTL: 355.104 x 170.640 um, four partitions at 62% on the south edge
 [[goal]]
 figure = "die_area_um2"
-max = 51240
+max = 60595
