@@ -830,13 +830,15 @@ plan's figure, not the SRAM model's.
 ====================
 
 The IFFT must keep the rules of the interface specification, section 3.3.
+It sets the origin of its timeline at the first sample after a pause, no
+earlier than that sample's nominal time on the timeline before the pause.
 Each sample is offered no later than 16 core cycles after its nominal time
 and accepted no more than 168 cycles ahead of it. A configuration beat is
 offered only in a cycle in which no sample beat has reached its nominal time
 without being accepted. Each symbol's first body start is at least 4 samples
-before the next symbol start, and within an active period of a group every
-sample's lateness stays within 56 cycles of that of the period's eighth
-sample. A pause in the stream while a group is active and its output has
+before the next symbol start, and within an active period of a group the
+lateness of every sample, and of the symbol-start sample that ends the
+period, stays within 56 cycles of that of the period's eighth sample. A pause in the stream while a group is active and its output has
 started is an underflow of that group, so each transmission must end with
 the symbol-start sample of a symbol in which no group is active. Under these
 rules the block never overflows at 122.88 MSps, its FIFOs never fill, and it

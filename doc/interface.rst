@@ -265,8 +265,10 @@ its symbol, so with valid slot timing it starts the loads for the next symbol
 The IFFT produces one sample every 1062.5 / 122.88 = 8.6466 core cycles, and
 the nominal times of its samples follow that rate on the source's own
 timeline. The source sets the nominal time of the first sample after a pause
-in the stream (the origin of its timeline), and every later sample's nominal
-time is 8.6466 cycles after that of the sample before it. The lateness of a
+in the stream (the origin of its timeline), no earlier than the nominal time
+that this sample would have had on the timeline before the pause, and every
+later sample's nominal time is 8.6466 cycles after that of the sample before
+it. The lateness of a
 sample is its accepting edge minus its nominal time, and it is negative for a
 sample accepted ahead of its nominal time. An active period of a group is a
 run of consecutive symbols in which the group is active. A pause within an
@@ -281,9 +283,10 @@ a symbol in which no group is active. The block's latency and FIFO sizing
    reached its nominal time without being accepted.
 #. The first body-start sample of a symbol is at least 4 samples before the
    next symbol start. Every 5G NR numerology meets this by a wide margin.
-#. Within one active period of a group, the lateness of every sample differs
-   by at most 56 core cycles from that of the period's eighth sample, which
-   starts the group's output (section 8.4).
+#. Within one active period of a group, the lateness of every sample, and of
+   the symbol-start sample that ends the period, differs by at most 56 core
+   cycles from that of the period's eighth sample, which starts the group's
+   output (section 8.4).
 #. No sample is accepted more than 168 core cycles ahead of its nominal time.
 
 Under rules 1 and 2 every sample is accepted within 24 cycles of its nominal
