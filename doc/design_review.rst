@@ -384,7 +384,7 @@ runs rather than bench runs, so the status column names the run.
        thread count and on the C library's generic maths path; make
        stage-sums and compare-builds compare every stage of two builds.
      - compare-builds between two clean builds
-     - every stage's database of both levels equal between two clean builds in run r31; the top's Liberty views at TT and FF still differ
+     - every stage's database of both levels equal between two clean builds in run r31, and between r34's build and a clean build of release 1.1 in run r35; the top's Liberty views differ in text order (C15)
    * - C14
      - Flat timing in functional mode listed all 416 front-end registers as
        clocked by more than one clock (run r29). The only clock in the
@@ -407,7 +407,10 @@ runs rather than bench runs, so the status column names the run.
      - The top's views are written at one thread (flow/views.mk), where
        three sessions of each corner gave equal files.
      - compare-builds between two clean builds
-     - equal files from repeated one-thread sessions on r31's build; no second clean build of release 1.1 yet
+     - open: a clean build of release 1.1 wrote all six of the top's views
+       with their timing groups in another order than r34's build, at one
+       thread, with the same groups and values (run r35); three sessions on
+       one build repeat, but sessions of two builds do not
    * - C16
      - The detailed router, run on the edited partition database for
        ECO 1, reworked the wires of 14,603 of its 28,426 nets around the

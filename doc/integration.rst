@@ -79,15 +79,16 @@ passes no rising edge through a gate whose ``SE`` is held at 1.
 The timing views hold the block's clock insertion as clock tree paths on
 ``core_clk`` and ``dfe_clk<g>``, which a timer counts only for a propagated
 clock. With an ideal clock at the block's pins OpenSTA takes them out, and
-the ``core_clk`` arcs of r18's SS view then move by its clock tree path of
-243 to 547 ps. The SoC must therefore time the block with propagated
-clocks.
+the ``core_clk`` arcs then move by the view's clock tree path, 415.4 to
+570.9 ps in the SS view of run r34. The SoC must therefore time the block
+with propagated clocks.
 
 The SoC must read both views of a corner, the setup view for late paths
 and the hold view for early ones (in OpenSTA ``read_liberty -max`` and
 ``read_liberty -min``). The setup view alone holds the latest
-clock-to-output value for both checks, with which run r21 read hold at
-``s_axis_tready`` 104.6 ps optimistic.
+clock-to-output value for both checks. At ``s_axis_tready`` its rising
+value lies 143.6 ps after the hold view's in the SS views of run r34, so
+hold read from the setup view alone is that much optimistic there.
 
 ``write_timing_model`` writes nominal arcs, whatever derates the session
 holds, so the SoC derates the block as a whole. Its setup and hold
@@ -104,7 +105,7 @@ arcs, so its figures for paths through an SRAM are estimates.
 -------------
 
 ``make views-check`` reads every view back. The results below are those
-of the release layout (run r31). ``make views-check-fault``
+of release 1.1's layout (run r34). ``make views-check-fault``
 repeats four of the checks on damaged inputs, where each must fail.
 
 .. list-table::
@@ -148,13 +149,13 @@ repeats four of the checks on damaged inputs, where each must fail.
      - OpenSTA, each file onto its level's netlist and SPEF of the same
        corner, the top with the partitions' and SRAM's views, stopping on
        any object that the file names and the netlist lacks. All twelve
-       files pass. In run r18 the worst slack read with them equalled that
-       run's sign-off at both levels; runs r25, r28, r29 and r31 did not
-       compare it.
+       files pass, and the worst setup and hold slack read with them equals
+       the sign-off's at both levels, in both modes and at every corner,
+       to 0.1 ps.
      - Whether the timers of the SoC read the files as OpenSTA does.
 
 The arcs compared at each corner are listed below with the view's slack
-less the flat slack, in ps, at zero delay outside the block (run r31).
+less the flat slack, in ps, at zero delay outside the block (run r34).
 
 .. list-table:: Table 2, view less flat timing, setup and hold slack (ps)
    :header-rows: 1
@@ -209,28 +210,28 @@ less the flat slack, in ps, at zero delay outside the block (run r31).
      - 0.0
    * - ``s_axis_tready``
      - ``core_clk``
-     - +1.2
-     - -1.3
-     - +1.6
-     - -1.6
-     - +2.0
-     - -2.0
+     - +2.4
+     - -2.5
+     - +2.2
+     - -2.2
+     - +2.3
+     - -2.3
    * - ``stat_overflow[0]``
      - ``core_clk``
-     - +3.5
-     - -3.5
-     - +4.0
-     - -3.9
-     - +4.4
-     - -4.3
-   * - ``scan_out[2]``
-     - ``core_clk``
-     - +1.6
-     - -1.6
      - +1.5
      - -1.5
-     - +1.5
-     - -1.6
+     - +1.2
+     - -1.3
+     - +1.2
+     - -1.3
+   * - ``scan_out[2]``
+     - ``core_clk``
+     - +1.3
+     - -1.4
+     - +1.3
+     - -1.3
+     - +1.4
+     - -1.4
    * - ``fe0_data[0]``
      - ``dfe_clk0``
      - +0.6
@@ -242,85 +243,51 @@ less the flat slack, in ps, at zero delay outside the block (run r31).
    * - ``fe3_valid``
      - ``dfe_clk3``
      - +0.6
-     - -0.7
+     - -0.6
      - +0.6
-     - -0.7
-     - +0.7
-     - -0.7
+     - -0.6
+     - +0.6
+     - -0.6
 
 All ten arcs agree within 10 ps at every corner: the inputs to the
-report's 0.1 ps, and the outputs within 4.4 ps. In run r25 ``scan_out[2]``
-did not: its views were 12.0 to 12.7 ps optimistic for setup and as much
-pessimistic for hold, because the port lay on a 139 um wire beyond its last
-buffer, and a view applies an external load at the buffer's output while
-flat timing applies it at the far end of the wire. The port buffer stage
-now puts a buffer beside every output port whose driver stands more than
-20 um away (design review C10), and the same arc reads +1.6 ps at SS in
-r29 and r31. The check compares ten arcs; the port buffer
-stage puts every other output's driver within 20 um of its pin as well,
-but their arcs were not compared.
+report's 0.1 ps, and the outputs within 2.5 ps. A view applies an external
+load at the output of the port's driver, while flat timing applies it at
+the far end of the wire to the pin, so the port buffer stage puts a buffer
+beside every output port whose driver stands more than 20 um away (design
+review C10). The check compares ten arcs; the port buffer stage puts every
+other output's driver within 20 um of its pin as well, but their arcs were
+not compared.
 
-The views of run r21 were written from the top's netlist with each
-partition as its own view, and six arcs missed by more than 10 ps at every
-corner. The causes below were timed at SS in scratch sessions on the r21
-layout.
-
-- Output hold was up to 104.6 ps optimistic at ``s_axis_tready``,
-  because the view held the latest clock-to-output value for both checks
-  (806.3 ps rising, where flat timing reaches the pin at 701.7 ps from
-  ``u_stream_in.tready_q_reg``).
-- Setup at ``scan_out[2]`` was 50.3 ps optimistic. The partition's view
-  gives ``scan_out[0]`` the 40.4 ps edge of its last buffer at the pin, so
-  the top's wire reached ``wire936`` at 679.8 ps with an 88.6 ps edge. In
-  flat timing the one net from ``u_part0/wire3260`` reaches it at 706.6 ps
-  with a 235.8 ps edge, and ``wire936`` then takes 71.9 ps instead of
-  48.3 ps.
-- ``scan_in[5]`` was 39.4 ps optimistic for setup and 37.0 ps pessimistic
-  for hold. The partition's view takes its input checks for a sharp edge
-  at the pin, while the top's wire delivers a 161.3 ps edge. The first
-  hold buffer behind the pin (``u_part0/hold4515``) takes 66.4 ps with
-  that edge in flat timing and 31.7 ps with the sharp edge of the
-  partition's own session, where the path from the pin to
-  ``fe_valid_reg/SI`` takes 240.4 ps.
-- The front-end outputs were up to 14.4 ps pessimistic for setup and
-  33.3 ps optimistic for hold. The partition's views keep the 10 fF port
-  load of the partition's constraints in their ``fe_data`` and
-  ``fe_valid`` arcs (14.9 ps at SS), because the parasitics reduced while
-  the constraints are read keep the load that ``write_timing_model``
-  moves aside. The hold figure adds the single clock-to-output value.
-
-The top's r21 views kept their own port loads in the same way, 7.5 ps at
-``s_axis_tready`` and 14.5 ps at ``fe0_data[0]``, which the check then
-hid by loading only the flat design. The partition's r21 views were
-written so as well, and their arcs at the partition's outputs are late by
-the delay of their port load, 9.5 ps at ``scan_out[0]`` and 14.9 ps at
-``fe_data[0]`` (SS). The partition's constraints now set their port loads
-only outside the view sessions, as they do the driving cells.
+The views are written from both levels' netlists and SPEF timed flat, not
+from the top's netlist with each partition as its own view. A partition's
+view takes its input checks and output edges for a sharp edge at its pins,
+where the top's wires deliver slow ones, so a top view built on it misses
+flat timing at the top's pins. No view session holds a port load or a
+driving cell: the top's session skips them while it reads the top's
+constraints, and the partition's constraints set them only outside the
+view sessions. A load set and later moved aside would stay in the arcs
+that ``write_timing_model`` writes, because the parasitics reduced at the
+first timing keep it.
 
 No port of ``bf_top`` reaches an SRAM pin before its first register or
-after its last one (checked at each corner), so no arc of the views rests
-on the SRAM's typical model.
+after its last one (checked at each corner in run r34), so no arc of the
+views rests on the SRAM's typical model.
 
 2.4 Checks of ``scan_en``
 -------------------------
 
-In each of the top's six Liberty views, ``bf_top_ss.lib``,
+In each of the top's six Liberty views of run r34, ``bf_top_ss.lib``,
 ``bf_top_tt.lib``, ``bf_top_ff.lib`` and their hold views
 ``bf_top_<corner>_min.lib``, ``scan_en`` has one setup and one hold
 check against each functional clock: ``core_clk`` and ``dfe_clk0`` to
 ``dfe_clk3``. None names ``scan_clk``. A hold view is its setup view with
 only the clock-to-output tables moved, so its checks at ``scan_en`` are
-those of the setup view. The views that ``flow/views.mk`` now writes at
-one thread hold the same timing groups with the same values as the views
-of run r31: on r31's build A they differed from the release's views, and
-from build B's, only in the order of ``scan_en``'s groups (and at TT of
-``dfe_rst_n0`` to ``dfe_rst_n3``'s). Every one of r31's views names all
-five clocks.
+those of the setup view.
 
 The views are written in functional mode (``bf_top_func.sdc``, with
 ``scan_mode`` held at 0), with ``scan_en`` left free so that the scan
-input checks stay in. In the final netlists of run r31, ``scan_en``
-reaches 22,225 endpoints, the ``SE`` pin of every scan flop and of every
+input checks stay in. In the final netlists of run r34, ``scan_en``
+reaches 30,677 endpoints, the ``SE`` pin of every scan flop and of every
 clock gate of both levels. With ``scan_mode`` at 0 the clock muxes pass
 ``core_clk`` to the top and to each partition's core side and
 ``dfe_clk<g>`` to partition g's front end, which gives the checks below.
@@ -333,26 +300,27 @@ clock gate of both levels. With ``scan_mode`` at 0 the clock muxes pass
      - ``scan_en`` reaches
      - Clock in functional mode
    * - ``bf_top``
-     - 1,983 scan flops and 26 clock gates (the nine regional gates and 17
+     - 2,007 scan flops and 30 clock gates (the nine regional gates and 21
        synthesized ones)
      - ``core_clk``
    * - Each partition ``u_part<g>``, core side
-     - 4,930 scan flops and 21 clock gates
+     - 7,015 scan flops and 37 clock gates
      - ``core_clk``
    * - Each partition ``u_part<g>``, front end
-     - 102 scan flops (chain 5 + 4g) and one clock gate
+     - 107 scan flops (chain 5 + 4g) and one clock gate
      - ``dfe_clk<g>``
 
-In the view session the timer also lists the 408 front-end flops under
-``core_clk``, through the gate ahead of each partition's ``scan_clk`` pin
-that ``scan_mode`` holds low (design plan, section 7), but no path from
-``scan_en`` to their ``SE`` pins is captured by ``core_clk`` (probe on
-r31's build A at SS), so the ``core_clk`` checks come from the top and
-the partitions' core sides alone. The checks of each corner are below,
-in ps from the clock's edge at the block's pin, the larger of the rising
-and falling value.
+Through the gate ahead of each partition's ``scan_clk`` pin that
+``scan_mode`` holds low (design plan, section 7), the timer of the view
+session also lists the front-end flops under ``core_clk``, but it captures
+no path from ``scan_en`` to their ``SE`` pins by ``core_clk``, so the
+``core_clk`` checks come from the top and the partitions' core sides
+alone. This was probed on release 1.0.1's layout (run r31, at SS) and not
+again on run r34. The checks of each corner are below, in ps from the
+clock's edge at the block's pin, the larger of the rising and falling
+value.
 
-.. list-table:: Checks of ``scan_en`` in the views (run r31)
+.. list-table:: Checks of ``scan_en`` in the views (run r34)
    :header-rows: 1
 
    * - Clock
@@ -360,25 +328,25 @@ and falling value.
      - TT setup, hold
      - FF setup, hold
    * - ``core_clk``
-     - 827.1, 326.2
-     - 622.4, 237.6
-     - 508.8, 185.3
+     - 939.0, 345.5
+     - 703.7, 252.7
+     - 583.0, 198.9
    * - ``dfe_clk0``
-     - 831.4, -329.1
-     - 638.2, -257.9
-     - 530.7, -210.6
+     - 1048.4, -227.0
+     - 797.9, -166.4
+     - 662.3, -133.0
    * - ``dfe_clk1``
-     - 796.1, -289.4
-     - 613.1, -231.2
-     - 512.2, -191.3
+     - 1116.3, -284.5
+     - 840.4, -209.9
+     - 695.4, -164.0
    * - ``dfe_clk2``
-     - 679.3, -174.9
-     - 527.1, -149.3
-     - 445.5, -128.9
+     - 939.2, -117.3
+     - 705.9, -82.3
+     - 585.1, -62.5
    * - ``dfe_clk3``
-     - 670.4, -166.5
-     - 521.9, -144.3
-     - 442.0, -125.1
+     - 981.5, -157.1
+     - 733.7, -109.7
+     - 605.6, -82.5
 
 In shift mode every one of those flops and gates takes ``scan_clk``
 through the clock muxes, the front-end ones through their partition's
@@ -427,14 +395,14 @@ arrives at the block's pin.
 3.2 Latencies
 -------------
 
-The block's clock latencies below come from the release layout (run r31):
-both levels' final netlists and SPEF timed flat, one session for each mode
-and corner (``make clock-tree-report``). They are nominal delays without
-the OCV derates, in ps from the clock's edge at the block's port, the
-latest rising arrival at each point. In run r29 the earliest arrival lay
-at most 18.4 ps before it; run r31's earliest arrivals were not
-tabulated. A partition pin has no timing node of its own in the
-flat netlist, so it is timed at the first cells behind it.
+The block's clock latencies below come from release 1.1's layout (run
+r34): both levels' final netlists and SPEF timed flat, one session for
+each mode and corner (``make clock-tree-report``). They are nominal delays
+without the OCV derates, in ps from the clock's edge at the block's port,
+the latest rising arrival at each point. The earliest arrival at each
+point lies at most 16.5 ps before it. A partition pin has no timing node
+of its own in the flat netlist, so it is timed at the first cells behind
+it.
 
 In functional mode ``core_clk`` reaches the nine regional gates and the
 partitions' clock pins as follows.
@@ -449,98 +417,99 @@ partitions' clock pins as follows.
      - FF
    * - ``u_gate_part0.u_icg/CLK``
      - ``core_clk``
-     - 86.7
-     - 61.2
-     - 47.4
+     - 95.5
+     - 68.9
+     - 54.0
    * - ``u_gate_part1.u_icg/CLK``
      - ``core_clk``
-     - 86.7
-     - 61.2
-     - 47.3
+     - 95.5
+     - 68.9
+     - 54.0
    * - ``u_gate_part2.u_icg/CLK``
      - ``core_clk``
-     - 86.7
-     - 61.3
-     - 47.4
+     - 95.7
+     - 69.1
+     - 54.1
    * - ``u_gate_part3.u_icg/CLK``
      - ``core_clk``
-     - 86.7
-     - 61.2
-     - 47.4
+     - 95.7
+     - 69.1
+     - 54.1
    * - ``u_gate_sram0.u_icg/CLK``
      - ``core_clk``
-     - 233.6
-     - 169.4
-     - 133.1
+     - 235.2
+     - 172.8
+     - 137.5
    * - ``u_gate_sram1.u_icg/CLK``
      - ``core_clk``
-     - 291.2
-     - 213.1
-     - 168.5
+     - 306.0
+     - 225.1
+     - 178.6
    * - ``u_gate_sram2.u_icg/CLK``
      - ``core_clk``
-     - 293.2
-     - 214.7
-     - 169.9
+     - 306.7
+     - 227.2
+     - 181.8
    * - ``u_gate_sram3.u_icg/CLK``
      - ``core_clk``
-     - 251.7
-     - 182.5
-     - 143.4
+     - 245.7
+     - 180.8
+     - 144.5
    * - ``u_gate_cfg.u_icg/CLK``
      - ``core_clk``
-     - 242.1
-     - 177.0
-     - 140.2
+     - 256.9
+     - 188.8
+     - 150.0
    * - ``u_part0/core_clk``
      - ``core_clk``
-     - 247.9
-     - 179.8
-     - 142.8
+     - 247.3
+     - 182.7
+     - 147.5
    * - ``u_part0/dfe_clk``
      - ``dfe_clk0``
-     - 30.8
-     - 21.1
-     - 16.6
+     - 26.9
+     - 18.5
+     - 14.2
    * - ``u_part1/core_clk``
      - ``core_clk``
-     - 243.8
-     - 171.6
-     - 130.9
+     - 241.2
+     - 172.5
+     - 133.8
    * - ``u_part1/dfe_clk``
      - ``dfe_clk1``
-     - 30.8
-     - 21.1
-     - 16.6
+     - 27.0
+     - 18.5
+     - 14.2
    * - ``u_part2/core_clk``
      - ``core_clk``
-     - 243.5
-     - 171.4
-     - 130.8
+     - 243.8
+     - 174.4
+     - 135.2
    * - ``u_part2/dfe_clk``
      - ``dfe_clk2``
-     - 30.8
-     - 21.1
-     - 16.6
+     - 26.9
+     - 18.4
+     - 14.2
    * - ``u_part3/core_clk``
      - ``core_clk``
-     - 245.3
-     - 179.2
-     - 142.6
+     - 241.6
+     - 178.2
+     - 143.4
    * - ``u_part3/dfe_clk``
      - ``dfe_clk3``
-     - 30.8
-     - 21.1
-     - 16.6
+     - 26.9
+     - 18.4
+     - 14.2
 
 In shift mode ``scan_clk`` reaches each partition's ``core_clk`` and
 ``scan_clk`` pins as follows. Each partition's ``scan_clk`` pin arrives
-between 6.2 ps before and 19.4 ps after its ``core_clk`` pin at SS, TT
+between 4.0 ps before and 2.5 ps after its ``core_clk`` pin at SS, TT
 and FF, inside the 25 ps window that the partition's shift constraints
 allow for (design plan, section 5.2); partition 0's pin is the latest,
-19.4 ps after its ``core_clk`` pin at SS. The top's ECO put one buffer
-ahead of the ``scan_clk`` pins of partitions 2 and 3, which led by 10.2
-and 42.4 ps on the extracted design; it trims no trailing pin.
+2.5 ps after its ``core_clk`` pin at SS, and partition 3's the earliest,
+4.0 ps before it at FF. The top's ECO put one buffer ahead of the
+``scan_clk`` pins of partitions 1 and 2, which led by 16.0 and 15.6 ps on
+the extracted design at SS; it trims no trailing pin.
 
 .. list-table::
    :header-rows: 1
@@ -552,52 +521,52 @@ and 42.4 ps on the extracted design; it trims no trailing pin.
      - FF
    * - ``u_part0/core_clk``
      - ``scan_clk``
-     - 384.4
-     - 277.3
-     - 217.9
+     - 389.2
+     - 280.6
+     - 220.8
    * - ``u_part0/scan_clk``
      - ``scan_clk``
-     - 403.8
-     - 291.0
-     - 227.8
+     - 391.8
+     - 281.7
+     - 220.2
    * - ``u_part1/core_clk``
      - ``scan_clk``
-     - 380.3
-     - 269.1
-     - 206.0
+     - 383.2
+     - 270.3
+     - 207.1
    * - ``u_part1/scan_clk``
      - ``scan_clk``
-     - 374.1
-     - 267.0
-     - 206.7
+     - 382.6
+     - 270.2
+     - 207.4
    * - ``u_part2/core_clk``
      - ``scan_clk``
-     - 380.0
-     - 268.9
-     - 205.9
+     - 385.8
+     - 272.2
+     - 208.6
    * - ``u_part2/scan_clk``
      - ``scan_clk``
-     - 394.6
-     - 282.8
-     - 219.4
+     - 385.8
+     - 272.6
+     - 209.2
    * - ``u_part3/core_clk``
      - ``scan_clk``
-     - 381.7
-     - 276.7
-     - 217.7
+     - 383.6
+     - 276.1
+     - 216.8
    * - ``u_part3/scan_clk``
      - ``scan_clk``
-     - 379.7
-     - 273.0
-     - 212.4
+     - 380.7
+     - 272.9
+     - 212.8
 
 Insertion and skew of each domain are taken over every register and SRAM
 clock pin that the clock reaches, at each one's latest arrival. Figures
 marked (e) are estimates, because the load at the SRAMs' clock pins comes
-from the SRAM's typical model at every corner, and in this layout an SRAM
-clock pin (``u_store2.u_sram_b``) is the earliest sink of ``core_clk``
-and ``scan_clk`` at SS, TT and FF, so the domains' skew rests on that
-model too.
+from the SRAM's typical model at every corner. In this layout each
+domain's earliest and latest sinks are registers at SS, TT and FF, and
+each SRAM clock pin has a buffer of its own, so the figures of the whole
+domains do not rest on that model.
 
 .. list-table::
    :header-rows: 1
@@ -610,75 +579,75 @@ model too.
      - Skew TT
      - Insertion FF
      - Skew FF
-   * - ``core_clk`` (e)
-     - 21721
-     - 529.8
-     - 84.8
-     - 380.5
-     - 61.1
-     - 299.6
-     - 51.0
+   * - ``core_clk``
+     - 30085
+     - 541.5
+     - 96.6
+     - 395.3
+     - 69.7
+     - 316.4
+     - 63.2
    * - ``dfe_clk0``
-     - 104
-     - 295.9
-     - 10.5
-     - 206.3
-     - 8.3
-     - 157.6
-     - 8.6
+     - 109
+     - 311.4
+     - 3.2
+     - 213.4
+     - 2.8
+     - 160.5
+     - 3.3
    * - ``dfe_clk1``
-     - 104
-     - 295.9
-     - 10.5
-     - 206.3
-     - 8.3
-     - 157.6
-     - 8.6
+     - 109
+     - 311.5
+     - 3.2
+     - 213.4
+     - 2.8
+     - 160.5
+     - 3.3
    * - ``dfe_clk2``
-     - 104
-     - 295.9
-     - 10.5
-     - 206.3
-     - 8.3
-     - 157.6
-     - 8.6
+     - 109
+     - 311.4
+     - 3.2
+     - 213.4
+     - 2.8
+     - 160.5
+     - 3.3
    * - ``dfe_clk3``
-     - 104
-     - 295.9
-     - 10.5
-     - 206.3
-     - 8.3
-     - 157.6
-     - 8.6
+     - 109
+     - 311.4
+     - 3.2
+     - 213.4
+     - 2.8
+     - 160.5
+     - 3.3
    * - ``core_clk``, SRAM clock pins (e)
      - 8
-     - 479.7
-     - 34.7
-     - 343.9
-     - 24.5
-     - 268.7
-     - 20.1
-   * - ``scan_clk`` (e)
-     - 22137
-     - 713.9
-     - 132.5
-     - 506.8
-     - 89.9
-     - 391.3
-     - 67.6
+     - 497.9
+     - 28.7
+     - 357.3
+     - 23.6
+     - 278.9
+     - 20.4
+   * - ``scan_clk``
+     - 30521
+     - 745.3
+     - 158.6
+     - 521.7
+     - 98.2
+     - 399.3
+     - 72.7
    * - ``scan_clk``, SRAM clock pins (e)
      - 8
-     - 616.1
-     - 34.7
-     - 441.4
-     - 24.5
-     - 343.7
-     - 20.1
+     - 639.9
+     - 28.7
+     - 455.1
+     - 23.6
+     - 352.3
+     - 20.4
 
 The skew of ``core_clk`` over the whole domain meets its 100 ps target by
-15.2 ps at SS, between the clock pin of ``u_store2.u_sram_b`` and
-``u_store3.wr_req_reg``, which lies behind the configuration gate and
-a wire buffer of the resizer (design plan, section 5.3).
+3.4 ps at SS, between ``u_dfe_reset_sync1.stage[0]_reg``, on the top's
+ungated tree, and ``u_store3.load_beam_q[1]_reg``, behind the regional
+gate of SRAM pair 3 and a synthesized gate (design plan, section 5.3).
 
 4 Port budgets
 ==============
@@ -783,9 +752,9 @@ drives it like the stream inputs (design plan, section 6).
 ------------------
 
 ``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each is a
-set of vertical M9 straps 1.9 um wide, one of each net in every 10 um: 31
-``VDD`` straps from y = 10.5 to 152.4 um and 32 ``VSS`` straps from
-y = 7.6 to 149.5 um. The block was signed off under the bump array below,
+set of vertical M9 straps 1.9 um wide, one of each net in every 10 um: 35
+``VDD`` straps from y = 10.5 to 162.4 um and 35 ``VSS`` straps from
+y = 7.6 to 159.5 um. The block was signed off under the bump array below,
 32 bumps a rail at 40 um pitch in both directions, each landing on an M9
 strap of its own net.
 
@@ -815,13 +784,13 @@ them.
 
    * - Level
      - Share of the 3%
-     - Measured, r31
+     - Measured, run r34
    * - ``bf_partition``
      - 1%
-     - 0.35%
-   * - ``bf_top``, with each partition at its own 13.16 mW
+     - 0.28%
+   * - ``bf_top``, with each partition at its own 13.29 mW
      - 2%
-     - 0.98%
+     - 1.64%
 
 The top's figure counts each SRAM at 3 mW while accessed, which is the
 plan's figure, not the SRAM model's.
@@ -880,7 +849,7 @@ The block is full scan with 18 chains, each on one clock domain. With
 synchronizer passes its input straight through. With ``scan_en`` high every
 clock gate is open and every scan flop shifts. Both are held static while
 the chains shift. The flops of the reset synchronizers have no scan twin
-and are in no chain. The chains of the release layout (run r31) are
+and are in no chain. The chains of release 1.1's layout (run r34) are
 listed below.
 
 .. list-table::
@@ -890,16 +859,16 @@ listed below.
      - Flops each
      - Domain in functional mode
    * - 0 and 1
-     - 992 and 991
+     - 1004 and 1003
      - ``core_clk``, top
    * - 2 + 4g, 3 + 4g, 4 + 4g
-     - 1644, 1644 and 1642
+     - 2339, 2339 and 2337
      - ``core_clk``, core side of partition g
    * - 5 + 4g
-     - 102
+     - 107
      - ``dfe_clk<g>``, front-end side of partition g
 
-The longest chain takes 1644 ``scan_clk`` cycles to load, 16.44 us at
+The longest chain takes 2339 ``scan_clk`` cycles to load, 23.39 us at
 100 MHz. Sign-off times two modes, functional and shift. Capture, with
 ``scan_mode`` high and ``scan_en`` low, is not a timed mode of this
 release.
@@ -907,7 +876,7 @@ release.
 The tester drives ``core_rst_n`` in shift mode like the stream inputs, at
 most 2.5 ns after the ``scan_clk`` edge (design plan, section 6). The flat
 timing of both levels meets setup and hold in both modes at every corner on
-the release layout. In OpenSTA, shift mode must be timed with ``SE`` held
+the layout of run r34. In OpenSTA, shift mode must be timed with ``SE`` held
 at 0 on every clock gate, since the timer passes no rising edge through a
 gate whose ``SE`` is held at 1.
 
@@ -931,18 +900,20 @@ written again.
        without a wrap (interface specification, section 8.1).
    * - Loads
      - A load keeps its beam when the next load is requested before it ends
-       (section 5.4).
+       (interface specification, section 5.4).
    * - Output FIFO
      - 32 entries. Each run carries the entries of one active period, and
        the next period's run starts one ``dfe_clk<g>`` cycle after it ends,
        or ``n + 2`` cycles after it when a closed period of ``n`` entries
-       is discarded between them (section 8.4).
+       is discarded between them (interface specification, section 8.4).
    * - Source timing
-     - Rule 5 of section 3.3: no sample is accepted more than 168 core
-       cycles ahead of its nominal time.
+     - Rule 5 of the interface specification, section 3.3: no sample is
+       accepted more than 168 core cycles ahead of its nominal time.
    * - Outline
      - 355.104 x 170.640 um, with each partition 81.648 x 104.760 um.
 
-Release 1.1 has not been cut. Its layout is signed off at both levels
-except for the outline goals, which were set for the 16-entry FIFO and
-stay open until they are renewed (run r34).
+Release 1.1 is commit 7b3dc89, with the layout of run r34. On that
+layout ``signoff run --release`` gives SIGNOFF PASS at both levels, with
+28 checks passing at the partition and 30 at the top, and a clean
+rebuild of the commit gives the same layout and the same verdicts (run
+r35).

@@ -375,6 +375,26 @@ threads unless their record says otherwise.
      - 0
      - 0
      - 6,386 cells synthesized, 355.104 x 170.640 um
+   * - r35
+     - partition
+     - 7b3dc89
+     - sign-off with the release bars, SIGNOFF PASS
+     - +17.0
+     - 0.0
+     - +1.8
+     - 0
+     - 0
+     - r34's layout, rebuilt clean with equal stage sums
+   * - r35
+     - top
+     - 7b3dc89
+     - sign-off with the release bars, SIGNOFF PASS
+     - +9.0
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - r34's layout, rebuilt clean; Liberty views differ in order only
 
 2 Records
 =========
@@ -415,3 +435,4 @@ threads unless their record says otherwise.
    r32_eco1
    r33_release11
    r34_release11_layout
+   r35_release11
