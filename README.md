@@ -99,9 +99,9 @@ typical model. Release 1.0.1's figures are in runs/r31_release.rst.
   --release` on r34's layout, under the locked limits with the outline
   goals of the 32-entry FIFO design. A clean `make signoff` of the
   release commit with `--release` passed every step, the views, own
-  checks with their fault targets and clock tree report included. The landing checks of commit 43c606c
-  passed on a clean clone with an empty HOME (ci: 5 passed, 0 failed,
-  21 min).
+  checks with their fault targets and clock tree report included. The
+  landing checks of commit 43c606c passed on a clean clone with an empty
+  HOME (ci: 5 passed, 0 failed, 21 min).
 - Release 1.1's RTL: the symmetric clamp, the load's beam held in the
   weight store, and the 32-entry FIFO whose runs each carry one period
   (design review C17 to C19). The tests `ramp+loadload`,
