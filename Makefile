@@ -27,9 +27,9 @@ lint:
 # =============================================================================
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow check-floorplan check-floorplan-fault
+ci: ci-function ci-flow check-floorplan check-floorplan-fault bench-nmac4 bench-nmac4-fault
 	$(MAKE) --no-print-directory ci-early PART_VIEW_DB=3_place
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # Both levels' configurations side by side
 CI_FUNCTION_RUNS := bf_partition bf_top
@@ -45,6 +45,30 @@ ci-early: abstract-partition synth-top
 	    --out $(BUILD)/ci/bf_partition.early -j $(THREADS)
 	signoff run signoff/bf_top.toml --early $(TOP_SYNTH_V) \
 	    --out $(BUILD)/ci/bf_top.early -j $(THREADS)
+
+# =============================================================================
+# The partition's benches at N_MAC 4
+# =============================================================================
+.PHONY: bench-nmac4 bench-nmac4-fault
+
+# The block is built with N_MAC at 2, the only value that the sign-off's
+# bench, coverage and mutants elaborate. The interface specification
+# (section 11) says that N_MAC changes no port behaviour, so every run of
+# both benches must pass with each bf_partition instance at 4, on copies of
+# the sources that instantiate it (scripts/bench_nmac.py).
+BENCH_NMAC := python3 scripts/bench_nmac.py --design designs/bf_partition.json \
+              --config signoff/bf_partition.toml --n-mac 4 --jobs $(THREADS)
+
+bench-nmac4:
+	$(BENCH_NMAC) --out $(BUILD)/bench_nmac4
+
+# The fault case: at N_MAC 4 the product sequencer ANDs each CMAC's base
+# index with the layer instead of ORing them, so that every product takes
+# the weight of the first antenna's first layer. Some run must fail by the
+# bench's own checks.
+bench-nmac4-fault:
+	$(BENCH_NMAC) --out $(BUILD)/bench_nmac4_fault --expect-fail \
+	    --mutate rtl/bf_product_sequencer.sv 121 "4'(4 * m) | {2'b00" "4'(4 * m) & {2'b00"
 
 # =============================================================================
 # Layout picture for the README
@@ -63,7 +87,7 @@ layout-image: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/layout_imag
 # =============================================================================
 CHECK_STEPS := check-cells check-cells-fault check-channels check-channels-fault check-clocks \
                check-clocks-fault flat-timing flat-timing-fault scan-shift-sim scan-shift-fault \
-               reset-sim reset-sim-fault
+               reset-sim reset-sim-fault bench-nmac4 bench-nmac4-fault
 
 # Threads of the partition's sign-off, which runs beside the top's build.
 SIGNOFF_PART_THREADS ?= 4

@@ -94,7 +94,10 @@ buffers. ``N_MAC`` is therefore 2, and the planned sizes are corrected to
 ``bf_partition`` (2 or 4, default 2). With 2, each CMAC serves two antennas
 and computes 8 products a slot; with 4, each serves one antenna. The slot stays
 8 cycles either way. ``N_MAC`` is set to the value whose synthesized partition
-comes nearest 22,000 cells; the counts are recorded in the run table.
+comes nearest 22,000 cells; the counts are recorded in the run table. The
+sign-off's bench, coverage and mutants elaborate the built value only;
+``make bench-nmac4`` runs every run of both benches with each partition
+instance at 4, so that the code that 4 switches on is simulated too.
 
 3 Memories
 ==========

@@ -165,6 +165,15 @@ typical model. Release 1.0.1's figures are in runs/r31_release.rst.
   again.
 - The scan restitch after the clock tree moves the port itself where a
   `scan_out` port's net carries logic of its own (design review C12).
+- `N_MAC` 4: the interface specification (section 11) says that
+  `N_MAC` changes no port behaviour, and `make bench-nmac4` runs all 12
+  runs of the block's bench and the partition's own bench with each
+  `bf_partition` instance at 4, on copies of rtl/bf_top.sv and
+  tb/bf_partition_tb.sv; the sign-off elaborates 2 only, since its bench
+  may not override a parameter. All 13 runs pass, and with the product
+  sequencer's operand index ANDed with the layer instead of ORed (line
+  121), which no sign-off run can show at 2, 12 of them fail on the
+  front-end data (`make bench-nmac4-fault`, run r36).
 - `make lint`: no Verilator warnings.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and SDC of each mode for both levels, and
@@ -200,6 +209,12 @@ typical model. Release 1.0.1's figures are in runs/r31_release.rst.
   1's `core_reset_n` at 1 for `in_active`; these five and the
   partition's two have not been analysed, and no test was added for
   them.
+- At `N_MAC` 4 no coverage was measured and no mutants were drawn: the
+  sign-off's coverage and mutants elaborate the built value, 2, and the
+  code that 4 switches on (the lane order, operand valid, first, layer
+  and index, and the capture of the product sequencer, and the output
+  entry of the partition) was mutated only at the one fault of
+  `make bench-nmac4-fault`.
 - ECO 1's routing on release 1.0.1's layout was never closed (run r32,
   design review C16). Release 1.1 replaces it.
 - The top's six Liberty views do not repeat as text between builds. In
@@ -269,7 +284,7 @@ The project needs the installed tools below, used where they lie.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels side by side, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, and the floorplan and scan check with its fault case |
+| `make ci` | The landing checks: sign-off lock, design, bench, coverage and mutants at both levels side by side, the partition through global placement with its failure checks, early sign-off at both levels from the placed partition's views, the floorplan and scan check with its fault case, and the partition's benches at `N_MAC` 4 with their fault case |
 | `make place-partition`, `make place-top` | Both levels through detailed placement |
 | `make route-partition`, `make route-top` | Both levels through the final stage, with extraction |
 | `make gds-partition`, `make gds-top`, `make abstract-partition` | GDS of each level, and the partition's LEF and one Liberty view per corner from its routed database |
@@ -279,6 +294,7 @@ The project needs the installed tools below, used where they lie.
 | `make clock-tree-report` | Latency at every regional gate and partition pin, and each domain's insertion and skew, in both modes at SS, TT and FF |
 | `make check-cells`, `check-channels`, `check-clocks`, `flat-timing`, `scan-shift-sim`, `reset-sim` | One own check each; every one has a `-fault` twin |
 | `make check-floorplan` | The floorplan and scan rules on the placed databases |
+| `make bench-nmac4`, `make bench-nmac4-fault` | Every run of the block's bench and of the partition's own bench with each `bf_partition` instance at `N_MAC` 4 (scripts/bench_nmac.py), and the same with the product sequencer's operand index damaged, where some run must fail |
 | `make lint` | Verilator lint of the RTL |
 | `make layout-image` | Pictures of both routed levels, runs/bf_partition_route.png and runs/bf_top_route.png |
 | `make stage-sums` | Each stage's database written as DEF and summed, with the netlists, SPEF, GDS (without its time stamps) and views, into `build/stage_sums.txt`; `make signoff` ends with it |
