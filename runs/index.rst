@@ -395,6 +395,26 @@ threads unless their record says otherwise.
      - 0
      - 0
      - r34's layout, rebuilt clean; Liberty views differ in order only
+   * - r36
+     - partition
+     - 5c49e81
+     - sign-off with the release bars, SIGNOFF PASS
+     - +17.0
+     - 0.0
+     - +1.8
+     - 0
+     - 0
+     - r34's layout, rebuilt clean from 10ead19 with equal stage sums
+   * - r36
+     - top
+     - 5c49e81
+     - sign-off with the release bars, SIGNOFF PASS
+     - +9.0
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - r34's layout, rebuilt clean from 10ead19; Liberty views differ in order only
 
 2 Records
 =========
@@ -436,3 +456,4 @@ threads unless their record says otherwise.
    r33_release11
    r34_release11_layout
    r35_release11
+   r36_release12

@@ -10,10 +10,24 @@ a top, `bf_top`, with eight 256 x 64 SRAMs, and one hardened partition,
 
 ![Routed top level: four partitions on the south edge, SRAM pairs and shared logic in the north band](runs/bf_top_route.png)
 
-The routed top of release 1.1, 355.104 x 170.640 um (run r34, layout of
-commit 1cfc604). The routed partition is in runs/bf_partition_route.png.
+The routed top of releases 1.1 and 1.2, 355.104 x 170.640 um (run r34,
+layout of commit 1cfc604). The routed partition is in runs/bf_partition_route.png.
 
 ## Release and status
+
+Release 1.2 is commit 5c49e81. It adds to release 1.1 the benches at
+`N_MAC` 4 (`make bench-nmac4` and its fault case, see Closed); its RTL,
+constraints, flow scripts and sign-off configurations are release
+1.1's, so its layout is too. In run r36 a clean build of commit 10ead19,
+whose flow inputs are release 1.2's, on an empty build folder with an
+empty HOME passed every step of `make signoff SIGNOFF_FLAGS=--release`
+in 2 h 30 min, and its databases at every stage, netlists, SPEF, GDS and
+partition views are equal to r34's and r35's (runs/r36_stage_sums.txt);
+the top's six Liberty views again differ in order only. On that build
+`make signoff SIGNOFF_FLAGS=--release` of commit 5c49e81 passed every
+step, the two new ones included, with SIGNOFF PASS at both levels (28
+checks passing at the partition, 30 at the top, the lock compared) and
+every figure of the targets table as in run r35.
 
 Release 1.1 is commit 7b3dc89. Both levels give SIGNOFF PASS with
 `signoff run --release` under the locked limits: the partition with 28
@@ -55,7 +69,9 @@ platform that every stage reads.
 
 The targets table gives run r35's figures, from the sign-off of both
 levels with `--release` on release 1.1's layout and from the own checks
-of its clean rebuild. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+of its clean rebuild; run r36's sign-off and own checks on release 1.2
+printed the same figures, and its row gives the benches at `N_MAC` 4.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specified uncertainty, hold at FF and SS. Clock figures are nominal,
 from check-clocks on the final netlists and SPEF of both levels timed
 flat. Each SRAM clock pin has a buffer of its own and no SRAM pin is the
@@ -91,10 +107,16 @@ typical model. Release 1.0.1's figures are in runs/r31_release.rst.
 | Scan shift through every chain, final netlists | every bit | 18 chains at the top (its own 2 and 4 in each partition), 4 in the partition, every bit out as shifted in | r35, scan-shift-sim |
 | Control outputs known after reset, final netlists | no X | both levels | r35, reset-sim |
 | Coverage | 90% of lines and branches | partition 99.2% and 99.2%, top 99.5% and 99.6% | r35, sign-off |
+| Benches at `N_MAC` 4 | every run passes | 13 of 13 (12 of the block's bench, 1 of the partition's); with the operand index damaged, 12 of 13 fail | r36, bench-nmac4 and its fault case |
 | Mutants caught | 85% (70% control) | at the release bars, which leave out the partition's own bench: partition 29 of 30 (19 of 20), top 26 of 30 (18 of 20); with that bench, partition 30 of 30 (20 of 20) | r35, sign-off; r34 with the bench |
 
 ### Closed
 
+- Release 1.2 (run r36): `make signoff SIGNOFF_FLAGS=--release` of
+  commit 5c49e81 passed every step, with SIGNOFF PASS at both levels,
+  on a clean build of the same flow inputs. The landing checks of
+  commit 5c49e81 passed on a clean clone with an empty HOME (ci: 7
+  passed, 0 failed, 23 min).
 - Release 1.1 (run r35): both levels give SIGNOFF PASS with `signoff run
   --release` on r34's layout, under the locked limits with the outline
   goals of the 32-entry FIFO design. A clean `make signoff` of the
@@ -220,8 +242,8 @@ typical model. Release 1.0.1's figures are in runs/r31_release.rst.
 - The top's six Liberty views do not repeat as text between builds. In
   run r35 a clean build of release 1.1 wrote them with the same timing
   groups and the same values as r34's build, but in another order,
-  although both wrote them at one thread (design review C15); run r31
-  saw the same at 8 threads. The cause inside the timer was not found.
+  although both wrote them at one thread (design review C15); run r36's
+  clean build did the same, and run r31 saw it at 8 threads. The cause inside the timer was not found.
   `make compare-builds` names these six files as known differences only
   against release 1.0.1's sums, so a comparison of release 1.1's builds
   was run with `scripts/stage_sums.py --compare --known` (run r35).
