@@ -414,7 +414,7 @@ threads unless their record says otherwise.
      - +4.1
      - 0
      - 0
-     - r34's layout, rebuilt clean from 10ead19; Liberty views differ in order only
+     - r34's layout, rebuilt clean from 10ead19; Liberty views differ in text
 
 2 Records
 =========

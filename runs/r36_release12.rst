@@ -104,7 +104,10 @@ The clean build's sums (runs/r36_stage_sums.txt) against r35's:
 The top's six Liberty views differ from r35's in their text, as in r35
 (design review C15). The views that the second command wrote again on
 the same build, from the same netlists and SPEF, differ in text from
-the first command's as well; every other result of the two is equal.
+the first command's as well; every other result of the two is equal. The
+views of this run were not compared line by line with r35's, which this
+machine does not hold, so whether they differ in order only, as r35's
+did from r34's, was not checked.
 
 5 Not run
 =========

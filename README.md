@@ -23,7 +23,8 @@ whose flow inputs are release 1.2's, on an empty build folder with an
 empty HOME passed every step of `make signoff SIGNOFF_FLAGS=--release`
 in 2 h 30 min, and its databases at every stage, netlists, SPEF, GDS and
 partition views are equal to r34's and r35's (runs/r36_stage_sums.txt);
-the top's six Liberty views again differ in order only. On that build
+the top's six Liberty views again differ in their text (see Open),
+which was not compared line by line this time. On that build
 `make signoff SIGNOFF_FLAGS=--release` of commit 5c49e81 passed every
 step, the two new ones included, with SIGNOFF PASS at both levels (28
 checks passing at the partition, 30 at the top, the lock compared) and
